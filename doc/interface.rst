@@ -76,15 +76,16 @@ each a 16-bit two's complement Q1.15 value.
 
 ``est_ready`` is low in the following cases and high otherwise:
 
-* ``rst_n`` is low, or the compute domain has not yet received the register
-  set after ``rst_n`` rose (see Resets);
+* the synchronized ``rst_n`` is active (from 3 ``clk`` cycles after ``rst_n``
+  falls), or the compute domain has not yet received the register set after
+  ``rst_n`` rose (see Resets);
 * ``CTRL.ENABLE`` is 0 and no batch is partly received (a batch that has begun
   is always accepted to its end);
 * a batch is about to begin and both halves of the SRAM buffer hold batches
   that are not yet fully sent to the tiles;
-* the word would be written to an SRAM that the feeder reads in that cycle.
-  The read wins and costs the estimator one cycle. The order of reads and
-  writes is otherwise free and never changes a result.
+* an SRAM read has delayed the write of an earlier word, because the read
+  wins. Each such conflict costs the estimator at most one cycle. The order of
+  reads and writes is otherwise free and never changes a result.
 
 Detector stream
 ---------------
@@ -155,14 +156,17 @@ STATUS     [2]        BUSY: a batch is in the SRAMs or a tone is in a tile
 TONES_IN   [31:0]     tones sent to tiles since ``rst_n``
 TONES_OUT  [31:0]     result packets sent on ``det_`` since ``rst_n``
 EVENTS     [15:0]     batches accepted since ``rst_n``
-EVENTS     [23:16]    framing errors since ``rst_n``
+EVENTS     [23:16]    framing errors since ``rst_n``, wrapping at 256
 IRQ_ENABLE [1:0]      enables of IRQ_STATUS bits
 IRQ_STATUS [0]        BATCH: a batch was accepted
 IRQ_STATUS [1]        FRAME: a framing error was seen
 =========  =========  ===========================================================
 
 Bits not listed read 0. ``irq`` is high while any bit of IRQ_STATUS AND
-IRQ_ENABLE is set, one ``HCLK`` cycle after the bit.
+IRQ_ENABLE is set, one ``HCLK`` cycle after the bit. An event in the last
+status snapshot taken before ``HRESETn`` ends may set no IRQ_STATUS bit, since
+the register block cannot tell it from one that it saw before the reset. The
+counters are not affected.
 
 STATUS, TONES_IN, TONES_OUT and EVENTS are a snapshot that the compute domain
 sends continuously. A snapshot is at most 12 ``HCLK`` cycles old. While

@@ -1,0 +1,198 @@
+// Result merge
+
+module sqrd_merge #(
+    parameter int TILES = 8
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+
+    // tile result ports
+    input  logic [TILES-1:0]       res_valid,
+    input  logic [TILES-1:0]       res_last,
+    input  logic [TILES-1:0][127:0] res_data,
+    output logic [TILES-1:0]       res_ready,
+
+    // detector stream
+    output logic                   det_valid,
+    output logic                   det_last,
+    output logic [127:0]           det_data,
+    input  logic                   det_ready,
+
+    // credits and counters
+    output logic [TILES-1:0]       credit_return,
+    output logic [31:0]            tones_out
+);
+
+    logic [TILES-1:0] waiting;
+    logic [TILES-1:0] grant;
+    logic             granted;
+    logic [TILES-1:0] pick;
+    logic [TILES-1:0] grant_next;
+    logic             granted_next;
+    logic [TILES-1:0] taken;
+    logic             take;
+    logic             take_last;
+    logic [127:0]     selected_data;
+    logic             selected_last;
+    logic             merge_valid;
+    logic             merge_last;
+    logic [127:0]     merge_data;
+    logic             skid_valid;
+    logic             skid_last;
+    logic [127:0]     skid_data;
+    logic             pop;
+    logic             push;
+    logic [2:0]       held;
+    logic [2:0]       held_next;
+    logic             space;
+
+    // Words taken from the tiles at this edge
+    assign taken = res_valid & res_ready;
+    assign take = |taken;
+    assign take_last = |(taken & res_last);
+
+    // Note the tiles with a word waiting that is not being taken
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            waiting <= '0;
+        else
+            waiting <= res_valid & ~res_ready;
+    end
+
+    // Pick the next waiting tile after the last one granted
+    always_comb begin
+        pick = '0;
+        for (int offset = 1; offset <= TILES; offset++) begin
+            for (int tile = 0; tile < TILES; tile++) begin
+                if (grant[(tile + TILES - offset) % TILES] && waiting[tile] && pick == '0)
+                    pick[tile] = 1'b1;
+            end
+        end
+    end
+
+    // Hold the grant for a whole packet
+    always_comb begin
+        if (granted) begin
+            grant_next = grant;
+            granted_next = !take_last;
+        end else if (pick != '0) begin
+            grant_next = pick;
+            granted_next = 1'b1;
+        end else begin
+            grant_next = grant;
+            granted_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            grant <= {1'b1, {(TILES - 1){1'b0}}};
+            granted <= 1'b0;
+        end else begin
+            grant <= grant_next;
+            granted <= granted_next;
+        end
+    end
+
+    // Count the words held after this edge. Assume a word arrives whenever
+    // a ready is high, because res_valid arrives too late to be used.
+    assign pop = det_valid && det_ready;
+    assign held = 3'(merge_valid) + 3'(skid_valid) + 3'(det_valid);
+    assign held_next = held + 3'(|res_ready) - 3'(pop);
+    assign space = held_next <= 3'd2;
+
+    // Drop every ready on a last word so the next grant starts clean
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            res_ready <= '0;
+        else if (take_last)
+            res_ready <= '0;
+        else
+            res_ready <= (granted_next && space) ? grant_next : '0;
+    end
+
+    // Select the granted tile along the row
+    always_comb begin
+        selected_data = '0;
+        selected_last = 1'b0;
+        for (int tile = 0; tile < TILES; tile++) begin
+            selected_data = selected_data | (res_data[tile] & {128{grant[tile]}});
+            selected_last = selected_last | (res_last[tile] & grant[tile]);
+        end
+    end
+
+    // Merge register
+    assign push = merge_valid && (!skid_valid || !det_valid || pop);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            merge_valid <= 1'b0;
+        else
+            merge_valid <= take || (merge_valid && !push);
+    end
+
+    // A ready is high only when the merge register will be free
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            merge_last <= 1'b0;
+        else if (|res_ready)
+            merge_last <= selected_last;
+    end
+
+    always_ff @(posedge clk) begin
+        if (|res_ready)
+            merge_data <= selected_data;
+    end
+
+    // Two-entry output buffer, the head drives the detector stream
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            det_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            det_valid <= (det_valid && !pop) || skid_valid || push;
+            skid_valid <= (det_valid && !pop && (skid_valid || push)) || (skid_valid && push && pop);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            det_last <= 1'b0;
+        else if (!det_valid || pop)
+            det_last <= skid_valid ? skid_last : merge_last;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!det_valid || pop)
+            det_data <= skid_valid ? skid_data : merge_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            skid_last <= 1'b0;
+        else if (push && (skid_valid ? pop : det_valid && !pop))
+            skid_last <= merge_last;
+    end
+
+    always_ff @(posedge clk) begin
+        if (push && (skid_valid ? pop : det_valid && !pop))
+            skid_data <= merge_data;
+    end
+
+    // Return a credit for every last word taken
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            credit_return <= '0;
+        else
+            credit_return <= taken & res_last;
+    end
+
+    // Count packets sent
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            tones_out <= '0;
+        else if (pop && det_last)
+            tones_out <= tones_out + 32'd1;
+    end
+
+endmodule
