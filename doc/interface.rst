@@ -151,7 +151,8 @@ CTRL       [15:8]     TILE_MASK: tiles that receive tones; 0 is taken as 0xFF
 CTRL       [21:16]    NTONES_M1: tones per batch minus one
 STATUS     [0]        RESET: the compute domain is in reset or waits for its
                       register set
-STATUS     [1]        CFG_BUSY: a register set is on its way to the compute domain
+STATUS     [1]        CFG_BUSY: a register set is on its way to the compute domain,
+                      from the first read after a CTRL write
 STATUS     [2]        BUSY: a batch is in the SRAMs or a tone is in a tile
 TONES_IN   [31:0]     tones sent to tiles since ``rst_n``
 TONES_OUT  [31:0]     result packets sent on ``det_`` since ``rst_n``

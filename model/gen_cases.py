@@ -78,6 +78,12 @@ def directed(rng):
     y = random_y(rng, 2000)
     y[m.SYMBOLS - 1] = [(FULL, FULL)] * 4
     cases.append(("saturated_last_z", hadamard, y))
+
+    # negative saturation: rows in phase with a 45 degree pivot column
+    rotated = [[(signs[c][r] * quarter, signs[c][r] * quarter) for c in range(4)] for r in range(4)]
+    y = random_y(rng, 2000)
+    y[m.SYMBOLS - 1] = [(-32768, -32768)] * 4
+    cases.append(("saturated_negative", rotated, y))
     return cases
 
 

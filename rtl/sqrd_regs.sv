@@ -118,14 +118,15 @@ module sqrd_regs (
             irq <= |(irq_status & irq_enable);
     end
 
-    // Read data from the registers as they stand in the data phase
+    // Read data from the registers as they stand in the data phase. CFG_BUSY
+    // includes the cycle after a CTRL write, before the handshake has started.
     always_comb begin
         HRDATA = '0;
         if (data_phase && !data_write) begin
             case (data_address)
                 ADDRESS_ID:         HRDATA = ID_VALUE;
                 ADDRESS_CTRL:       HRDATA = {10'b0, ctrl_ntones_m1, ctrl_tile_mask, 7'b0, ctrl_enable};
-                ADDRESS_STATUS:     HRDATA = {29'b0, status_busy, config_busy, compute_waiting};
+                ADDRESS_STATUS:     HRDATA = {29'b0, status_busy, config_busy || ctrl_written, compute_waiting};
                 ADDRESS_TONES_IN:   HRDATA = status_tones_in;
                 ADDRESS_TONES_OUT:  HRDATA = status_tones_out;
                 ADDRESS_EVENTS:     HRDATA = {8'b0, status_frame_errors, status_batches};

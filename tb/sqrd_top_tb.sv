@@ -30,8 +30,9 @@ module sqrd_top_tb;
   // A snapshot is at most 12 HCLK cycles old, so counters are read after 20.
   localparam int SNAPSHOT_CYCLES = 20;
 
-  // Three synchronizer stages and one register stage, plus two cycles of margin.
-  localparam int RESET_GRACE = 6;
+  // The synchronized reset acts 3 clk cycles after rst_n falls. Counting
+  // falling edges adds one more, since rst_n can fall anywhere in a cycle.
+  localparam int RESET_GRACE = 4;
 
   // Inputs change away from the clock edges. Verilator lets a design's
   // flip-flops see a value that the bench assigns on the same edge.
