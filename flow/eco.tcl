@@ -1,0 +1,86 @@
+# Timing ECO on the routed database
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# time the routed wires from the route stage's extraction
+read_spef $::env(STAGE_SPEF)
+report_stage 5_3_routed
+
+set misses 0
+foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+        incr misses
+    }
+}
+if {!$misses} {
+    puts "eco: nothing to repair"
+    file copy -force $::env(STAGE_INPUT) $results/5_3_eco.odb
+    puts "eco: wrote $results/5_3_eco.odb"
+    exit
+}
+
+# note every cell and its master before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair on the extracted wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Lock every cell that the repair left alone, so that legalization moves only
+# new and resized cells and the routed neighbours stay where they are.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Drop the wires of every net on a changed cell, since their pins have moved.
+set rerouted 0
+foreach inst $changed {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental
+puts "eco: $rerouted nets to route again"
+global_connect
+
+detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+write_db $results/5_3_eco.odb
+puts "eco: wrote $results/5_3_eco.odb"
+
+# Time the result on fresh extraction, after the database is written,
+# because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 5_3_eco

@@ -1,0 +1,44 @@
+# Global routing and repair
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $results/reports
+file mkdir $reports
+
+# routing layers and the share of each layer kept back for the detailed router
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route, stopping on any overflow
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_routed
+
+# Repair on the routed wires. Each repair is followed by legalization and an
+# incremental route of the nets that it touched.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+write_db $results/5_1_grt.odb
+puts "global route: wrote $results/5_1_grt.odb"
