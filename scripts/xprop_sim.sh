@@ -1,17 +1,10 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of sqrd_top
-#
-# Icarus 13 cannot compile the writes into multi-dimensional arrays with a
-# variable index in sqrd_bnd, sqrd_npv and sqrd_ofmt. Yosys therefore reads
-# the RTL and writes it back as plain Verilog with its hierarchy kept. Its
-# if/else trees become ?: selects, which spread an unknown select more widely
-# than the RTL would, so a pass here is the stricter result.
-#
-# Usage: scripts/xprop_sim.sh [SOURCE_ROOT]
-# SOURCE_ROOT is a copy of the project to simulate instead of this one.
 
 set -u
 project=$(cd "$(dirname "$0")/.." && pwd)
+
+# An optional argument names a copy of the project to simulate instead
 source_root=$(cd "${1:-$project}" && pwd) || { echo "xprop: no folder ${1:-}"; exit 1; }
 out=${XPROP_OUT:-$project/build/xprop}
 timeout_s=${XPROP_TIMEOUT:-60}
@@ -42,7 +35,11 @@ for file in $files tb/sqrd_xprop_tb.sv tb/models/fakeram_256x128.v tb/models/ICG
   fi
 done
 
-# elaborate the RTL, with the SRAM and clock gate cells as black boxes
+# Icarus 13 cannot compile the variable-index writes into multi-dimensional
+# arrays in sqrd_bnd, sqrd_npv and sqrd_ofmt, so Yosys reads the RTL and
+# writes it back as plain Verilog with its hierarchy kept. Its if/else trees
+# become ?: selects, which spread an unknown select further than the RTL
+# would, so a pass here is the stricter result.
 echo "xprop: elaborating $(echo $files | wc -w) RTL files with Yosys"
 cat > "$out/elaborate.ys" << EOF
 read_verilog -sv -lib tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v

@@ -27,6 +27,15 @@ module sqrd_top_tb;
   localparam real CYCLES_PER_TONE_LIMIT = 40.0;
   localparam int FABRIC_RESET_CYCLES = 4;
 
+  // A second tone sent 344 cycles after the first into an idle tile 0 lands
+  // in slot 1 while the drain of slot 0 and the norm reads of slot 1 meet on
+  // one read port. Its packet then ends 421 cycles after its batch, and the
+  // first packet 405 cycles after its own, as the RTL stands. Tile n adds n
+  // chain hops. A change that slows this meeting fails here, and the figures
+  // must then be renewed on purpose.
+  localparam int STAGGER_GAP = 344;
+  localparam int STAGGER_LATENCY [2] = '{405, 421};
+
   // A snapshot is at most 12 HCLK cycles old, so counters are read after 20.
   localparam int SNAPSHOT_CYCLES = 20;
 
@@ -129,6 +138,8 @@ module sqrd_top_tb;
   int case_count = 0;
   int case_pointer = 0;
   int directed_cases [$];
+  int saturating_cases [$];
+  int clean_cases [$];
   bit random_cases = 1'b0;
   bit announce_cases = 1'b0;
 
@@ -247,7 +258,7 @@ module sqrd_top_tb;
     string order;
     string flags;
     logic [127:0] header;
-    string required [11];
+    string required [15];
 
     // check the files
     if (!file_exists("tests/cases/tones.hex")) fail("tests/cases/tones.hex is missing");
@@ -278,7 +289,11 @@ module sqrd_top_tb;
         if (header[32 + k] != (flags.getc(k) == "1"))
           fail($sformatf("index.txt flags of %s disagree with results.hex", name));
       case_name[number] = name;
-      if (name.len() < 7 || name.substr(0, 6) != "random_") directed_cases.push_back(number);
+      if (name.len() < 7 || name.substr(0, 6) != "random_") begin
+        directed_cases.push_back(number);
+        if (header[45:32] != '0) saturating_cases.push_back(number);
+        else clean_cases.push_back(number);
+      end
       lines++;
     end
     $fclose(file);
@@ -287,7 +302,8 @@ module sqrd_top_tb;
     // check the directed set
     required = '{"quadrants", "all_minus_one_minus_j", "h1_equals_h0", "h1_minus_h0", "zero_column",
                  "full_scale_column", "all_zero", "column3_least", "equal_norms", "saturated_r",
-                 "saturated_last_z"};
+                 "saturated_last_z", "saturated_negative", "saturated_negative_rows", "edge_negative_z",
+                 "saturated_partial_row"};
     foreach (required[r]) begin
       bit found = 1'b0;
       foreach (directed_cases[d])
@@ -296,7 +312,10 @@ module sqrd_top_tb;
           found = 1'b1;
       if (!found) fail($sformatf("directed case %s is missing from index.txt", required[r]));
     end
-    note($sformatf("loaded %0d tones, %0d of them directed", case_count, directed_cases.size()));
+    if (saturating_cases.size() == 0 || clean_cases.size() == 0)
+      fail("the directed cases need tones with and without saturation");
+    note($sformatf("loaded %0d tones, %0d of them directed, %0d of those saturating", case_count,
+                   directed_cases.size(), saturating_cases.size()));
   endtask
 
   function automatic int take_case();
@@ -957,8 +976,10 @@ module sqrd_top_tb;
 
   task automatic test_arithmetic();
     int tone_case [MAX_TONES];
+    int tile_sequence [$];
+    int places;
     int count;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 30000.0;
     count = directed_cases.size();
     configure(1'b1, 8'hFF, count);
 
@@ -981,6 +1002,26 @@ module sqrd_top_tb;
     send_batch(64, tone_case);
     wait_drain();
     ready_percent = 100;
+
+    // With det_ready high every tone takes the same number of cycles, so the
+    // tiles take the tones of a batch in turn and the two slots of a tile
+    // alternate. Each tile's share of the sequence holds every directed case
+    // twice, once at an even and once at an odd place, so every case passes
+    // through both slots of every tile.
+    start_phase("every directed case through both slots of every tile");
+    places = (2 * count + 1 + 7) / 8 * 8;
+    for (int place = 0; place < places; place++) begin
+      int second;
+      second = place - count - ((count % 2 == 0) ? 1 : 0);
+      if (place < count) tile_sequence.push_back(directed_cases[place]);
+      else if (second >= 0 && second < count) tile_sequence.push_back(directed_cases[second]);
+      else tile_sequence.push_back(take_case());
+    end
+    for (int batch = 0; batch < places / 8; batch++) begin
+      for (int t = 0; t < MAX_TONES; t++) tone_case[t] = tile_sequence[(batch * MAX_TONES + t) / 8];
+      send_batch(64, tone_case);
+    end
+    wait_drain();
     check_counters();
   endtask
 
@@ -1385,6 +1426,22 @@ module sqrd_top_tb;
     wait_irq(1'b1, "after a batch with BATCH enabled");
     write_and_check_irq(IRQ_STATUS_ADDRESS, 32'h1, 1'b1, 1'b0, "BATCH cleared");
 
+    // Each event must reach IRQ_STATUS alone, whatever its timing against the
+    // status handshake, so clear the bits after every batch.
+    start_phase("one event at a time at random times, each seen in IRQ_STATUS");
+    for (int b = 0; b < 24; b++) begin
+      bit framing;
+      framing = ($urandom_range(2) == 0);
+      repeat ($urandom_range(0, 50)) @(posedge clk);
+      if (framing) send(1, $urandom_range(0, 14));
+      else send(1);
+      repeat (SNAPSHOT_CYCLES) @(posedge HCLK);
+      check_register(IRQ_STATUS_ADDRESS, framing ? 32'h2 : 32'h1, $sformatf("IRQ_STATUS after event %0d", b));
+      ahb_write(IRQ_STATUS_ADDRESS, 32'h3);
+    end
+    wait_drain();
+    check_register(EVENTS_ADDRESS, events_value(), "EVENTS after single events");
+
     start_phase("good batches after the errors");
     configure(1'b1, 8'hFF, 16);
     ready_percent = 70;
@@ -1406,13 +1463,71 @@ module sqrd_top_tb;
     interval = packet_interval(0);
   endtask
 
+  // Send two tones to one idle tile, which places the first in slot 0 and
+  // the second in slot 1
+  task automatic slot_pair(input int first, input int second);
+    int tone_case [MAX_TONES];
+    foreach (tone_case[t]) tone_case[t] = 0;
+    tone_case[0] = first;
+    tone_case[1] = second;
+    send_batch(2, tone_case);
+    while (expected_case.num() > 0) @(posedge clk);
+    repeat (8) @(posedge clk);
+  endtask
+
+  // Send one tone to an idle tile and a second one a set number of cycles
+  // later, which lands in slot 1 while slot 0 is still busy. Report the
+  // cycles from each batch's last word to its packet's last word.
+  task automatic staggered_tones(input int first, input int second, input int gap, output int first_latency,
+                                 output int second_latency);
+    int tone_case [MAX_TONES];
+    longint unsigned first_sent;
+    longint unsigned second_sent;
+    foreach (tone_case[t]) tone_case[t] = 0;
+    packet_cycle.delete();
+    tone_case[0] = first;
+    send_batch(1, tone_case);
+    first_sent = cycle;
+    repeat (gap) @(posedge clk);
+    tone_case[0] = second;
+    send_batch(1, tone_case);
+    second_sent = cycle;
+    while (expected_case.num() > 0) @(posedge clk);
+    first_latency = int'(packet_cycle[0] - first_sent);
+    second_latency = int'(packet_cycle[1] - second_sent);
+    repeat (8) @(posedge clk);
+  endtask
+
   task automatic test_mask();
     real all_tiles;
     real one_tile;
     real interval;
     int begun;
-    watchdog_ns = 60000.0;
+    int first_latency;
+    int second_latency;
+    watchdog_ns = 80000.0;
     random_cases = 1'b1;
+
+    start_phase("each tile alone, a saturating tone beside a clean one in the other slot");
+    for (int tile = 0; tile < 8; tile++) begin
+      configure(1'b1, 8'(1 << tile), 2);
+      slot_pair(clean_cases[tile % clean_cases.size()], saturating_cases[tile % saturating_cases.size()]);
+      slot_pair(saturating_cases[(tile + 1) % saturating_cases.size()],
+                clean_cases[(tile + 3) % clean_cases.size()]);
+    end
+    note("saturation flags kept apart in both slots of every tile");
+
+    start_phase("each tile alone, a second tone while the first is in its last step");
+    for (int tile = 0; tile < 8; tile++) begin
+      configure(1'b1, 8'(1 << tile), 1);
+      staggered_tones(clean_cases[tile % clean_cases.size()], clean_cases[(tile + 1) % clean_cases.size()],
+                      STAGGER_GAP, first_latency, second_latency);
+      note($sformatf("tile %0d: packets end %0d and %0d cycles after their batches", tile, first_latency,
+                     second_latency));
+      if (first_latency > STAGGER_LATENCY[0] + tile || second_latency > STAGGER_LATENCY[1] + tile)
+        fail($sformatf("tile %0d is slower than %0d and %0d cycles", tile, STAGGER_LATENCY[0] + tile,
+                       STAGGER_LATENCY[1] + tile));
+    end
 
     start_phase("all tiles");
     timed_batch(8'hFF, 64, all_tiles);
