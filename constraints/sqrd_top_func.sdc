@@ -29,8 +29,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # port drivers and loads
-# The clock ports have no driving cell, to match the tile's views.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # budgets from the mean clock arrival
@@ -72,7 +71,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[5]}]
 
 # rst_n is asynchronous at the pin and enters a three-stage reset
 # synchronizer, so only its wire delay to the first stage is bounded, to one
-# compute period, and it has no hold check.
+# compute period, and it has no hold check. The zero input delay only gives
+# the path a start, which the bound then replaces.
+set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -8,6 +8,38 @@ set dbu [$block getDbUnitsPerMicron]
 # swap in scan flops for the top's own registers
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# Free the scan outputs that are still tied off. Placement stitches their
+# chains, and a buffer left between a tie and such a port would keep a tie
+# cell with no load.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {![string match scan_out* [$port getName]] || $net eq "NULL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set driver [$pin getInst]
+        if {[$pin isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            set tied [lsearch -glob [lmap load [$input getITerms] {[[$load getInst] getMaster] getName}] TIE*]
+            if {$tied >= 0} {
+                $port disconnect
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                puts "floorplan: [$port getName] freed for stitching"
+            }
+            break
+        }
+    }
+}
+
+# Give every constant load a tie cell of its own. Synthesis leaves one tie
+# of each kind, whose wires would span the die (HRESP missed its slew limit).
+foreach tie [list $::env(TIELO_CELL) $::env(TIEHI_CELL)] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 proc microns {value} {
     global dbu
     return [expr {double($value) / $dbu}]
@@ -95,7 +127,7 @@ source $platform/openRoad/make_tracks.tcl
 set index 0
 foreach tile $ordered {
     $tile setOrient R0
-    $tile setOrigin [dbu [expr {$tile_x + $index * $tile_pitch}]] [dbu $tile_y]
+    $tile setLocation [dbu [expr {$tile_x + $index * $tile_pitch}]] [dbu $tile_y]
     $tile setPlacementStatus FIRM
     incr index
 }
@@ -112,7 +144,7 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set x [snap [lindex $column_x $column] 0.054]
     set y [snap [expr {$tile_y + ($slot % 2) * ($sram_height + $sram_gap)}] 0.27]
     $sram setOrient [expr {$column % 2 ? "R0" : "MY"}]
-    $sram setOrigin [dbu $x] [dbu $y]
+    $sram setLocation [dbu $x] [dbu $y]
     $sram setPlacementStatus FIRM
     puts [format "floorplan: %s at %.3f %.3f %s" [$sram getName] $x $y [$sram getOrient]]
     incr slot

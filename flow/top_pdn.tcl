@@ -25,7 +25,7 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 
 # SRAMs: M4 supply stripes, crossed by M5 straps
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -orient {R0 MY}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

@@ -60,6 +60,8 @@ module sqrd_feed #(
     logic       final_word;
     logic       early_end;
     logic       write_half;
+    logic       batch_closed;
+    logic       frame_broken;
     logic [2:0] word_macro;
     logic [7:0] word_address;
 
@@ -136,18 +138,26 @@ module sqrd_feed #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_half <= 1'b0;
+            batch_closed <= 1'b0;
+            frame_broken <= 1'b0;
             batches <= '0;
             frame_errors <= '0;
             batch_event <= 1'b0;
             frame_event <= 1'b0;
         end else begin
-            batch_event <= accept && final_word;
-            frame_event <= accept && (early_end || (final_word && !est_last));
-            if (accept && final_word) begin
+            if (accept && final_word)
                 write_half <= !write_half;
+
+            // Count a cycle late, to keep est_valid off the carry chains. The
+            // events wait with the counts, so a snapshot never shows an event
+            // ahead of its count.
+            batch_closed <= accept && final_word;
+            frame_broken <= accept && (early_end || (final_word && !est_last));
+            batch_event <= batch_closed;
+            frame_event <= frame_broken;
+            if (batch_closed)
                 batches <= batches + 16'd1;
-            end
-            if (accept && (early_end || (final_word && !est_last)))
+            if (frame_broken)
                 frame_errors <= frame_errors + 8'd1;
         end
     end
@@ -245,6 +255,7 @@ module sqrd_feed #(
     logic                             pick_found;
     logic [2:0]                       pick;
     logic                             dispatch;
+    logic                             tone_sent;
     logic                             read_request;
     logic [3:0]                       read_word;
     logic [2:0]                       read_macro;
@@ -345,10 +356,18 @@ module sqrd_feed #(
         end
     end
 
+    // Count tones a cycle after dispatch, to keep the pick off the carry chain
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            tone_sent <= 1'b0;
+        else
+            tone_sent <= dispatch;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n)
             tones_in <= '0;
-        else if (dispatch)
+        else if (tone_sent)
             tones_in <= tones_in + 32'd1;
     end
 

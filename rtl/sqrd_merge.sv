@@ -32,8 +32,8 @@ module sqrd_merge #(
     logic [TILES-1:0] taken;
     logic             take;
     logic             take_last;
-    logic [127:0]     selected_data;
-    logic             selected_last;
+    logic [TILES-1:0][127:0] result_data;
+    logic [TILES-1:0] result_last;
     logic             merge_valid;
     logic             merge_last;
     logic [127:0]     merge_data;
@@ -45,6 +45,8 @@ module sqrd_merge #(
     logic [2:0]       held;
     logic [2:0]       held_next;
     logic             space;
+    logic             packet_sent;
+    logic             accepting;
 
     // Words taken from the tiles at this edge
     assign taken = res_valid & res_ready;
@@ -98,26 +100,51 @@ module sqrd_merge #(
     // a ready is high, because res_valid arrives too late to be used.
     assign pop = det_valid && det_ready;
     assign held = 3'(merge_valid) + 3'(skid_valid) + 3'(det_valid);
-    assign held_next = held + 3'(|res_ready) - 3'(pop);
+    assign held_next = held + 3'(accepting) - 3'(pop);
     assign space = held_next <= 3'd2;
 
-    // Drop every ready on a last word so the next grant starts clean
+    // Drop every ready on a last word so the next grant starts clean. A
+    // ready is only ever high on the granted tile, so while a grant is held
+    // each ready needs only its own tile's last word, and no res_last has to
+    // reach the far end of the row in the same cycle.
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             res_ready <= '0;
-        else if (take_last)
-            res_ready <= '0;
-        else
-            res_ready <= (granted_next && space) ? grant_next : '0;
+        end else begin
+            for (int tile = 0; tile < TILES; tile++) begin
+                res_ready[tile] <= space && (granted ? grant[tile] && !(taken[tile] && res_last[tile])
+                                                     : pick[tile]);
+            end
+        end
     end
 
-    // Select the granted tile along the row
-    always_comb begin
-        selected_data = '0;
-        selected_last = 1'b0;
-        for (int tile = 0; tile < TILES; tile++) begin
-            selected_data = selected_data | (res_data[tile] & {128{grant[tile]}});
-            selected_last = selected_last | (res_last[tile] & grant[tile]);
+    // Keep a copy of the OR of the readies for the merge's own logic, so
+    // that each ready flop drives only its tile's pin and select gates.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            accepting <= 1'b0;
+        else if (take_last)
+            accepting <= 1'b0;
+        else
+            accepting <= granted_next && space;
+    end
+
+    // Result registers, one beside each tile. While a ready is high all of
+    // them load, the ready tile's with its word and the rest with 0, so their
+    // OR is the merge register, which space has freed by then. The OR comes
+    // after the registers, so that no select has to reach a far tile and its
+    // data return within one cycle.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            result_last <= '0;
+        else if (accepting)
+            result_last <= res_last & res_ready;
+    end
+
+    always_ff @(posedge clk) begin
+        if (accepting) begin
+            for (int tile = 0; tile < TILES; tile++)
+                result_data[tile] <= res_ready[tile] ? res_data[tile] : '0;
         end
     end
 
@@ -131,18 +158,13 @@ module sqrd_merge #(
             merge_valid <= take || (merge_valid && !push);
     end
 
-    // A ready is high only when the merge register will be free
-    always_ff @(posedge clk) begin
-        if (!rst_n)
-            merge_last <= 1'b0;
-        else if (|res_ready)
-            merge_last <= selected_last;
+    always_comb begin
+        merge_data = '0;
+        for (int tile = 0; tile < TILES; tile++)
+            merge_data = merge_data | result_data[tile];
     end
 
-    always_ff @(posedge clk) begin
-        if (|res_ready)
-            merge_data <= selected_data;
-    end
+    assign merge_last = |result_last;
 
     // Two-entry output buffer, the head drives the detector stream
     always_ff @(posedge clk) begin
@@ -187,11 +209,19 @@ module sqrd_merge #(
             credit_return <= taken & res_last;
     end
 
-    // Count packets sent
+    // Count packets sent. The count lags the last word by a cycle, because
+    // det_ready arrives late and must not reach the 32-bit carry chain.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            packet_sent <= 1'b0;
+        else
+            packet_sent <= pop && det_last;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n)
             tones_out <= '0;
-        else if (pop && det_last)
+        else if (packet_sent)
             tones_out <= tones_out + 32'd1;
     end
 

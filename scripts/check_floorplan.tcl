@@ -5,7 +5,7 @@ set failures 0
 
 proc check {condition message} {
     global failures
-    if {$condition} {
+    if {[uplevel 1 [list expr $condition]]} {
         puts "check-floorplan: pass  $message"
     } else {
         puts "check-floorplan: FAIL  $message"
@@ -243,6 +243,49 @@ if {$level eq "sqrd_top"} {
         }
     }
     check {$crowding == 0} "no cell within the $::env(MACRO_HALO) um macro halo ($crowding found)"
+
+    # merge and register block in the strip north of the tiles
+    set row_top [[lindex $tiles 0] getBBox]
+    set row_top [$row_top yMax]
+    set strip 0
+    set south 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_(merge|regs)\.} [$inst getName]]} {
+            incr strip
+            if {[[$inst getBBox] yMin] < $row_top} {
+                incr south
+            }
+        }
+    }
+    check {$strip > 0 && $south == 0} "merge and register cells in the north strip ($south of $strip below it)"
+
+    # feeder beside its SRAMs
+    set feeder 0
+    set east 0
+    foreach inst [$block getInsts] {
+        if {[string match u_feed.* [$inst getName]]} {
+            incr feeder
+            if {[[$inst getBBox] xMax] > [$first_tile xMin]} {
+                incr east
+            }
+        }
+    }
+    check {$feeder > 0 && $east == 0} "feeder cells west of tile 0 ($east of $feeder east of it)"
+
+    # top cells against the core outside the macros
+    set free_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set free_area [expr {$free_area - $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    puts [format "check-floorplan: top cells %.1f um2 in %.1f um2 outside the macros, %.1f%%" \
+        $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
 
     # pins
     set misplaced 0

@@ -16,6 +16,34 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan chains, 40% each way in both modes
+[[timing.port]]
+name = ["scan_in"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0, 40]
+
+# functional ports in shift, at their functional shares of the shift period
+[[timing.port]]
+name = ["est_*", "det_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["H*", "irq"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# scan_mode bypasses the reset synchronizer in shift
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_pct = [0, 40]
+
 [files]
 synth = "build/sqrd_top/1_synth.v"
 odb = "build/sqrd_top/6_final.odb"
