@@ -17,9 +17,12 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads
-# The clock port has no driving cell, so that the timing views written from
-# this file do not add that cell's delay to every arc.
+# The clock port loses its driving cell while timing views are written, since
+# write_timing_model would add that cell's delay to every arc.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(TIMING_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 # budgets from the mean clock arrival

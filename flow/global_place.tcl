@@ -10,6 +10,14 @@ global_connect
 # chains follow the placement
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# timing before any repair
+source $::env(FLOW_DIR)/stage_report.tcl
+estimate_parasitics -placement
+report_stage 3_1_global
+puts [format "global place: ss setup WNS %.1f ps, TNS %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}]]
+
 # CI gate
 source $::env(FLOW_DIR)/gate.tcl
 

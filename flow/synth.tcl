@@ -16,17 +16,19 @@ foreach module [split [string trim $::env(BLACKBOXES)]] {
     lappend blackboxes --blackboxed-module $module
 }
 
-# elaborate
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$blackboxes {*}$::env(RTL_FILES)
+# Elaborate. SYNTH_KEEP_UNITS keeps the modules apart, for the cell count
+# of each unit only.
+set hierarchy {}
+set flatten -flatten
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+    set hierarchy --keep-hierarchy
+    set flatten {}
+}
+read_slang -D SYNTHESIS --ignore-assertions {*}$hierarchy --top $top {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# Coarse and fine generic synthesis, no mapping yet. SYNTH_KEEP_UNITS keeps
-# the modules apart, for the cell count of each unit only.
-set flatten -flatten
-if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
-    set flatten {}
-}
+# coarse and fine generic synthesis, no mapping yet
 synth -top $top {*}$flatten -noabc {*}$::env(SYNTH_ARGS)
 opt -purge
 tee -o $results/synth_generic.txt stat

@@ -37,15 +37,34 @@ name = ["rst_n"]
 modes = ["func"]
 input_pct = [0, 40]
 
-# scan chains
+# functional ports in shift, at their functional shares of the shift period
 [[timing.port]]
-name = ["scan_in"]
+name = ["chain_in_*", "rst_n"]
 modes = ["shift"]
 input_pct = [0, 40]
 
 [[timing.port]]
-name = ["scan_out"]
+name = ["chain_out_*"]
 modes = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["res_ready"]
+modes = ["shift"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = ["res_valid", "res_last", "res_data"]
+modes = ["shift"]
+output_pct = [0, 65]
+
+# scan chains, 40% each way in both modes
+[[timing.port]]
+name = ["scan_in"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_out"]
 output_pct = [0, 40]
 
 # drivers and loads of every port
