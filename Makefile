@@ -15,7 +15,8 @@ BUILD := build
 TILE := $(BUILD)/sqrd_tile
 TOP := $(BUILD)/sqrd_top
 
-.PHONY: all cases model-check cases-check bench tile-synth tile-floorplan tile-global tile-place tile-views \
+.PHONY: all cases model-check cases-check bench mutants ci-verify ci-flow tile-synth tile-floorplan tile-global tile-place tile-views \
+	tile-cts tile-route tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
 	top-synth top-floorplan top-global top-place early check-floorplan check-floorplan-top ci signoff FORCE
 all: tile-place
 
@@ -97,6 +98,13 @@ bench:
 	echo "bench: sqrd_top"
 	$(SIGNOFF) run signoff/sqrd_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-top-bench
 
+# benches and their mutants
+mutants:
+	@echo "mutants: sqrd_tile"
+	$(SIGNOFF) run signoff/sqrd_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-tile-mutants
+	echo "mutants: sqrd_top"
+	$(SIGNOFF) run signoff/sqrd_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-top-mutants
+
 # ---------------------------------------------------------------- tile
 
 TILE_ENV := DESIGN=sqrd_tile RESULTS=$(TILE) FLOW_SDC=constraints/sqrd_tile_func.sdc MACRO_LEFS= \
@@ -120,7 +128,7 @@ tile-synth: $(TILE)/1_synth.v
 # cells of each unit, from a synthesis that keeps the modules apart
 tile-units: | $(SS_LIBS)
 	env $(SYNTH_SETTINGS) DESIGN=sqrd_tile RTL_FILES="$(TILE_RTL)" SYNTH_LIBS="$(SS_LIBS)" YOSYS=$(YOSYS) \
-		scripts/unit_cells.sh $(TILE)/units $(TILE)/unit_cells.txt
+		FLAT_STAT=$(TILE)/synth_stat.txt scripts/unit_cells.sh $(TILE)/units $(TILE)/unit_cells.txt
 
 # floorplan: scan swap, outline, pins, taps, grid
 TILE_FLOORPLAN_SETTINGS := CORE_UTILIZATION=0.58 CORE_MARGIN=1.08 CHAIN_PIN_STEP=6 NORTH_PIN_STEP=8 \
@@ -146,22 +154,89 @@ $(TILE)/3_1_global.odb: $(TILE)/2_floorplan.odb $(TILE)/3_1_global.hash
 tile-global: $(TILE)/3_1_global.odb
 
 # repair and detailed placement
+TILE_PLACE_SETTINGS := SETUP_MARGIN=20
 $(TILE)/3_place.hash: FORCE
-	$(call stamp,flow/open.tcl flow/detail_place.tcl constraints/sqrd_tile_func.sdc,$(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/detail_place.tcl constraints/sqrd_tile_func.sdc,$(TILE_PLACE_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/3_place.odb: $(TILE)/3_1_global.odb $(TILE)/3_place.hash
-	$(call openroad_stage,$(TILE),3_place,detail_place.tcl,$<,$(TILE_ENV))
+	$(call openroad_stage,$(TILE),3_place,detail_place.tcl,$<,$(TILE_ENV) $(TILE_PLACE_SETTINGS))
 
 tile-place: $(TILE)/3_place.odb
 
-# Timing views and abstract for the top, from the latest tile database.
-# Each corner is written in a session of its own.
-TILE_VIEW_SOURCE ?= $(TILE)/3_place.odb
-$(TILE)/views.hash: FORCE
-	$(call stamp,flow/open.tcl flow/tile_views.tcl constraints/sqrd_tile_func.sdc,$(TILE_VIEW_SOURCE) $(COMMON_SETTINGS))
+# clock tree, then setup and hold repair at both corners
+TILE_CTS_SETTINGS := CLOCK_WIRE_LAYER=M5 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=0 \
+	SETUP_MARGIN=0 HOLD_MARGIN=10
+$(TILE)/4_cts.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_tile_func.sdc,$(TILE_CTS_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/sqrd_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE)/views.hash | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
-	$(call openroad_stage,$(TILE),views_$*,tile_views.tcl,$<,$(TILE_ENV) CORNERS=$*)
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE)/4_cts.hash
+	$(call openroad_stage,$(TILE),4_cts,cts.tcl,$<,$(TILE_ENV) $(TILE_CTS_SETTINGS))
+
+tile-cts: $(TILE)/4_cts.odb
+
+# global route with repair, then detailed route and its extraction
+TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25" ROUTE_ITERATIONS=64 \
+	SETUP_MARGIN=0 HOLD_MARGIN=10
+$(TILE)/5_1_grt.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(TILE)/5_1_grt.hash
+	$(call openroad_stage,$(TILE),5_1_grt,global_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS))
+
+$(TILE)/5_2_route.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/detail_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(TILE)/5_2_route.hash
+	$(call openroad_stage,$(TILE),5_2_route,detail_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS))
+
+$(TILE)/5_2_route.spef: $(TILE)/5_2_route.odb
+
+tile-route: $(TILE)/5_2_route.odb
+
+# timing repair on the extracted wires, if anything misses
+$(TILE)/5_3_eco.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_eco.hash
+	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) STAGE_SPEF=$(TILE)/5_2_route.spef)
+
+tile-eco: $(TILE)/5_3_eco.odb
+
+# fill, final database, DEF, netlist and SPEF
+FILL_SETTINGS := FILL_CELLS="FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"
+$(TILE)/6_final.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_tile_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/6_final.odb: $(TILE)/5_3_eco.odb $(TILE)/6_final.hash
+	$(call openroad_stage,$(TILE),6_final,final.tcl,$<,$(TILE_ENV) $(FILL_SETTINGS))
+
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
+
+tile-final: $(TILE)/6_final.odb
+
+# GDS from the DEF and the kit's cell layouts, merged in build/ only
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(TILE)/6_final.gds: $(TILE)/6_final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --design sqrd_tile --tech $(GDS_TECH) --lef $(TECH_LEF) $(CELL_LEFS) \
+		--gds $(CELL_GDS) --out $@ > $(TILE)/logs/6_gds.log
+	tail -1 $(TILE)/logs/6_gds.log
+
+tile-gds: $(TILE)/6_final.gds
+
+# Timing views and abstract for the top, from the final tile and its
+# extracted wires. Each corner is written in a session of its own. An early
+# top can use a placed tile with TILE_VIEW_SOURCE=$(TILE)/3_place.odb and an
+# empty TILE_VIEW_SPEF, which estimates the wires instead.
+TILE_VIEW_SOURCE ?= $(TILE)/3_place.odb
+TILE_VIEW_SPEF ?=
+$(TILE)/views.hash: FORCE
+	$(call stamp,flow/open.tcl flow/tile_views.tcl constraints/sqrd_tile_func.sdc,$(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(COMMON_SETTINGS))
+
+$(TILE)/sqrd_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE)/views.hash | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
+	$(call openroad_stage,$(TILE),views_$*,tile_views.tcl,$<,$(TILE_ENV) CORNERS=$* TIMING_VIEWS=1 VIEW_SPEF=$(TILE_VIEW_SPEF))
 
 $(TILE)/sqrd_tile.lef: $(TILE)/sqrd_tile_ss.lib
 
@@ -198,7 +273,7 @@ top-synth: $(TOP)/1_synth.v
 
 # floorplan: scan swap, tiles and SRAMs, pins, taps, grid
 TOP_FLOORPLAN_SETTINGS := CORE_MARGIN=2.16 TILE_CHANNEL=2.0 FEED_CHANNEL=30 \
-	PAIR_GAP=4.32 SRAM_GAP=4.32 NORTH_STRIP=35 MACRO_HALO=2.16 PIN_STEP=4
+	PAIR_GAP=2.16 SRAM_GAP=2.16 NORTH_STRIP=35 MACRO_HALO=2.16 PIN_STEP=4
 $(TOP)/2_floorplan.hash: FORCE
 	$(call stamp,flow/open.tcl flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/pin_rows.tcl flow/top_pdn.tcl \
 		constraints/sqrd_top_func.sdc,$(TOP_FLOORPLAN_SETTINGS) $(COMMON_SETTINGS))
@@ -211,7 +286,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 # global placement, scan stitching and the gate
 TOP_GLOBAL_SETTINGS := PLACE_DENSITY=0.60 SCAN_CHAINS=6 SCAN_DOMAINS="4 clk 5 HCLK"
 $(TOP)/3_1_global.hash: FORCE
-	$(call stamp,flow/open.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/gate.tcl \
+	$(call stamp,flow/open.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/stage_report.tcl flow/gate.tcl \
 		constraints/sqrd_top_func.sdc,$(TOP_GLOBAL_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/3_1_global.odb: $(TOP)/2_floorplan.odb $(TOP)/3_1_global.hash
@@ -219,14 +294,85 @@ $(TOP)/3_1_global.odb: $(TOP)/2_floorplan.odb $(TOP)/3_1_global.hash
 
 top-global: $(TOP)/3_1_global.odb
 
-# repair and detailed placement
+# Repair and detailed placement. Setup is repaired with a margin, which the
+# clock tree's skew and the routed wires will take.
+TOP_PLACE_SETTINGS := SETUP_MARGIN=50
 $(TOP)/3_place.hash: FORCE
-	$(call stamp,flow/open.tcl flow/detail_place.tcl constraints/sqrd_top_func.sdc,$(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/detail_place.tcl flow/stage_report.tcl constraints/sqrd_top_func.sdc,$(TOP_PLACE_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(TOP)/3_place.hash
-	$(call openroad_stage,$(TOP),3_place,detail_place.tcl,$<,$(TOP_ENV))
+	$(call openroad_stage,$(TOP),3_place,detail_place.tcl,$<,$(TOP_ENV) $(TOP_PLACE_SETTINGS))
 
 top-place: $(TOP)/3_place.odb
+
+# Picture of the placed top. flow/picture.tcl draws any database, for
+# example PICTURE_DB=build/sqrd_tile/3_place.odb for the tile.
+$(TOP)/3_place.png: $(TOP)/3_place.odb flow/picture.tcl
+	@PICTURE_DB=$< PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl | grep "^picture:"
+
+top-picture: $(TOP)/3_place.png
+
+# Clock tree: tiles on the macro tree, the SRAMs hung on the register tree
+# two stages early, then setup and hold repair at both corners.
+TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M6 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=2 \
+	SETUP_MARGIN=0 HOLD_MARGIN=10
+$(TOP)/4_cts.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.hash $(TILE_VIEWS)
+	$(call openroad_stage,$(TOP),4_cts,cts.tcl,$<,$(TOP_ENV) $(TOP_CTS_SETTINGS))
+
+top-cts: $(TOP)/4_cts.odb
+
+# global route with repair, then detailed route and its extraction
+TOP_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25" ROUTE_ITERATIONS=64 \
+	SETUP_MARGIN=0 HOLD_MARGIN=10
+$(TOP)/5_1_grt.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/5_1_grt.hash
+	$(call openroad_stage,$(TOP),5_1_grt,global_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS))
+
+$(TOP)/5_2_route.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/detail_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/5_2_route.hash
+	$(call openroad_stage,$(TOP),5_2_route,detail_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS))
+
+$(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb
+
+top-route: $(TOP)/5_2_route.odb
+
+# timing repair on the extracted wires, if anything misses
+$(TOP)/5_3_eco.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.hash
+	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) STAGE_SPEF=$(TOP)/5_2_route.spef)
+
+top-eco: $(TOP)/5_3_eco.odb
+
+# fill, final database, DEF, netlist and SPEF
+$(TOP)/6_final.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(TOP)/6_final.hash
+	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+top-final: $(TOP)/6_final.odb
+
+# GDS with the tile's own GDS in each tile. The SRAMs have no layout in the
+# kit and stay empty.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --design sqrd_top --tech $(GDS_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(TILE)/sqrd_tile.lef $(RAM_LEF) --gds $(CELL_GDS) \
+		--block sqrd_tile=$(TILE)/6_final.gds --allow-empty 'fakeram_256x128' --out $@ > $(TOP)/logs/6_gds.log
+	tail -1 $(TOP)/logs/6_gds.log
+
+top-gds: $(TOP)/6_final.gds
 
 # ---------------------------------------------------------------- checks
 
@@ -254,19 +400,32 @@ check-floorplan-top: $(PLACED_TOP)
 	env $(TOP_ENV) $(TOP_FLOORPLAN_SETTINGS) $(TOP_GLOBAL_SETTINGS) LEVEL=sqrd_top \
 		PLACED_DB=$(PLACED_TOP) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl | grep "^check-floorplan:"
 
-# what CI runs: benches, the tile through global placement with its gate,
-# early checks at both levels and the floorplan check
-ci:
-	@$(MAKE) --no-print-directory model-check cases-check
-	$(MAKE) --no-print-directory bench
+# what CI runs: the model and case checks, both benches with their mutants,
+# and beside them the tile through global placement with its gate, early
+# checks at both levels and the floorplan check
+VERIFY_THREADS ?= 6
+ci-verify: model-check cases-check
+	$(MAKE) --no-print-directory mutants THREADS=$(VERIFY_THREADS)
+
+ci-flow:
 	$(MAKE) --no-print-directory tile-global top-synth
 	$(MAKE) --no-print-directory early TILE_EARLY=$(TILE)/3_1_global.odb TOP_EARLY=$(TOP)/1_synth.v
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(TILE)/3_1_global.odb
 
-# The whole flow to GDS at both levels, then sign-off. The flow stops at
-# placement so far, so this target fails.
-signoff:
-	@echo "signoff: clock tree, routing and the final views are not in the flow yet"
-	exit 1
+ci:
+	@$(MAKE) --no-print-directory -j2 --output-sync=line ci-verify ci-flow
+	echo "ci: pass"
+
+# The whole flow to GDS at both levels, then sign-off of the tile and of the
+# top. Both runs go ahead whatever the first one gives, and the target fails
+# if either fails. The top's check of levels reads the tile's run from its
+# default folder.
+signoff: $(TILE)/6_final.gds $(TOP)/6_final.gds
+	@status=0
+	echo "signoff: sqrd_tile"
+	$(SIGNOFF) run signoff/sqrd_tile.toml -j $(THREADS) || status=1
+	echo "signoff: sqrd_top"
+	$(SIGNOFF) run signoff/sqrd_top.toml -j $(THREADS) || status=1
+	exit $$status
 
 FORCE:

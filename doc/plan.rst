@@ -12,7 +12,8 @@ eight SRAMs, the result merge and an AHB-Lite register block on a 245.76 MHz
 fabric clock.
 
 What you see at the ports and registers is in :doc:`interface`. The tile's
-micro-architecture is in :doc:`tile` and the top's in :doc:`top`.
+units are described in section Tile below, and the top's micro-architecture
+in :doc:`top`.
 
 Data flow
 ---------
@@ -181,8 +182,27 @@ and drain, is about 450 cycles, so one tone in flight cannot retire a tone
 every 320 cycles and two tones in flight can. The block needs one tone every
 40 cycles, which is 320 cycles for each of the eight tiles.
 
-The tile's measured cell count and the choice of ``TONES`` are recorded in the
-run records.
+Size
+~~~~
+
+The tile was first estimated at about 26,000 cells. The synthesized tile is
+far larger at every value of ``TONES``, because the working register file
+alone holds 2,560 flip-flops for each tone, so the measured figures below
+replace the estimate. The planned size in the sign-off limits is 52,000 cells.
+
+=========  ======  ===================  ==========  ===============
+``TONES``  Cells   Area (um\ :sup:`2`)  Flip-flops  Cycles per tone
+=========  ======  ===================  ==========  ===============
+1          45,217  6,514                8,526       399.0
+2          57,397  8,428                11,767      225.3
+3          67,077  10,102               15,009      178.7
+=========  ======  ===================  ==========  ===============
+
+Cells and area are of the synthesized netlist before the scan swap, and cycles
+per tone are the steady state of the tile unit bench. One tone in flight
+misses the limit of 320 cycles per tone, so ``TONES`` is 2, the smallest value
+that meets it and the one nearest the estimate. The run records give the
+commands.
 
 Top
 ---
@@ -286,8 +306,9 @@ Floorplan
 
 The tile is a rectangle twice as tall as wide at 58% starting utilization of
 the synthesized scan netlist. For a cell area A the core is A / 0.58, its width
-is the square root of A / 1.16 and its height twice that. At the plan's 6,500
-um\ :sup:`2` that is about 75 um by 150 um. The chain enters at mid-height on
+is the square root of A / 1.16 and its height twice that, plus the core
+margin. The scan netlist has 9,286 um\ :sup:`2` of cells, which gives a die of
+91.26 um by 182.52 um. The chain enters at mid-height on
 the west edge on M4 and leaves at the same offsets on the east edge. The
 register file sits in the middle, the rotation and boundary units below it,
 and the formatter with the result registers along the north edge beside the

@@ -17,6 +17,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Drive every clock gate with CLOCK_GATE_CELL. Synthesis leaves the smallest
+# gate on up to 40 flops, whose late and slow edge the tree builder neither
+# resizes nor balances.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set gates 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && $name ne $::env(CLOCK_GATE_CELL)} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "cts: $gates clock gates resized to $::env(CLOCK_GATE_CELL)"
+
 # estimate clock wires on the layer that carries the trunks
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
@@ -27,55 +41,71 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 puts "cts: [llength [$block getInsts]] instances after the tree"
 
-# Hang each SRAM clock pin on the net that clocks its nearest register,
-# moved up the tree by CTS_SRAM_LEAD buffers, so that the SRAM is clocked
-# early and its 50 ps hold comes out of the skew rather than out of hold
-# buffers on every input.
-proc clock_driver_net {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            set input [[$pin getInst] findITerm A]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                return [$input getNet]
-            }
-        }
-    }
-    return ""
+# Hang each SRAM clock pin on the ungated register tree, CTS_SRAM_LEAD
+# buffers above the leaf net nearest to it, so that the SRAM is clocked early
+# and its 50 ps hold comes out of the skew rather than out of hold buffers on
+# every input.
+proc pin_key {pin} {
+    return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 set register_clocks {}
-if {[llength $srams]} {
-    foreach sink [all_registers -clock_pins] {
-        set sink [sta::sta_to_db_pin $sink]
-        if {![[[$sink getInst] getMaster] isBlock]} {
-            lappend register_clocks $sink
-        }
-    }
+foreach sink [all_registers -clock_pins] {
+    dict set register_clocks [pin_key [sta::sta_to_db_pin $sink]] 1
 }
 foreach entry $srams {
     lassign $entry sram root
-    set pin [$sram findITerm clk]
-    set x [[$sram getBBox] xMin]
-    set y [expr {([[$sram getBBox] yMin] + [[$sram getBBox] yMax]) / 2}]
+
+    # walk the buffers down from the clock root, noting each net's parent
+    # and the registers that it clocks
+    set parent [dict create [$root getName] ""]
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            if {[dict exists $register_clocks [pin_key $pin]]} {
+                dict lappend leaves [$net getName] $inst
+            } elseif {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        dict set parent [[$output getNet] getName] [$net getName]
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+
+    # nearest leaf by its closest register
+    set box [$sram getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance inf
-    foreach sink $register_clocks {
-        set box [[$sink getInst] getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $sink
+    dict for {name registers} $leaves {
+        foreach inst $registers {
+            set place [$inst getBBox]
+            set distance [expr {abs([$place xMin] - $x) + abs([$place yMin] - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $name
+            }
         }
     }
-    set net [$best getNet]
-    for {set level 0} {$level < $::env(CTS_SRAM_LEAD)} {incr level} {
-        set up [clock_driver_net $net]
-        if {$up eq ""} {
-            break
-        }
-        set net $up
+    if {$best eq ""} {
+        error "cts: no ungated register tree found for [$sram getName]"
     }
-    $pin connect $net
-    puts "cts: [$sram getName] clocked from [$net getName], $level stages above [[$best getInst] getName]"
+
+    set net $best
+    for {set level 0} {$level < $::env(CTS_SRAM_LEAD) && [dict get $parent $net] ne ""} {incr level} {
+        set net [dict get $parent $net]
+    }
+    [$sram findITerm clk] connect [$block findNet $net]
+    puts "cts: [$sram getName] clocked from $net, $level stages above leaf $best"
 }
 
 # legalize the tree buffers
@@ -87,10 +117,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_stage 4_tree
+report_stage 4_tree "tree"
 
-# repair slew and setup, then hold at both corners
+# Lift the case analysis on the scan enables while repairing slew, because
+# repair_design skips a net held constant and these nets reach every flop.
+foreach port {scan_en scan_mode} {
+    if {[llength [get_ports -quiet $port]]} {
+        unset_case_analysis [get_ports $port]
+    }
+}
 repair_design
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -98,7 +138,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_stage 4_cts
+report_stage 4_cts "cts"
 
 write_db $results/4_cts.odb
 puts "cts: wrote $results/4_cts.odb"

@@ -9,8 +9,8 @@ set reports $results/reports
 file mkdir $reports
 
 # route inside the global guides
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $results/maze.log \
-    -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
 
 # count what the router left
@@ -42,4 +42,4 @@ puts "route: wrote $results/5_2_route.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_2_route.spef
-report_stage 5_2_route
+report_stage 5_2_route "route"

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # time the routed wires from the route stage's extraction
 read_spef $::env(STAGE_SPEF)
-report_stage 5_3_routed
+report_stage 5_3_routed "routed"
 
 set misses 0
 foreach corner $corners {
@@ -31,8 +31,18 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted wires
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+# Lift the case analysis on the scan enables while repairing slew, because
+# repair_design skips a net held constant and these nets reach every flop.
+foreach port {scan_en scan_mode} {
+    if {[llength [get_ports -quiet $port]]} {
+        unset_case_analysis [get_ports $port]
+    }
+}
 repair_design
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -73,7 +83,6 @@ puts "eco: $rerouted nets to route again"
 global_connect
 
 detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 write_db $results/5_3_eco.odb
@@ -83,4 +92,4 @@ puts "eco: wrote $results/5_3_eco.odb"
 # because extraction drops the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 5_3_eco
+report_stage 5_3_eco "eco"

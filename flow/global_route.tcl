@@ -19,11 +19,21 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage 5_1_routed
+report_stage 5_1_routed "global route"
 
 # Repair on the routed wires. Each repair is followed by legalization and an
 # incremental route of the nets that it touched.
+
+# Lift the case analysis on the scan enables while repairing slew, because
+# repair_design skips a net held constant and these nets reach every flop.
+foreach port {scan_en scan_mode} {
+    if {[llength [get_ports -quiet $port]]} {
+        unset_case_analysis [get_ports $port]
+    }
+}
 repair_design
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
@@ -38,7 +48,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-report_stage 5_1_grt
+report_stage 5_1_grt "repaired"
 
 write_db $results/5_1_grt.odb
 puts "global route: wrote $results/5_1_grt.odb"

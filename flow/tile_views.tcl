@@ -1,12 +1,18 @@
 # Tile views for the top level
 
 # One corner a session, since a session with several gives every view the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. A routed tile is timed through its built
+# tree, so the constraints are read with the tree in place.
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 source $::env(FLOW_DIR)/open.tcl
 set corner [lindex $corners 0]
 
 # parasitics: extracted once routed, else estimated from the placement
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+if {$routed} {
+    set_propagated_clock [all_clocks]
     read_spef $::env(VIEW_SPEF)
 } else {
     estimate_parasitics -placement

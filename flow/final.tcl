@@ -1,0 +1,43 @@
+# Fill, final database, netlist and parasitics
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Fill the gaps with filler cells only. Decap cells carry first-metal shapes
+# that can break spacing to wires that are already routed.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fillers
+    }
+}
+puts "final: $fillers filler cells"
+
+# Write the database and the DEF before extraction, because extraction drops
+# the router's patches.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $results/6_final.v
+puts "final: wrote $results/6_final.odb, 6_final.def and 6_final.v"
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+puts "final: wrote $results/6_final.spef"
+
+report_stage 6_final "final"
