@@ -391,7 +391,9 @@ check-floorplan: $(PLACED) $(TILE)/2_floorplan.odb
 	@echo "check-floorplan: sqrd_tile on $(PLACED)"
 	env $(TILE_ENV) $(TILE_FLOORPLAN_SETTINGS) $(TILE_GLOBAL_SETTINGS) LEVEL=sqrd_tile \
 		FLOORPLAN_DB=$(TILE)/2_floorplan.odb PLACED_DB=$(PLACED) \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl | grep "^check-floorplan:"
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TILE)/logs/check_floorplan.log 2>&1 \
+		|| { grep "^check-floorplan:" $(TILE)/logs/check_floorplan.log; tail -5 $(TILE)/logs/check_floorplan.log; exit 1; }
+	grep "^check-floorplan:" $(TILE)/logs/check_floorplan.log
 
 # the same targets on the placed top
 PLACED_TOP ?= $(TOP)/3_place.odb
@@ -401,16 +403,16 @@ check-floorplan-top: $(PLACED_TOP)
 		PLACED_DB=$(PLACED_TOP) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl | grep "^check-floorplan:"
 
 # what CI runs: the model and case checks, both benches with their mutants,
-# and beside them the tile through global placement with its gate, early
+# and beside them the tile through detailed placement with its gate, early
 # checks at both levels and the floorplan check
 VERIFY_THREADS ?= 6
 ci-verify: model-check cases-check
 	$(MAKE) --no-print-directory mutants THREADS=$(VERIFY_THREADS)
 
 ci-flow:
-	$(MAKE) --no-print-directory tile-global top-synth
-	$(MAKE) --no-print-directory early TILE_EARLY=$(TILE)/3_1_global.odb TOP_EARLY=$(TOP)/1_synth.v
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(TILE)/3_1_global.odb
+	$(MAKE) --no-print-directory tile-place top-synth
+	$(MAKE) --no-print-directory early TILE_EARLY=$(TILE)/3_place.odb TOP_EARLY=$(TOP)/1_synth.v
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(TILE)/3_place.odb
 
 ci:
 	@$(MAKE) --no-print-directory -j2 --output-sync=line ci-verify ci-flow
