@@ -15,7 +15,7 @@ BUILD := build
 TILE := $(BUILD)/sqrd_tile
 TOP := $(BUILD)/sqrd_top
 
-.PHONY: all cases model-check cases-check bench mutants ci-verify ci-flow tile-synth tile-floorplan tile-global tile-place tile-views \
+.PHONY: all cases model-check cases-check bench mutants ci-verify ci-flow tile-units tile-synth tile-floorplan tile-global tile-place tile-views \
 	tile-cts tile-route tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
 	top-synth top-floorplan top-global top-place early check-floorplan check-floorplan-top ci signoff FORCE
 all: tile-place

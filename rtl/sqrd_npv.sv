@@ -86,38 +86,24 @@ module sqrd_npv #(
   logic                 ready_last;
   logic [33:0]          ready_norm;
   logic [34:0]          difference;
-  logic [33:0]          next_norm;
 
   assign ready_valid  = square_valid[1];
   assign ready_slot   = square_slot[1];
   assign ready_column = square_column[1];
   assign ready_mode   = square_mode[1];
   assign ready_last   = square_last[1];
+  assign ready_norm   = norm[ready_slot][ready_column];
   assign difference   = {1'b0, ready_norm} - {1'b0, square};
 
   // Accumulate, or subtract and clamp at zero
-  always_comb begin
-    case (ready_mode)
-      MODE_FIRST: next_norm = square;
-      MODE_ADD:   next_norm = ready_norm + square;
-      default:    next_norm = difference[34] ? '0 : difference[33:0];
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (ready_valid) begin
-      norm[ready_slot][ready_column] <= next_norm;
+      case (ready_mode)
+        MODE_FIRST: norm[ready_slot][ready_column] <= square;
+        MODE_ADD:   norm[ready_slot][ready_column] <= ready_norm + square;
+        default:    norm[ready_slot][ready_column] <= difference[34] ? '0 : difference[33:0];
+      endcase
     end
-  end
-
-  // Read the norm one cycle early, so that no read mux sits ahead of the
-  // adder. A norm written in that cycle is taken from the adder instead.
-  logic read_bypass;
-
-  assign read_bypass = ready_valid && (ready_slot == square_slot[0]) && (ready_column == square_column[0]);
-
-  always_ff @(posedge clk) begin
-    ready_norm <= read_bypass ? next_norm : norm[square_slot[0]][square_column[0]];
   end
 
   // Request a compare after the last square of a step
