@@ -166,7 +166,7 @@ tile-place: $(TILE)/3_place.odb
 # clock tree, then setup and hold repair at both corners
 TILE_CTS_SETTINGS := CLOCK_WIRE_LAYER=M5 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=0 \
-	SETUP_MARGIN=0 HOLD_MARGIN=10
+	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10
 $(TILE)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_tile_func.sdc,$(TILE_CTS_SETTINGS) $(COMMON_SETTINGS))
 
@@ -219,7 +219,10 @@ tile-final: $(TILE)/6_final.odb
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-$(TILE)/6_final.gds: $(TILE)/6_final.def flow/gds.py
+$(TILE)/6_gds.hash: FORCE
+	$(call stamp,flow/gds.py,$(CELL_GDS) $(GDS_TECH))
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/6_gds.hash
 	$(PYTHON) flow/gds.py --def $< --design sqrd_tile --tech $(GDS_TECH) --lef $(TECH_LEF) $(CELL_LEFS) \
 		--gds $(CELL_GDS) --out $@ > $(TILE)/logs/6_gds.log
 	tail -1 $(TILE)/logs/6_gds.log
@@ -273,7 +276,8 @@ top-synth: $(TOP)/1_synth.v
 
 # floorplan: scan swap, tiles and SRAMs, pins, taps, grid
 TOP_FLOORPLAN_SETTINGS := CORE_MARGIN=2.16 TILE_CHANNEL=2.0 FEED_CHANNEL=30 \
-	PAIR_GAP=2.16 SRAM_GAP=2.16 NORTH_STRIP=35 MACRO_HALO=2.16 PIN_STEP=4
+	PAIR_GAP=2.16 SRAM_GAP=2.16 NORTH_STRIP=35 MACRO_HALO=2.16 PIN_STEP=4 \
+	RESULT_REGION_WIDTH=80 RESULT_REGION_HEIGHT=25
 $(TOP)/2_floorplan.hash: FORCE
 	$(call stamp,flow/open.tcl flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/pin_rows.tcl flow/top_pdn.tcl \
 		constraints/sqrd_top_func.sdc,$(TOP_FLOORPLAN_SETTINGS) $(COMMON_SETTINGS))
@@ -313,10 +317,10 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/picture.tcl
 top-picture: $(TOP)/3_place.png
 
 # Clock tree: tiles on the macro tree, the SRAMs hung on the register tree
-# two stages early, then setup and hold repair at both corners.
+# one stage above the leaves, then setup and hold repair at both corners.
 TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M6 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=2 \
-	SETUP_MARGIN=0 HOLD_MARGIN=10
+	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=1 \
+	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10
 $(TOP)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
 
@@ -366,7 +370,10 @@ top-final: $(TOP)/6_final.odb
 
 # GDS with the tile's own GDS in each tile. The SRAMs have no layout in the
 # kit and stay empty.
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds flow/gds.py
+$(TOP)/6_gds.hash: FORCE
+	$(call stamp,flow/gds.py,$(CELL_GDS) $(GDS_TECH))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(TOP)/6_gds.hash
 	$(PYTHON) flow/gds.py --def $< --design sqrd_top --tech $(GDS_TECH) \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(TILE)/sqrd_tile.lef $(RAM_LEF) --gds $(CELL_GDS) \
 		--block sqrd_tile=$(TILE)/6_final.gds --allow-empty 'fakeram_256x128' --out $@ > $(TOP)/logs/6_gds.log
@@ -401,6 +408,73 @@ check-floorplan-top: $(PLACED_TOP)
 	@echo "check-floorplan: sqrd_top on $(PLACED_TOP)"
 	env $(TOP_ENV) $(TOP_FLOORPLAN_SETTINGS) $(TOP_GLOBAL_SETTINGS) LEVEL=sqrd_top \
 		PLACED_DB=$(PLACED_TOP) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl | grep "^check-floorplan:"
+
+# ---------------------------------------------------------------- own checks
+
+# Checks of the targets that sign-off does not measure, on the final views by
+# default. Each can be pointed at a later or earlier database, netlist or
+# SPEF through its variable.
+OWN := $(BUILD)/own-checks
+CHECK_TILE_LEF ?= $(TILE)/sqrd_tile.lef
+CHECK_TILE_FLOORPLAN ?= $(TILE)/2_floorplan.odb
+CHECK_TILE_DB ?= $(TILE)/6_final.odb
+CHECK_TOP_DB ?= $(TOP)/6_final.odb
+CHECK_TILE_NETLIST ?= $(TILE)/6_final.v
+CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
+CHECK_TILE_SPEF ?= $(TILE)/6_final.spef
+CHECK_TOP_SPEF ?= $(TOP)/6_final.spef
+CHECK_TILE_VIEWS ?= $(TILE)
+CHECK_ENV := TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	TILE_SPEF=$(CHECK_TILE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) TILE_VIEWS=$(CHECK_TILE_VIEWS) RAM_LIB=$(RAM_LIB) \
+	SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" FLOW_HOME=$(FLOW_HOME) JOBS=$(THREADS)
+OWN_CHECKS := check-tile-pins check-utilization check-slvt check-clock-tree check-scan-shift check-flat-timing
+.PHONY: own-checks $(OWN_CHECKS)
+
+# chain pins of the tile abstract, west against east
+check-tile-pins: $(CHECK_TILE_LEF)
+	$(PYTHON) scripts/check_tile_pins.py $(CHECK_TILE_LEF)
+
+# starting and final utilization
+check-utilization: $(CHECK_TILE_FLOORPLAN) $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+	env TILE_FLOORPLAN_DB=$(CHECK_TILE_FLOORPLAN) TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_utilization.tcl | grep "^utilization:"
+
+# SLVT share at each level and over the whole design
+check-slvt: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+	env $(CHECK_ENV) $(PYTHON) scripts/check_slvt.py
+
+# clock insertion and skew in the tile, through the hierarchy and to the tiles
+CHECK_VIEWS := $(foreach corner,ss tt ff,$(CHECK_TILE_VIEWS)/sqrd_tile_$(corner).lib)
+check-clock-tree: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(CHECK_VIEWS) | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
+	env $(CHECK_ENV) scripts/check_clock_tree.sh $(OWN)/clock-tree
+
+# Scan shift through every chain of the tile and of the top, both runs at
+# once. SCAN_TILES=netlist simulates the top with its tile netlists.
+check-scan-shift: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+	@status=0
+	mkdir -p $(OWN)
+	env $(CHECK_ENV) $(PYTHON) scripts/scan_shift.py sqrd_tile --work $(OWN)/scan-tile > $(OWN)/scan-tile.log 2>&1 &
+	tile=$$!
+	env $(CHECK_ENV) $(PYTHON) scripts/scan_shift.py sqrd_top --work $(OWN)/scan-top > $(OWN)/scan-top.log 2>&1 &
+	top=$$!
+	wait $$tile || status=1
+	wait $$top || status=1
+	grep "^scan-shift:" $(OWN)/scan-tile.log $(OWN)/scan-top.log | grep -v "cycle [0-9]* of" | sed 's/^[^:]*log://'
+	exit $$status
+
+# top on the tile models against the flat top, at every tile pin
+check-flat-timing: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(CHECK_VIEWS) | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
+	env $(CHECK_ENV) scripts/check_flat_timing.sh $(OWN)/flat-timing
+
+# every own check, each run whatever the others give
+own-checks:
+	@status=0
+	mkdir -p $(OWN)
+	for check in $(OWN_CHECKS); do
+		echo "own-checks: $$check"
+		$(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check failed"; }
+	done
+	exit $$status
 
 # what CI runs: the model and case checks, both benches with their mutants,
 # and beside them the tile through detailed placement with its gate, early

@@ -213,8 +213,8 @@ Unit               Function
 ``sqrd_feed``      input register and skid entry, batch framing, SRAM write and
                    read sequencing, packet headers, credits, chain driver
 ``sqrd_sram``      wrapper of one ``fakeram_256x128``: h0, h1, y0 to y5
-``sqrd_merge``     one-hot grant per packet, ``res_ready`` flip-flops, AND-OR
-                   selection into the merge register, two-entry skid buffer
+``sqrd_merge``     one-hot grant per packet, ``res_ready`` flip-flops, a result
+                   register per tile ORed into the output, two-entry skid buffer
 ``sqrd_regs``      AHB-Lite slave on ``HCLK``
 crossings          configuration to ``clk`` and status to ``HCLK`` by request
                    and acknowledge handshakes with held data
@@ -285,10 +285,11 @@ top ``det_*``            45%        406.90 ps   skid buffer near the north edge
 top AHB-Lite, ``irq``    50%        2034.51 ps  ``hclk``
 =======================  =========  ==========  =====================================
 
-The result port's 65% exists because the top's merge chooses among eight tiles
-in the cycle it samples them. ``res_ready`` arrives at 588 ps, and after 27 ps
-of setup uncertainty and the flip-flop's setup about 260 ps remain inside the
-tile, enough for a few gates into the output buffer's read pointer and count.
+The result port's 65% gives the top most of a cycle to carry a tile's word
+along the row to the merge and to return its ready. ``res_ready`` arrives at
+588 ps, and after 27 ps of setup uncertainty and the flip-flop's setup about
+260 ps remain inside the tile, enough for a few gates into the output
+buffer's read pointer and count.
 
 Through the hierarchy the clock may take 595 ps of insertion delay and 100 ps
 of skew. The tile's own tree takes at most 350 ps and 80 ps from its clock pin,

@@ -155,16 +155,29 @@ and a new packet starts two cycles after the previous ``res_last``.
 Each ``res_ready`` is a flip-flop. It is loaded with the grant AND space, and
 with 0 at every edge that takes a word with ``res_last``, so that a tile with
 two packets back to back cannot send its second header before it is granted
-again. Space is true when the words held now (the merge register, the skid
-entry and the head), plus one word coming in and minus the word leaving on the
-detector stream at this edge, come to at most 2. The incoming word is counted whenever a
-``res_ready`` is high, because ``res_valid`` arrives too late in the cycle to be
-used. With ``det_ready`` high the merge still passes one word per cycle.
+again. A ready is only ever high on the granted tile, so each ``res_ready``
+flip-flop looks only at its own tile's ``res_valid`` and ``res_last``, and no
+tile's ``res_last`` has to cross the row to another tile's ready. Space is true
+when the words held now (the merge register, the skid entry and the head),
+plus one word coming in and minus the word leaving on the detector stream at
+this edge, come to at most 2. The incoming word is counted whenever a
+``res_ready`` is high, because ``res_valid`` arrives too late in the cycle to
+be used. The merge's own logic reads that condition from a separate flip-flop
+(``accepting``), which is loaded like the OR of the readies, so the ready
+flip-flops drive only their tiles. With ``det_ready`` high the merge still
+passes one word per cycle.
 
-The data of the granted tile is selected by an AND-OR tree into the merge
-register. The merge register loads whenever a ready is high, which is safe
-because space guarantees that it is empty or emptied at that edge. A
-two-entry buffer behind it drives ``det_valid``, ``det_last`` and ``det_data``
+Every tile has a result register of 129 bits (the word and ``res_last``).
+While a ready is high all eight load, the ready tile's register with its word
+and the other seven with 0. The merge register is the OR of the eight result
+registers, which is safe because space guarantees that it is empty or emptied
+at the edge where they load. A word from the far end of the row thus has a
+whole cycle to reach its result register, and the OR and the output buffer
+have the next. The floorplan holds the result registers in a region of
+80 x 25 um at the north edge beside the detector pins. Left free, the placer
+put them near their tiles, and the OR across the row and the output buffer's
+select then missed the cycle by 67 ps at global route. A two-entry buffer
+behind the merge register drives ``det_valid``, ``det_last`` and ``det_data``
 from flip-flops.
 
 Register block
@@ -224,10 +237,16 @@ Status
 
 The compute side takes a snapshot as soon as the previous one is
 acknowledged: STATUS.BUSY, TONES_IN, TONES_OUT, EVENTS and the events seen
-since the last snapshot. With two-stage synchronizers a snapshot is taken at
-most 3 ``clk`` cycles after the acknowledge and captured at most 3 ``HCLK``
-cycles later, so a capture is at most 6 ``HCLK`` plus 3 ``clk`` cycles old when
-the next one replaces it, or about 8 ``HCLK`` cycles with one cycle of
+since the last snapshot.
+
+Each counter counts one ``clk`` cycle after what it counts (a dispatch, the
+accepted word that ends or breaks a batch, the transfer of ``det_last``), to
+keep the stream handshakes off the counters' carry chains. The BATCH and FRAME
+events wait with their counts, so a snapshot never shows an event ahead of its
+count. With two-stage synchronizers a snapshot is taken at most 3 ``clk``
+cycles after the acknowledge and captured at most 3 ``HCLK`` cycles later, so
+a capture is at most 6 ``HCLK`` plus 4 ``clk`` cycles behind the events when the
+next one replaces it, or about 8 ``HCLK`` cycles with one cycle of
 metastability on each side.
 
 A reset can make the register block take the same snapshot twice. The snapshot
@@ -270,16 +289,13 @@ Size
 ----
 
 Yosys maps the top's own logic, with the tiles and SRAMs as black boxes, to
-about 6,250 ASAP7 LVT cells, of which 1,340 are flip-flops
-(``tests/top_unit/cell_count.sh``). This is a first count before scan,
-buffering and sizing.
+about 8,200 ASAP7 cells, of which 2,250 are flip-flops (``make top-synth``).
+The eight result registers of the merge take 1,032 of the flip-flops. This is
+a count before scan, buffering and sizing.
 
-Development tests
------------------
+Tests
+-----
 
-``tests/top_unit/run.sh`` runs two benches in Verilator. The first uses
-stand-in tiles that echo their input words after a random delay, and covers
-framing errors, masks, batch sizes from 1 to 64, detector stalls, SRAM
-conflicts, and ``rst_n`` and ``HRESETn`` alone in mid-traffic. The second runs
-every test case through the real tiles and checks each result word against the
-model's.
+The top is tested by the top-level testbench ``tb/sqrd_top_tb.sv`` with the
+real tiles, which checks every result word against the model's, and by the
+four-state simulation ``scripts/xprop_sim.sh``.

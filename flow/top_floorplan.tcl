@@ -153,6 +153,35 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # pins
 source $::env(FLOW_DIR)/top_pins.tcl
 
+# Hold the merge's result registers in a region at the top of the north strip,
+# beside the detector pins. Left free, the placer puts them next to their
+# tiles, which leaves the OR along the row and the output buffer's mux for
+# one cycle, while the path from the tile has most of its cycle to spare.
+# Other cells may enter the region, so that the registers' input gates can
+# stay next to them.
+set results_width $::env(RESULT_REGION_WIDTH)
+set results_height $::env(RESULT_REGION_HEIGHT)
+set results_x [expr {$width / 2 - $results_width / 2}]
+set results_y [expr {$height - $margin - $results_height}]
+set region [odb::dbRegion_create $block merge_results]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $results_x] [dbu $results_y] \
+    [dbu [expr {$results_x + $results_width}]] [dbu [expr {$results_y + $results_height}]]
+set group [odb::dbGroup_create $region merge_results]
+set result_flops 0
+foreach inst [$block getInsts] {
+    if {[string match {u_merge.result_*} [$inst getName]]} {
+        $group addInst $inst
+        incr result_flops
+    }
+}
+set expected [expr {[llength $tiles] * 129}]
+if {$result_flops != $expected} {
+    error "floorplan: $result_flops merge result registers found, $expected expected"
+}
+puts [format "floorplan: %d result registers in %.1f x %.1f um at %.1f %.1f" \
+    $result_flops $results_width $results_height $results_x $results_y]
+
 # Cut rows under the macros and a halo around them, then tap the rest. The
 # halo leaves the channels between tiles free of cells.
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -26,6 +26,8 @@ module sqrd_merge #(
     logic [TILES-1:0] waiting;
     logic [TILES-1:0] grant;
     logic             granted;
+    logic [TILES-1:0] above;
+    logic [TILES-1:0] waiting_above;
     logic [TILES-1:0] pick;
     logic [TILES-1:0] grant_next;
     logic             granted_next;
@@ -48,6 +50,14 @@ module sqrd_merge #(
     logic             packet_sent;
     logic             accepting;
 
+    function automatic logic [TILES-1:0] lowest(input logic [TILES-1:0] requests);
+        logic [TILES-1:0] below;
+        below[0] = 1'b0;
+        for (int tile = 1; tile < TILES; tile++)
+            below[tile] = below[tile - 1] || requests[tile - 1];
+        return requests & ~below;
+    endfunction
+
     // Words taken from the tiles at this edge
     assign taken = res_valid & res_ready;
     assign take = |taken;
@@ -61,23 +71,24 @@ module sqrd_merge #(
             waiting <= res_valid & ~res_ready;
     end
 
-    // Pick the next waiting tile after the last one granted
+    // Pick the next waiting tile after the last one granted: the lowest
+    // waiting tile above the grant, else the lowest waiting tile
     always_comb begin
-        pick = '0;
-        for (int offset = 1; offset <= TILES; offset++) begin
-            for (int tile = 0; tile < TILES; tile++) begin
-                if (grant[(tile + TILES - offset) % TILES] && waiting[tile] && pick == '0)
-                    pick[tile] = 1'b1;
-            end
-        end
+        above = '0;
+        for (int tile = 1; tile < TILES; tile++)
+            above[tile] = above[tile - 1] || grant[tile - 1];
+        waiting_above = waiting & above;
+        pick = (waiting_above != '0) ? lowest(waiting_above) : lowest(waiting);
     end
 
-    // Hold the grant for a whole packet
+    // Hold the grant for a whole packet. Some tile is picked whenever one is
+    // waiting, so granted_next tests the waiting tiles directly and stays off
+    // the pick logic.
     always_comb begin
         if (granted) begin
             grant_next = grant;
             granted_next = !take_last;
-        end else if (pick != '0) begin
+        end else if (waiting != '0) begin
             grant_next = pick;
             granted_next = 1'b1;
         end else begin
@@ -129,11 +140,11 @@ module sqrd_merge #(
             accepting <= granted_next && space;
     end
 
-    // Result registers, one beside each tile. While a ready is high all of
-    // them load, the ready tile's with its word and the rest with 0, so their
-    // OR is the merge register, which space has freed by then. The OR comes
-    // after the registers, so that no select has to reach a far tile and its
-    // data return within one cycle.
+    // Result registers, one for each tile. While a ready is high all of them
+    // load, the ready tile's with its word and the rest with 0, so their OR
+    // is the merge register, which space has freed by then. With the OR
+    // behind the registers, a far tile's word has a whole cycle to cross the
+    // row, and the OR and the output buffer have the next.
     always_ff @(posedge clk) begin
         if (!rst_n)
             result_last <= '0;
