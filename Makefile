@@ -432,21 +432,21 @@ OWN_CHECKS := check-tile-pins check-utilization check-slvt check-clock-tree chec
 
 # chain pins of the tile abstract, west against east
 check-tile-pins: $(CHECK_TILE_LEF)
-	$(PYTHON) scripts/check_tile_pins.py $(CHECK_TILE_LEF)
+	@$(PYTHON) scripts/check_tile_pins.py $(CHECK_TILE_LEF)
 
 # starting and final utilization
 check-utilization: $(CHECK_TILE_FLOORPLAN) $(CHECK_TILE_DB) $(CHECK_TOP_DB)
-	env TILE_FLOORPLAN_DB=$(CHECK_TILE_FLOORPLAN) TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
+	@env TILE_FLOORPLAN_DB=$(CHECK_TILE_FLOORPLAN) TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
 		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_utilization.tcl | grep "^utilization:"
 
 # SLVT share at each level and over the whole design
 check-slvt: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
-	env $(CHECK_ENV) $(PYTHON) scripts/check_slvt.py
+	@env $(CHECK_ENV) $(PYTHON) scripts/check_slvt.py
 
 # clock insertion and skew in the tile, through the hierarchy and to the tiles
 CHECK_VIEWS := $(foreach corner,ss tt ff,$(CHECK_TILE_VIEWS)/sqrd_tile_$(corner).lib)
 check-clock-tree: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(CHECK_VIEWS) | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
-	env $(CHECK_ENV) scripts/check_clock_tree.sh $(OWN)/clock-tree
+	@env $(CHECK_ENV) scripts/check_clock_tree.sh $(OWN)/clock-tree
 
 # Scan shift through every chain of the tile and of the top, both runs at
 # once. SCAN_TILES=netlist simulates the top with its tile netlists.
@@ -464,7 +464,7 @@ check-scan-shift: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # top on the tile models against the flat top, at every tile pin
 check-flat-timing: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(CHECK_VIEWS) | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
-	env $(CHECK_ENV) scripts/check_flat_timing.sh $(OWN)/flat-timing
+	@env $(CHECK_ENV) scripts/check_flat_timing.sh $(OWN)/flat-timing
 
 # every own check, each run whatever the others give
 own-checks:
