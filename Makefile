@@ -15,7 +15,7 @@ BUILD := build
 TILE := $(BUILD)/sqrd_tile
 TOP := $(BUILD)/sqrd_top
 
-.PHONY: all cases model-check cases-check bench mutants ci-verify ci-flow tile-units tile-synth tile-floorplan tile-global tile-place tile-views \
+.PHONY: all cases model-check cases-check check-xprop bench mutants ci-verify ci-flow tile-units tile-synth tile-floorplan tile-global tile-place tile-views \
 	tile-cts tile-route tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
 	top-synth top-floorplan top-global top-place early check-floorplan check-floorplan-top ci signoff FORCE
 all: tile-place
@@ -98,12 +98,12 @@ bench:
 	echo "bench: sqrd_top"
 	$(SIGNOFF) run signoff/sqrd_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-top-bench
 
-# benches and their mutants
+# benches with their coverage and mutants
 mutants:
 	@echo "mutants: sqrd_tile"
-	$(SIGNOFF) run signoff/sqrd_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-tile-mutants
+	$(SIGNOFF) run signoff/sqrd_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-tile-mutants
 	echo "mutants: sqrd_top"
-	$(SIGNOFF) run signoff/sqrd_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-top-mutants
+	$(SIGNOFF) run signoff/sqrd_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-top-mutants
 
 # ---------------------------------------------------------------- tile
 
@@ -233,8 +233,8 @@ tile-gds: $(TILE)/6_final.gds
 # extracted wires. Each corner is written in a session of its own. An early
 # top can use a placed tile with TILE_VIEW_SOURCE=$(TILE)/3_place.odb and an
 # empty TILE_VIEW_SPEF, which estimates the wires instead.
-TILE_VIEW_SOURCE ?= $(TILE)/3_place.odb
-TILE_VIEW_SPEF ?=
+TILE_VIEW_SOURCE ?= $(TILE)/6_final.odb
+TILE_VIEW_SPEF ?= $(TILE)/6_final.spef
 $(TILE)/views.hash: FORCE
 	$(call stamp,flow/open.tcl flow/tile_views.tcl constraints/sqrd_tile_func.sdc,$(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(COMMON_SETTINGS))
 
@@ -427,7 +427,7 @@ CHECK_TILE_VIEWS ?= $(TILE)
 CHECK_ENV := TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	TILE_SPEF=$(CHECK_TILE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) TILE_VIEWS=$(CHECK_TILE_VIEWS) RAM_LIB=$(RAM_LIB) \
 	SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" FLOW_HOME=$(FLOW_HOME) JOBS=$(THREADS)
-OWN_CHECKS := check-tile-pins check-utilization check-slvt check-clock-tree check-scan-shift check-flat-timing
+OWN_CHECKS := check-tile-pins check-utilization check-slvt check-clock-tree check-scan-shift check-flat-timing check-xprop
 .PHONY: own-checks $(OWN_CHECKS)
 
 # chain pins of the tile abstract, west against east
@@ -466,6 +466,10 @@ check-scan-shift: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 check-flat-timing: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(CHECK_VIEWS) | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 	@env $(CHECK_ENV) scripts/check_flat_timing.sh $(OWN)/flat-timing
 
+# no control output of the top unknown after reset, in four-state simulation
+check-xprop:
+	scripts/xprop_sim.sh
+
 # every own check, each run whatever the others give
 own-checks:
 	@status=0
@@ -476,11 +480,11 @@ own-checks:
 	done
 	exit $$status
 
-# what CI runs: the model and case checks, both benches with their mutants,
-# and beside them the tile through detailed placement with its gate, early
-# checks at both levels and the floorplan check
+# what CI runs: the model and case checks, both benches with their coverage
+# and mutants, and beside them the tile through detailed placement with its
+# gate, early checks at both levels and the floorplan check
 VERIFY_THREADS ?= 6
-ci-verify: model-check cases-check
+ci-verify: model-check cases-check check-xprop
 	$(MAKE) --no-print-directory mutants THREADS=$(VERIFY_THREADS)
 
 ci-flow:

@@ -11,6 +11,7 @@ the figure.
 | tile-place-a | 0ac23c3 | placed | -9.0 | -39.1 | -1.6 | - | - | 56,717 | - |
 | tile-place-d | 4a03dd2 | placed | +20.5 | 0 | -1.6 | - | - | 56,891 | 9,358.8 |
 | top-place-d | d80622f | placed | +51.3 (clk) | 0 | +1.4 | - | - | 8,475 | 1,418.7 |
+| top-place-e | 828d2b0 | placed | +61.8 (clk) | 0 | -0.5 | - | - | 10,938 | - |
 
 RUNS_MORE
 

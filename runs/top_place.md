@@ -36,3 +36,29 @@ the path from `res_ready[7]` to the merge register was at -133 ps before
 repair and +0.18 ps after it. The ready flip-flops stand beside the merge in
 the middle of the row, so the select goes out to the far tile and its data
 comes back, about 800 um in one cycle.
+
+## Run top-place-e (commit 828d2b0)
+
+Each tile now has its own result register in the merge, and the merge word
+is the OR of the eight, so the select no longer travels to a far tile and
+back in one cycle. The 1,032 result registers stand in a region of 80 um by
+25 um beside the detector pins. Left free, the placer put them beside their
+tiles, and the OR and the output select then missed by 67 ps at global route
+before repair.
+
+| Top | top-place-d | top-place-e |
+| --- | --- | --- |
+| Synthesis cells (flip-flops) | 6,565 | 7,914 (2,247) |
+| Placed cells | 8,475 | 10,938 |
+| `clk` setup WNS at SS | +51.3 ps | +61.8 ps |
+| `hclk` setup WNS at SS | +1,400 ps | +1,470.6 ps |
+| `clk` hold at FF | +1.4 ps | -0.5 ps (one endpoint) |
+| `hclk` hold at FF | +17.4 ps | +15.6 ps |
+
+The hold miss is `sram_write_data[11]` into SRAM y1, left to the hold repair
+after the clock tree. In a trial global route of this placement the worst
+merge path had +44.0 ps before repair and +99.3 ps after it, against -133 ps
+and +0.18 ps before, with no overflow (7.75% usage). The reset fan-out from
+`u_reset_sync.synced_n` into the counters is now the worst path, at +2.5 ps
+before repair and +11.2 ps after it. The gate, the floorplan check and the
+early sign-off run passed on this placement.
