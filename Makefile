@@ -203,8 +203,9 @@ $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_ec
 
 tile-eco: $(TILE)/5_3_eco.odb
 
-# fill, final database, DEF, netlist and SPEF
-FILL_SETTINGS := FILL_CELLS="FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"
+# Fill, final database, DEF, netlist and SPEF. Each threshold voltage has
+# its own implant, so each gets its own fillers.
+FILL_SETTINGS := FILL_CELLS="$(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))"
 $(TILE)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_tile_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 

@@ -104,8 +104,16 @@ foreach entry $srams {
     for {set level 0} {$level < $::env(CTS_SRAM_LEAD) && [dict get $parent $net] ne ""} {incr level} {
         set net [dict get $parent $net]
     }
-    [$sram findITerm clk] connect [$block findNet $net]
-    puts "cts: [$sram getName] clocked from $net, $level stages above leaf $best"
+
+    # Drive the pin through a buffer of its own beside it, so that the
+    # 25 fF clock pins and their wires stay off the upper tree.
+    set pin [$sram findITerm clk]
+    $pin connect [$block findNet $net]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins [$sram getName]/clk] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name [$sram getName]_clock_buffer -net_name [$sram getName]_clock
+    puts "cts: [$sram getName] clocked from $net through its own buffer, $level stages above leaf $best"
 }
 
 # legalize the tree buffers

@@ -24,15 +24,27 @@ if {!$misses} {
     exit
 }
 
-# note every cell and its master before the repair
+# note every cell's master and every net's pins before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach pin [$net getITerms] {
+        lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set connections {}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
 }
 
 # repair on the extracted wires
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
 # Lift the case analysis on the scan enables while repairing slew, because
 # repair_design skips a net held constant and these nets reach every flop.
 foreach port {scan_en scan_mode} {
@@ -43,6 +55,8 @@ foreach port {scan_en scan_mode} {
 repair_design
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -67,15 +81,28 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# Drop the wires of every net on a changed cell, since their pins have moved.
-set rerouted 0
+# Drop the wires of every net on a changed cell and of every net whose pins
+# changed, since their old wires no longer reach the pins.
+set touched {}
 foreach inst $changed {
     foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+        if {[$pin getNet] ne "NULL"} {
+            dict set touched [[$pin getNet] getName] 1
         }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
 }
 global_route -end_incremental
