@@ -142,7 +142,7 @@ set slot 0
 foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
     set column [expr {$slot / 2}]
     set x [snap [lindex $column_x $column] 0.054]
-    set y [snap [expr {$tile_y + ($slot % 2) * ($sram_height + $sram_gap)}] 0.27]
+    set y [snap [expr {$tile_y + ($slot % 2) * ($sram_height + $sram_gap)}] 2.16]
     $sram setOrient [expr {$column % 2 ? "R0" : "MY"}]
     $sram setLocation [dbu $x] [dbu $y]
     $sram setPlacementStatus FIRM
