@@ -56,7 +56,9 @@ your grid must deliver the supply to the M7 straps within your own budget.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels under
-``build/views/``: the GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and
-SDC. The top is built from one model set of the tile, used for all eight
-copies.
+``make tile-gds tile-views`` builds the tile's hand-off views under
+``build/sqrd_tile/``: the GDS, the LEF abstract, Liberty at SS, TT and FF,
+each written in a session of its own, the netlist and the SPEF. ``make
+top-gds`` builds the top from that one model set of the tile, used for all
+eight copies, and writes its GDS, netlist, DEF and SPEF under
+``build/sqrd_top/``. The constraints of each level are in ``constraints/``.

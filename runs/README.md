@@ -9,20 +9,29 @@ the figure.
 | Run | Commit | Stage | Setup WNS (ps) | Setup TNS (ps) | Hold WNS (ps) | Overflow | DRC | Cells | Area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | tile-place-a | 0ac23c3 | placed | -9.0 | -39.1 | -1.6 | - | - | 56,717 | - |
+| tile-place-b | 0ac23c3 RTL, 802a269 flow | placed | +10.9 | 0 | -1.6 | - | - | 56,871 | 9,356.7 |
 | tile-place-d | 4a03dd2 | placed | +20.5 | 0 | -1.6 | - | - | 56,891 | 9,358.8 |
 | top-place-d | d80622f | placed | +51.3 (clk) | 0 | +1.4 | - | - | 8,475 | 1,418.7 |
 | top-place-e | 828d2b0 | placed | +61.8 (clk) | 0 | -0.5 | - | - | 10,938 | - |
 
-RUNS_MORE
+| tile-route-b | 0ac23c3 RTL, 802a269 flow | clock tree | -0.4 | -0.7 | +9.2 | - | - | - | - |
+| tile-route-b | 0ac23c3 RTL, 802a269 flow | global route | -38.4 | -768.8 | +7.4 | 0 | - | - | - |
+| tile-route-b | 0ac23c3 RTL, 802a269 flow | detailed route, 2 passes | +52.3 | 0 | -9.4 | - | 5,739 | - | - |
+
+Run tile-route-b is the route trial on the placement of tile-place-b. Its
+figures after the clock tree use the built tree and, from detailed routing
+on, the routed wires.
 
 ## Records
 
 - [Choice of TONES](tones.md)
 - [Tile placement](tile_place.md)
 - [Top placement](top_place.md)
+- [Tile route trial](tile_route.md)
 
 ## Pictures
 
-The placed tile (`sqrd_tile_place.png`, run tile-place-d) and the placed top
-(`sqrd_top_place.png`, run top-place-d) are drawn by `flow/picture.tcl`
-without the supply grid. The tile picture was scaled to 900 pixels wide.
+The placed tile (`sqrd_tile_place.png`, run tile-place-d), the routed tile
+(`sqrd_tile_route.png`, run tile-route-b) and the placed top
+(`sqrd_top_place.png`, run top-place-e) are drawn by `flow/picture.tcl`
+without the supply grid. The tile pictures were scaled to 900 pixels wide.
