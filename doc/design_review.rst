@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-working concrete cases through it step by step. Each row gives the failing
-case, its severity, the fix now in the specification, and the test or run that
-covers it. Rows R1 to R10 come from the first review of the plan, rows S1 to S4
-from a second review.
+Each row is a case in which the plan, worked through step by step, failed a
+requirement. It gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Rows R1 to R10 were found
+before design work began, and rows S1 to S4 in a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +111,9 @@ from a second review.
      - The top's IR analysis takes each tile's power from the tile's own
        sign-off run on the sustained workload and applies it at the tile's M5
        supply pins. A tile without a power figure fails the analysis.
-     - Top sign-off run, check ir (not built yet).
+     - Top sign-off run, check ir, in which each tile copy counts with the
+       power of the tile's own run (22.25 mW on the workload in the tile's
+       first whole run). The top has not been routed, so this has not run.
    * - S3
      - A CTRL change while batch A is being read and batch B written changed
        the tone count of both, so batch A ended early and batch B was parsed

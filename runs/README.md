@@ -28,6 +28,7 @@ on, the routed wires.
 - [Tile placement](tile_place.md)
 - [Top placement](top_place.md)
 - [Tile route trial](tile_route.md)
+- [Tile sign-off, first whole run](tile_signoff.md)
 
 ## Pictures
 

@@ -1,0 +1,144 @@
+# Roselite-SQRD
+
+Roselite-SQRD is the sorted QR decomposition preprocessor of a 4x4 MIMO
+detector. For every tone it takes the 4x4 complex channel H and twelve
+received vectors, and returns the upper triangular R with a real diagonal, the
+column order and z = Q^H y for each of the twelve symbols. It is built on
+ASAP7 for a compute clock of 1,105.92 MHz (904.22 ps) as two hardened levels:
+the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
+feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
+register block on a 245.76 MHz fabric clock.
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs.
+
+## Documents
+
+| Document | Contents |
+| --- | --- |
+| `doc/plan.rst` | specification: data flow, arithmetic, tile and top units, clocks, modes, budgets, floorplan |
+| `doc/interface.rst` | ports, registers, packet formats, resets and ordering rules |
+| `doc/top.rst` | micro-architecture of the top |
+| `doc/design_review.rst` | review cases R1 to R10 and S1 to S4 with their fixes and tests |
+| `doc/integration.rst` | what an integrator connects and provides |
+| `runs/README.md` | run table and records of the runs that decided something |
+
+## Tools
+
+The project needs these tools on the path: `signoff` (the sign-off command;
+only its SIGNOFF PASS means signed off), Yosys with `read_slang`, OpenROAD,
+OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (default
+`/opt/orfs/flow`). `.ci/run` installs `make`, `rsync` and NumPy where missing
+and stops when one of the EDA tools is missing.
+
+## Make targets
+
+| Target | What it does |
+| --- | --- |
+| `make ci` | model check, case check, both benches, tile through global placement, early checks, floorplan check |
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make model-check` | bit-exact model against a floating-point sorted QR |
+| `make cases-check` | the committed test cases equal what `model/gen_cases.py` writes |
+| `make tile-place`, `make top-place` | synthesis, floorplan, global and detailed placement of a level |
+| `make tile-views` | the tile's LEF and Liberty at SS, TT and FF |
+| `make early` | `signoff run --early` at both levels |
+| `make mutants` | both benches with their coverage and mutants |
+| `make check-xprop` | four-state simulation: no control output of the top unknown after reset |
+| `make own-checks` | the project's own checks of the final design (below) |
+| `make check-floorplan` | holds the placed tile to the floorplan and scan targets |
+| `make tile-cts` ... `make tile-gds`, `make top-cts` ... `make top-gds` | clock tree, routing, ECO, final views and GDS of a level |
+| `make signoff` | every level to GDS, then the whole sign-off and the own checks |
+
+Every stage writes its database under `build/`, and reruns only when the
+content of its inputs or settings changes.
+
+## Results
+
+The figures below come from commit 828d2b0 and the runs named beside them
+(see `runs/README.md`). The bench, coverage and mutant figures are from the
+CI run of that commit on a clean checkout.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Cycles per tone, block | at most 40 | 27.62 | bench, workload |
+| Cycles per tone, tile | at most 320 | 220.93 | bench, workload |
+| Mutants caught, tile | 85% of all, 70% of control | 29 of 30, 19 of 20 | CI mutants |
+| Mutants caught, top | 85% of all, 70% of control | 28 of 30, 20 of 20 | CI mutants |
+| Line and branch coverage, tile | 90% | 99.8%, 98.8% | coverage, commit aa38920 |
+| Line and branch coverage, top | 90% | 99.9%, 99.1% | coverage, commit aa38920 |
+| Tile size | planned 52,000 cells, at most 78,000 | 57,397 cells at `TONES` = 2 | tile-place-d |
+| Top size, own logic | planned 28,000 cells, at most 42,000 | 7,914 cells | top-place-e |
+| Tile setup WNS, placed, SS | no worse than -45 ps | +20.5 ps | tile-place-d |
+| Top setup WNS on `clk`, placed, SS | no worse than -45 ps | +61.8 ps | top-place-e |
+| Tile starting utilization | 58% | 57.8% | tile-place-d |
+| SLVT share, tile and top | at most 35% | 13.3%, 5.2% | tile-place-d, top-place-e |
+
+The first pass from placement to GDS has run for the tile only, as run
+tile-route-b on the placement of tile-place-b with two detailed-route passes,
+and the tile's whole sign-off run on that layout ended SIGNOFF OPEN, with 19
+checks passed and equiv, rtl, routing, drc, lvs, slack, clocks and electrical
+open (`runs/tile_signoff.md`). Its figures:
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Tile setup slack, routed, SS | at least 0 | -40.55 ps on 11 endpoints | tile sign-off |
+| Tile hold slack, routed, FF | at least 0 | +3.1 ps | tile sign-off |
+| Tile clock insertion, SS | at most 350 ps | 265 ps | tile sign-off |
+| Tile clock skew, SS | at most 80 ps | 83.7 ps | tile sign-off |
+| Tile IR drop | at most 1.5% | 0.271% | tile sign-off |
+| Tile power on the workload | none | 22.25 mW | tile sign-off |
+| Tile routing, DRC, LVS | clean | 4,690 router violations, 235 DRC, 296 shorts | tile sign-off |
+
+The top has been placed but not routed: its route trial stopped at SRAM pins
+off the track grid (fixed in the floorplan since, not rerun), and its clock
+tree trial reached the tile clock pins at 364 to 419 ps, 55 ps apart, against
+245 ps and 20 ps.
+
+## Own checks
+
+`make own-checks` runs the project's own checks of the final design, each of
+which was seen to fail on a bad input. They stand beside the sign-off command
+and check what the specification asks beyond it.
+
+| Check | Script | What it holds |
+| --- | --- | --- |
+| `check-tile-pins` | `scripts/check_tile_pins.py` | each west chain pin of the tile LEF has its east twin at the same offset and layer |
+| `check-utilization` | `scripts/check_utilization.tcl` | starting utilization of the tile at 58%, final utilization of each level |
+| `check-slvt` | `scripts/check_slvt.py` | SLVT cells at most 35% at each level and overall |
+| `check-clock-tree` | `scripts/check_clock_tree.sh` | tile tree within 350 ps and 80 ps, top tree to the tile clock pins within 245 ps and 20 ps, 595 ps and 100 ps through the hierarchy, at each corner |
+| `check-scan-shift` | `scripts/scan_shift.py` | a pattern shifted through every chain of the final netlists |
+| `check-flat-timing` | `scripts/check_flat_timing.sh` | the top timed flat with the tile netlists and parasitics against the top timed on the tile's Liberty, within 10 ps at every tile pin |
+| `check-xprop` | `scripts/xprop_sim.sh` | no control output of the top unknown after reset, in four-state simulation |
+
+Only `check-xprop` has run on the design as committed (it runs in CI). The
+others have run on trial data taken from the first route trial, since no
+level has a final layout yet, and their results there are in the open items.
+The top's scan shift simulation stands each tile in as a shift register of
+its traced length and polarity, because the gate-level top would take about
+13 hours in Icarus; the tile's own chains are simulated at gate level.
+
+## Open items
+
+Every open item stands in `signoff/pending` with its figure. In short:
+
+- The tile's detailed route does not converge within a session at its
+  present density (4,690 violations after two passes of about 45 minutes
+  each), so its layout is not clean and its LVS has shorts.
+- The tile misses setup by 40.55 ps in the sign-off on the trial layout, has
+  321 slew misses there and a clock skew of 83.7 ps against 80 ps. The trial
+  layout is of an earlier norm update, so equiv and rtl compare unlike
+  netlists until the tile is rebuilt.
+- The top has no routed layout, no GDS and no sign-off run, and its clock tree
+  misses the 245 ps and 20 ps targets to the tile clock pins.
+- The project's own clock and flat-timing checks fail on trial data.
+- The RTL is not frozen.
+
+Known weaknesses of the bench: the mutants that survive are two at each level
+(tile: the squarer clamp, which no legal input reaches, and a Givens wait on
+another row's phase that only adds latency; top: two extra SRAM write enables
+that only hit a word being read in the same cycle). The mask run bounds the
+packet latency with figures measured on the present RTL, so a legitimate
+slower design fails it until the figures are renewed. The tile's `res_last`
+and `res_data` are unknown until the first packet, guarded only by
+`res_valid`.
