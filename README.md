@@ -36,7 +36,7 @@ and stops when one of the EDA tools is missing.
 
 | Target | What it does |
 | --- | --- |
-| `make ci` | model check, case check, both benches, tile through global placement, early checks, floorplan check |
+| `make ci` | model and case checks, four-state simulation, both benches with coverage and mutants, the tile through detailed placement, early checks at both levels, floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make model-check` | bit-exact model against a floating-point sorted QR |
 | `make cases-check` | the committed test cases equal what `model/gen_cases.py` writes |
@@ -50,14 +50,14 @@ and stops when one of the EDA tools is missing.
 | `make tile-cts` ... `make tile-gds`, `make top-cts` ... `make top-gds` | clock tree, routing, ECO, final views and GDS of a level |
 | `make signoff` | every level to GDS, then the whole sign-off and the own checks |
 
-Every stage writes its database under `build/`, and reruns only when the
-content of its inputs or settings changes.
+Every stage writes its database under `build/` and keeps a digest of its
+inputs and settings, so that it reruns when their content changes.
 
 ## Results
 
-The figures below come from commit 828d2b0 and the runs named beside them
-(see `runs/README.md`). The bench, coverage and mutant figures are from the
-CI run of that commit on a clean checkout.
+The figures below come from the runs named beside them
+(`runs/README.md` gives the commit of each). The bench and mutant figures are
+from the CI run of commit ca41770 on a clean checkout, which passed in 16 minutes.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
