@@ -168,7 +168,7 @@ tile-place: $(TILE)/3_place.odb
 # clock tree, then setup and hold repair at both corners
 TILE_CTS_SETTINGS := CLOCK_WIRE_LAYER=M5 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=0 \
-	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10
+	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 CTS_BALANCE_LEVELS=1
 $(TILE)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_tile_func.sdc,$(TILE_CTS_SETTINGS) $(COMMON_SETTINGS))
 
@@ -178,7 +178,7 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE)/4_cts.hash
 tile-cts: $(TILE)/4_cts.odb
 
 # global route with repair, then detailed route and its extraction
-TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25" ROUTE_ITERATIONS=64 \
+TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.45 M3 0.40 M4 0.20 M5 0.15" ROUTE_ITERATIONS=64 \
 	SETUP_MARGIN=0 HOLD_MARGIN=10
 $(TILE)/5_1_grt.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
@@ -319,11 +319,19 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/picture.tcl
 
 top-picture: $(TOP)/3_place.png
 
-# Clock tree: tiles on the macro tree, the SRAMs hung on the register tree
-# one stage above the leaves, then setup and hold repair at both corners.
+# Clock tree: the tile clock pins on a balanced tree of their own, the
+# register tree delayed at its root into the tiles' register window, the SRAMs
+# hung on the register tree one stage above the leaves, then setup and hold
+# repair at both corners. TILE_INNER_LATENCY is the middle of the tile's
+# register arrivals from its clock pin at SS, from the tile's routed tree.
+TILE_INNER_LATENCY ?= 175
+TILE_TREE_SPAN ?= 200
+TILE_TREE_BUFFERS ?= BUFx16f_ASAP7_75t_L
 TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M6 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=1 \
-	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10
+	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 \
+	TILE_TREE_BUFFERS="$(TILE_TREE_BUFFERS)" TILE_TREE_RISE=6 TILE_TREE_SPAN=$(TILE_TREE_SPAN) \
+	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16
 $(TOP)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
 
@@ -514,3 +522,9 @@ signoff: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	exit $$status
 
 FORCE:
+
+# Run a Tcl script of one's own on a stage database, for example
+#   make query LEVEL=tile DB=build/sqrd_tile/4_cts.odb SCRIPT=path/to/query.tcl
+query:
+	env $(if $(filter top,$(LEVEL)),$(TOP_ENV),$(TILE_ENV)) STAGE_INPUT=$(DB) $(OPENROAD) -no_init -no_splash \
+		-threads $(THREADS) -exit $(SCRIPT)

@@ -321,8 +321,14 @@ with channels of at most 10 um, so that tile *i*'s east chain pins face tile
 *i* + 1's west pins. West of tile 0 the eight SRAMs stand in four columns of
 two, in facing pairs with the feeder logic in the channel between each pair,
 and ``est_`` enters on the west edge. A strip about 35 um tall along the north
-edge holds the merge and the register block, with ``det_`` and ``clk`` at the
-middle of the north edge and the AHB pins at its west end. The top routes M1 to
+edge holds the merge and the register block, with ``det_`` at the middle of
+the north edge, ``clk`` above the middle of the tile row, where the root of the
+tiles' clock tree stands, and the AHB pins at the west end. The tiles' clock
+pins get a balanced binary tree of their own: each buffer stands midway
+between the first and last tile pin of its half, so that every tile sees the
+same cells and the same wire lengths. The register tree is then delayed at
+its root until the top's registers arrive, on average, in the middle of the
+tiles' register window. The top routes M1 to
 M7, adds M5 straps over its logic and the SRAMs, and M6 and M7 straps over
 everything. The M7 straps are the block's power pins. The measured sizes are
 in the run records.

@@ -18,9 +18,12 @@ set fabric [concat HCLK HRESETn HSEL [bus HADDR 12] [bus HTRANS 2] HWRITE [bus H
     [bus HPROT 4] [bus HWDATA 32] HREADY [bus HRDATA 32] HREADYOUT HRESP irq]
 place_row $fabric north [expr {$margin + 2}] $step
 
-# detector stream and the compute clock in the middle of the north edge
+# The compute clock enters above the middle of the tile row, where the root
+# of the tiles' clock tree stands.
+place_row clk north [track [expr {$tile_x + (8 * $tile_pitch - ($tile_pitch - $tile_width)) / 2}]] 1
+
+# detector stream in the middle of the north edge
 set centre [track [expr {$die_width / 2}]]
-place_row clk north $centre 1
 set gap 4
 set west_half [concat det_valid det_last det_ready [bus det_data 64]]
 place_row [lreverse $west_half] north [expr {$centre - $gap * $step * $track_pitch}] -$step
