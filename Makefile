@@ -178,8 +178,8 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE)/4_cts.hash
 tile-cts: $(TILE)/4_cts.odb
 
 # global route with repair, then detailed route and its extraction
-TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.45 M3 0.40 M4 0.20 M5 0.15" ROUTE_ITERATIONS=64 \
-	SETUP_MARGIN=0 HOLD_MARGIN=10
+TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.45 M3 0.40 M4 0.20 M5 0.15" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=0 GRT_DESIGN_REPAIR=0 \
+	SETUP_MARGIN=20 HOLD_MARGIN=10
 $(TILE)/5_1_grt.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
 
@@ -197,11 +197,12 @@ $(TILE)/5_2_route.spef: $(TILE)/5_2_route.odb
 tile-route: $(TILE)/5_2_route.odb
 
 # timing repair on the extracted wires, if anything misses
+TILE_ECO_SETTINGS := SLEW_MARGIN=10
 $(TILE)/5_3_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_eco.hash
-	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) STAGE_SPEF=$(TILE)/5_2_route.spef)
+	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) STAGE_SPEF=$(TILE)/5_2_route.spef)
 
 tile-eco: $(TILE)/5_3_eco.odb
 
@@ -341,7 +342,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.hash $(TILE_VIEWS)
 top-cts: $(TOP)/4_cts.odb
 
 # global route with repair, then detailed route and its extraction
-TOP_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25" ROUTE_ITERATIONS=64 \
+TOP_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=1 GRT_DESIGN_REPAIR=1 \
 	SETUP_MARGIN=0 HOLD_MARGIN=10
 $(TOP)/5_1_grt.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(COMMON_SETTINGS))
@@ -360,11 +361,14 @@ $(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb
 top-route: $(TOP)/5_2_route.odb
 
 # timing repair on the extracted wires, if anything misses
+# rst_n gets its hold check back for the repair, since the shift mode
+# times it into the reset synchronizer's first stage
+TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n
 $(TOP)/5_3_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.hash
-	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) STAGE_SPEF=$(TOP)/5_2_route.spef)
+	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) STAGE_SPEF=$(TOP)/5_2_route.spef)
 
 top-eco: $(TOP)/5_3_eco.odb
 

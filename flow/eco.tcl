@@ -6,6 +6,20 @@ source $::env(FLOW_DIR)/stage_report.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# HOLD_PORTS names inputs whose hold check the functional constraints drop
+# but another mode keeps: at the top, scan_mode bypasses the reset
+# synchronizer, so the shift constraints time rst_n into its first stage with
+# a minimum input delay of 0, while the functional ones treat it as
+# asynchronous. The repair gets their hold checks back.
+proc keep_port_holds {} {
+    if {[info exists ::env(HOLD_PORTS)]} {
+        foreach port $::env(HOLD_PORTS) {
+            unset_path_exceptions -hold -from [get_ports $port]
+        }
+    }
+}
+keep_port_holds
+
 # time the routed wires from the route stage's extraction
 read_spef $::env(STAGE_SPEF)
 report_stage 5_3_routed "routed"
@@ -52,8 +66,9 @@ foreach port {scan_en scan_mode} {
         unset_case_analysis [get_ports $port]
     }
 }
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(FLOW_SDC)
+keep_port_holds
 set_propagated_clock [all_clocks]
 
 # repair setup, then hold at both corners

@@ -31,15 +31,30 @@ foreach port {scan_en scan_mode} {
         unset_case_analysis [get_ports $port]
     }
 }
-repair_design
+# Slew and capacitance are repaired here only where GRT_DESIGN_REPAIR is 1.
+# On the tile, repair on the global-route wires ran for over 40 minutes in
+# its incremental routing without ending; the tile's slew and capacitance are
+# repaired on the extracted wires in the ECO stage instead.
+if {$::env(GRT_DESIGN_REPAIR)} {
+    repair_design
+}
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+if {$::env(GRT_DESIGN_REPAIR)} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+}
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Setup is repaired here only where GRT_SETUP_REPAIR is 1. The tile's
+# global-route estimate reads far worse than its routed wires (route trial:
+# -434 ps before repair here, +52 ps once routed), and repair on it ran for
+# 90 minutes without ending; the tile's setup is repaired on the extracted
+# wires in the ECO stage instead.
+if {$::env(GRT_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -17,7 +17,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offse
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7}
+# V6 cuts are 32 nm wide and need 45 nm of spacing, which the default
+# array of vias between the M6 and M7 straps breaks: 80 nm of cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # tiles: their M5 straps are their supply pins
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells sqrd_tile

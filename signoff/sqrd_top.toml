@@ -77,10 +77,33 @@ reason = "rst_n is asynchronous at the pin and enters the three-stage reset sync
 # configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_cfg.request_toggle", "u_cdc_cfg.acknowledge_toggle", "u_cdc_cfg.waiting", "u_cdc_status.request_toggle", "u_cdc_status.acknowledge_toggle"]
-reason = "request and acknowledge levels of the two handshakes, each through a two-stage synchronizer"
+from = ["u_cdc_cfg.request_toggle", "u_cdc_cfg.acknowledge_toggle", "u_cdc_cfg.request", "u_cdc_cfg.u_sync_waiting.data_in", "u_cdc_status.request_toggle", "u_cdc_status.acknowledge_toggle"]
+reason = "request and acknowledge levels of the two handshakes, and the compute side's request and waiting levels (the waiting register takes the name of the synchronizer input that it drives), each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_cfg.hold_answer"]
+to = ["u_cdc_cfg.request", "u_cdc_cfg.u_sync_waiting.data_in"]
+reason = "hold_answer is loaded at the same HCLK edge as request_toggle and read in clk only in the cycle that the synchronized toggle marks a new set, two clk stages later; it falls only after the synchronized compute request falls, which the compute side drops only after that cycle or in its own reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_cfg.hold_data", "u_cdc_status.hold_data", "u_cdc_status.hold_event", "u_cdc_status.hold_phase"]
 reason = "data held until the other side has taken it, loaded only on a synchronized request"
+
+# AHB-Lite outputs of a zero-wait slave (interface specification, register map)
+[[allow]]
+what = "constant_output"
+names = ["HREADYOUT", "HRESP"]
+reason = "the register block has zero wait states and never answers with an error: HREADYOUT is always 1 and HRESP always OKAY"
+
+# AHB-Lite inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["HADDR[0]", "HADDR[1]", "HBURST[0]", "HBURST[1]", "HBURST[2]", "HPROT[0]", "HPROT[1]", "HPROT[2]", "HPROT[3]", "HSIZE[0]", "HSIZE[1]", "HSIZE[2]", "HTRANS[0]"]
+reason = "every access is a 32-bit access at HADDR[11:2], whatever HSIZE, HBURST and HPROT say, and a transfer is taken on HTRANS[1] alone (NONSEQ and SEQ alike)"
+
+[[allow]]
+what = "unread_input"
+names = ["HWDATA[2]", "HWDATA[3]", "HWDATA[4]", "HWDATA[5]", "HWDATA[6]", "HWDATA[7]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
+reason = "no writable register has bits [7:2] or [31:22]: CTRL holds [0], [15:8] and [21:16], IRQ_ENABLE and IRQ_STATUS hold [1:0]"
