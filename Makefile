@@ -178,7 +178,7 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE)/4_cts.hash
 tile-cts: $(TILE)/4_cts.odb
 
 # global route with repair, then detailed route and its extraction
-TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.45 M3 0.40 M4 0.20 M5 0.15" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=0 GRT_DESIGN_REPAIR=0 \
+TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.45 M3 0.40 M4 0.20 M5 0.15" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=0 GRT_DESIGN_REPAIR=0 CLOCK_NDR=0 \
 	SETUP_MARGIN=20 HOLD_MARGIN=10
 $(TILE)/5_1_grt.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))

@@ -15,6 +15,20 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Where CLOCK_NDR is 0, the clock tree's non-default rules come off before
+# routing: on the tile, the incremental route after hold repair stopped on
+# GRT-0183 (heap underflow) on a gated clock net that carried one.
+if {[info exists ::env(CLOCK_NDR)] && !$::env(CLOCK_NDR)} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "global route: non-default rules taken off $cleared nets"
+}
+
 # route, stopping on any overflow
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose

@@ -74,11 +74,13 @@ from the CI run of commit ca41770 on a clean checkout, which passed in 16 minute
 | Tile starting utilization | 58% | 57.8% | tile-place-d |
 | SLVT share, tile and top | at most 35% | 13.3%, 5.2% | tile-place-d, top-place-e |
 
-The first pass from placement to GDS has run for the tile only, as run
-tile-route-b on the placement of tile-place-b with two detailed-route passes,
-and the tile's whole sign-off run on that layout ended SIGNOFF OPEN, with 19
-checks passed and equiv, rtl, routing, drc, lvs, slack, clocks and electrical
-open (`runs/tile_signoff.md`). Its figures:
+Both levels have been taken from placement to GDS and through one whole
+sign-off run each, and neither is signed off.
+
+The tile's first pass is run tile-route-b on the placement of tile-place-b
+with two detailed-route passes; its whole sign-off run ended SIGNOFF OPEN,
+with 19 checks passed and equiv, rtl, routing, drc, lvs, slack, clocks and
+electrical open (`runs/tile_signoff.md`). Its figures:
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -90,10 +92,27 @@ open (`runs/tile_signoff.md`). Its figures:
 | Tile power on the workload | none | 22.25 mW | tile sign-off |
 | Tile routing, DRC, LVS | clean | 4,690 router violations, 235 DRC, 296 shorts | tile sign-off |
 
-The top has been placed but not routed: its route trial stopped at SRAM pins
-off the track grid (fixed in the floorplan since, not rerun), and its clock
-tree trial reached the tile clock pins at 364 to 419 ps, 55 ps apart, against
-245 ps and 20 ps.
+The top's first whole sign-off run, top-signoff-1, ran on route run
+top-route-a (the committed flow of 8cf8f1a, routed clean, with the route
+trial tile's views and GDS in the eight tiles) and ended SIGNOFF FAIL: most
+failures were pending rows for checks that passed, and the rest are in
+`runs/top_signoff.md`. Its figures:
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Top setup slack, functional, SS | at least 0 | +2.9 ps | top-signoff-1 |
+| Top hold slack, functional, FF | at least 0 | +7.2 ps | top-signoff-1 |
+| Top hold slack, shift, SS | at least 0 | -92.9 ps, rst_n into the reset synchronizer | top-signoff-1 |
+| Top routing | clean | 0 router violations, 0 opens | top-signoff-1 |
+| Top IR drop | at most 1.5% | 0.485% | top-signoff-1 |
+| Top power on the workload, TT | none | 56.75 mW, 49.04 mW of it in tiles and SRAMs | top-signoff-1 |
+| Top DRC | clean | 71,251 V6 spacing in the grid's via arrays (fixed since), 986 inside the trial tiles | top-signoff-1 |
+| Top LVS | clean | one short between VDD and VSS | top-signoff-1 |
+
+The fixes that this run called for are in the flow and the configuration
+(commit 0c184fe), and the top has been rebuilt with them and with its own
+tree to the tile clock pins (route run top-route-b; `runs/top_clock.md`); no
+whole sign-off run has judged that rebuild yet.
 
 ## Own checks
 
@@ -118,21 +137,35 @@ The top's scan shift simulation stands each tile in as a shift register of
 its traced length and polarity, because the gate-level top would take about
 13 hours in Icarus; the tile's own chains are simulated at gate level.
 
+## RTL freeze
+
+The RTL is frozen as of the commit that declares it (the RTL files are those
+of 4a03dd2 and 828d2b0, unchanged since). From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- The tile's detailed route does not converge within a session at its
-  present density (4,690 violations after two passes of about 45 minutes
-  each), so its layout is not clean and its LVS has shorts.
-- The tile misses setup by 40.55 ps in the sign-off on the trial layout, has
-  321 slew misses there and a clock skew of 83.7 ps against 80 ps. The trial
-  layout is of an earlier norm update, so equiv and rtl compare unlike
-  netlists until the tile is rebuilt.
-- The top has no routed layout, no GDS and no sign-off run, and its clock tree
-  misses the 245 ps and 20 ps targets to the tile clock pins.
-- The project's own clock and flat-timing checks fail on trial data.
-- The RTL is not frozen.
+- The tile's layout is the route trial's, of the RTL before 4a03dd2, so
+  equiv and rtl compare unlike netlists; its detailed route is unfinished
+  (4,690 violations), its LVS has shorts, and it misses setup by 40.55 ps,
+  clock slew at TT on 2 pins and 321 slew limits. A rebuild from the current
+  RTL reached global routing with a lighter use of M2 and M3 (0.45 and 0.40
+  kept back; M2 demand from 228k to 176k, setup estimate before repair from
+  -434 to -182 ps), but its repairs on the global-route wires did not end
+  within 40 minutes, and its rerun without them stopped on GRT-0183 at a
+  gated clock net that carried a non-default rule; the flow now repairs the
+  tile's setup and slew in the ECO stage on the extracted wires and takes the
+  clock nets' non-default rules off before global routing. That rebuild has
+  not run to the end.
+- The top's whole sign-off run misses hold in shift mode on rst_n (-92.9 ps),
+  port register skew (64.7 ps against 45.2 ps), 13 slew limits, DRC (the
+  grid's V6 spacing, fixed since, and the trial tiles' own markers) and has one
+  VDD-VSS short that was not located; its record row is not written.
+- The top's tree now reaches the tile clock pins within 1 ps of each other
+  at the tree stage's estimate; the own clock and flat-timing checks have not
+  run on that rebuild.
 
 Known weaknesses of the bench: the mutants that survive are two at each level
 (tile: the squarer clamp, which no legal input reaches, and a Givens wait on

@@ -18,6 +18,20 @@ the figure.
 | tile-route-b | 0ac23c3 RTL, 802a269 flow | global route | -38.4 | -768.8 | +7.4 | 0 | - | - | - |
 | tile-route-b | 0ac23c3 RTL, 802a269 flow | detailed route, 2 passes | +52.3 | 0 | -9.4 | - | 5,739 | - | - |
 
+| top-route-a | 8cf8f1a | clock tree | +0.1 | 0 | +1.2 | - | - | - | - |
+| top-route-a | 8cf8f1a | global route, repaired | -3.4 | - | +9.7 | 0 | - | - | - |
+| top-route-a | 8cf8f1a | detailed route | +31.6 | 0 | -32.7 | - | 0 | - | - |
+| top-route-a | 8cf8f1a | ECO | +6.1 | 0 | +10.0 | - | 0 | - | - |
+| top-route-b | 0c184fe | placed | +54.3 | 0 | +0.7 | - | - | 11,124 | 146,222.8 with macros |
+| top-route-b | 0c184fe | clock tree | -8.8 | -8.8 | +7.5 | - | - | - | - |
+| top-route-b | 0c184fe | global route, repaired | -26.3 | -26.7 | +1.0 | 0 | - | - | - |
+| top-route-b | 0c184fe | detailed route | +107.5 | 0 | -28.2 | - | 0 | - | - |
+| top-route-b | 0c184fe | ECO | +7.4 | 0 | +10.0 | - | 0 | - | - |
+
+Runs top-route-a and top-route-b use the views of the route trial tile
+tile-route-b for the eight tiles. The ECO rows are the ECO stage's own
+report after extraction, which times rst_n for hold in top-route-b.
+
 Run tile-route-b is the route trial on the placement of tile-place-b. Its
 figures after the clock tree use the built tree and, from detailed routing
 on, the routed wires.
@@ -29,6 +43,8 @@ on, the routed wires.
 - [Top placement](top_place.md)
 - [Tile route trial](tile_route.md)
 - [Tile sign-off, first whole run](tile_signoff.md)
+- [Top sign-off, first whole run](top_signoff.md)
+- [Top clock tree to the tile pins](top_clock.md)
 
 ## Pictures
 

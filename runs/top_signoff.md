@@ -1,0 +1,44 @@
+# Top sign-off, first whole run (top-signoff-1)
+
+`signoff run signoff/sqrd_top.toml -j 6` ran on the top of the route run
+top-route-a: the top's placement and clock tree from the committed flow of
+8cf8f1a (the tile clock pins on the tree builder's macro tree), routed clean,
+then its ECO, final and GDS stages, with the views and GDS of the route trial
+tile tile-route-b standing in for the eight tiles. Both modes, every corner,
+in about 73 minutes, of which DRC took most. It was not a `--record` run, so
+`runs/signoff.csv` has no top row. The tool's last line:
+
+```
+SIGNOFF FAIL sqrd_top (not signed off): 12 passed; failed: gatesim, equiv, rtl, crossings, grid, routing, antenna, power, ir, corners, parasitics; open: structure, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, rebuilt, faults
+```
+
+Nine of the eleven failures are rows of `signoff/pending` written before the
+top had a layout, for checks that then passed ("nothing fails under the
+pending row ...: remove the row"); those rows are removed. The other results:
+
+| Check | Result | What the tool printed |
+| --- | --- | --- |
+| lock, size, design, bench, coverage, mutants | pass | 7,898 synthesized cells (tile cells not counted) |
+| gatesim, equiv, rtl | pass (pending rows) | every bench run passes on the synthesized and the final netlist |
+| routing | pass (pending row) | 0 router violations, 0 opens, 0 shorts, 532,852 um of wire |
+| grid, ir | pass (pending rows) | IR drop 0.485% VDD, 0.474% VSS against 1.5% |
+| power, parasitics, corners, antenna | pass (pending rows) | 56.75 mW on the workload at TT, 49.04 mW of it in the macros |
+| placement, macros, sdc, constrained, exceptions, goals | pass | |
+| structure | open | HREADYOUT and HRESP constant, 29 AHB inputs unread, not listed under [[allow]] |
+| crossings | fail | 4 crossings of the configuration handshake unlisted (compute request and waiting levels, hold_answer) |
+| slack | open | hold -92.9 ps in shift mode at SS, rst_n to u_reset_sync.u_sync.sync_stage[0]; functional setup +2.9 ps at SS, hold +7.2 ps at FF |
+| clocks | open | port register skew 64.7 ps at SS and 51.6 ps at TT against 45.2 ps |
+| electrical | open | 13 pins over the slew limit at SS, worst 0.3695 ns against 0.32 ns |
+| drc | open | 71,251 V6.S.1-2-3 in the grid's M6-M7 via arrays; 986 M4, M5, V3 and V4 markers inside the tile outlines, from the route trial tile's unfinished wiring |
+| lvs | open | one short between VDD and VSS; opens, ports, wells and cells pass |
+| levels | open | the tile GDS has no sign-off run of its own that judged it |
+| record | open | no `--record` run of the top |
+
+What changed after it (commit 0c184fe): the M6-M7 via arrays got an 80 nm
+cut pitch; HREADYOUT, HRESP and the unread AHB inputs are listed with the
+register map's reasons, and the handshake crossings with theirs (a run of
+structure and crossings alone then passed both); the ECO stage puts the
+hold check from rst_n back before its hold repair and repairs slew with a
+15 ps margin. The LVS short was looked for: no top supply shape touches a
+tile or SRAM supply pin of the other net in the final database, and the place
+was not found.
