@@ -57,7 +57,10 @@ inputs and settings, so that it reruns when their content changes.
 
 The figures below come from the runs named beside them
 (`runs/README.md` gives the commit of each). The bench and mutant figures are
-from the CI run of commit ca41770 on a clean checkout, which passed in 16 minutes.
+from the CI run of commit ca41770 on a clean checkout, which passed in 16
+minutes; the RTL and the benches have not changed since. The top's sign-off
+figures come from top-signoff-1 (flow of 8cf8f1a) and top-signoff-2t (flow of
+0c184fe), both with the route trial tile's views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -111,8 +114,17 @@ failures were pending rows for checks that passed, and the rest are in
 
 The fixes that this run called for are in the flow and the configuration
 (commit 0c184fe), and the top has been rebuilt with them and with its own
-tree to the tile clock pins (route run top-route-b; `runs/top_clock.md`); no
-whole sign-off run has judged that rebuild yet.
+tree to the tile clock pins (route run top-route-b, still with the route
+trial tile's views; `runs/top_clock.md`). No whole sign-off run has judged
+that rebuild; a run of slack, clocks, electrical and routing alone
+(top-signoff-2t, `runs/top_signoff.md`) found the rst_n hold mended, the port
+register skew down to one register (u_merge.packet_sent, 150 ps early), setup
+-0.11 ps on one endpoint, hold -15.7 ps at FF on two SRAM write data pins,
+and 110 slew misses on the scan enable of the merge's result registers. The
+own clock-tree check on it passes the top's tree at every corner (tile clock
+pins at 226.3 to 244.4 ps, 18.1 ps apart, at SS, against 245 ps and 20 ps),
+and misses skew through the hierarchy at SS (104.9 ps against 100 ps) and
+the route trial tile's own skew at SS (85.7 ps against 80 ps).
 
 ## Own checks
 
@@ -130,9 +142,9 @@ and check what the specification asks beyond it.
 | `check-flat-timing` | `scripts/check_flat_timing.sh` | the top timed flat with the tile netlists and parasitics against the top timed on the tile's Liberty, within 10 ps at every tile pin |
 | `check-xprop` | `scripts/xprop_sim.sh` | no control output of the top unknown after reset, in four-state simulation |
 
-Only `check-xprop` has run on the design as committed (it runs in CI). The
-others have run on trial data taken from the first route trial, since no
-level has a final layout yet, and their results there are in the open items.
+`check-xprop` runs in CI. `check-clock-tree` ran on the top of route run
+top-route-b with the route trial tile; the others ran on trial data taken
+from the first route trial. Their misses are in the open items.
 The top's scan shift simulation stands each tile in as a shift register of
 its traced length and polarity, because the gate-level top would take about
 13 hours in Icarus; the tile's own chains are simulated at gate level.
@@ -163,9 +175,11 @@ Every open item stands in `signoff/pending` with its figure. In short:
   port register skew (64.7 ps against 45.2 ps), 13 slew limits, DRC (the
   grid's V6 spacing, fixed since, and the trial tiles' own markers) and has one
   VDD-VSS short that was not located; its record row is not written.
-- The top's tree now reaches the tile clock pins within 1 ps of each other
-  at the tree stage's estimate; the own clock and flat-timing checks have not
-  run on that rebuild.
+- The own clock-tree check passes the top's tree at every corner on
+  top-route-b but misses skew through the hierarchy at SS; the flat-timing
+  check has not run on that rebuild.
+- `make signoff` has not run from a clean checkout since the tile's global
+  route changes, so the committed tile flow after global routing is untried.
 
 Known weaknesses of the bench: the mutants that survive are two at each level
 (tile: the squarer clamp, which no legal input reaches, and a Givens wait on

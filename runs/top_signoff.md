@@ -42,3 +42,24 @@ hold check from rst_n back before its hold repair and repairs slew with a
 15 ps margin. The LVS short was looked for: no top supply shape touches a
 tile or SRAM supply pin of the other net in the final database, and the place
 was not found.
+
+## Partial run on the rebuilt top (top-signoff-2t)
+
+`signoff run signoff/sqrd_top.toml --only slack,clocks,electrical,routing -j 8`
+on route run top-route-b (flow of 0c184fe, the top's own tree to the tile
+clock pins, still with the route trial tile's views). Routing ran past the
+time of this record and its result is not given. The tool's lines, shortened:
+
+```
+OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.000114 ns (at least 0), u_tile7/res_valid to credit_return[7]$_SDFF_PN0_/D; 1 of 6721 endpoints miss
+        fail hold/func/FF: -0.015732 ns (at least 0), sram_write_data[21]$_DFF_P_/QN to u_sram_h1.u_macro/wd_in[21]; 2 of 6713 endpoints miss
+        fail hold/shift/FF: -0.015732 ns (at least 0), sram_write_data[21]$_DFF_P_/QN to u_sram_h1.u_macro/wd_in[21]; 2 of 6714 endpoints miss
+OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 110 pins over; worst u_merge.result_data[41]$_SDFF_PN0_/SE 0.3688 ns (at most 0.32)
+OPEN  clocks       13 of 16 items passed
+        fail port_skew/func/SS/clk: 0.1501 ns (at most 0.045211), u_merge.packet_sent$_SDFF_PN0_/CLK at 0.2441, mean 0.3942; 1 of 422 port registers over
+```
+
+The shift-mode hold on rst_n no longer fails. The SRAM write data hold and
+the result registers' scan enable slew are new against top-signoff-1.
