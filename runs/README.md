@@ -49,6 +49,7 @@ on, the routed wires.
 ## Pictures
 
 The placed tile (`sqrd_tile_place.png`, run tile-place-d), the routed tile
-(`sqrd_tile_route.png`, run tile-route-b) and the placed top
-(`sqrd_top_place.png`, run top-place-e) are drawn by `flow/picture.tcl`
-without the supply grid. The tile pictures were scaled to 900 pixels wide.
+(`sqrd_tile_route.png`, run tile-route-b) the placed top
+(`sqrd_top_place.png`, run top-place-e) and the routed top after its ECO
+(`sqrd_top_route.png`, run top-route-b, scaled to 1,800 pixels wide) are
+drawn by `flow/picture.tcl` without the supply grid. The tile pictures were scaled to 900 pixels wide.
