@@ -202,9 +202,18 @@ $(TILE)/5_3_eco.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_eco.hash
-	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) STAGE_SPEF=$(TILE)/5_2_route.spef)
+	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TILE)/5_2_route.spef)
 
-tile-eco: $(TILE)/5_3_eco.odb
+$(TILE)/5_3_eco.spef: $(TILE)/5_3_eco.odb
+
+# second pass, on the first pass's extracted wires
+$(TILE)/5_4_eco.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_4_eco.odb: $(TILE)/5_3_eco.odb $(TILE)/5_3_eco.spef $(TILE)/5_4_eco.hash
+	$(call openroad_stage,$(TILE),5_4_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TILE)/5_3_eco.spef)
+
+tile-eco: $(TILE)/5_4_eco.odb
 
 # Fill, final database, DEF, netlist and SPEF. Each threshold voltage has
 # its own implant, so each gets its own fillers.
@@ -212,7 +221,7 @@ FILL_SETTINGS := FILL_CELLS="$(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,
 $(TILE)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_tile_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/6_final.odb: $(TILE)/5_3_eco.odb $(TILE)/6_final.hash
+$(TILE)/6_final.odb: $(TILE)/5_4_eco.odb $(TILE)/6_final.hash
 	$(call openroad_stage,$(TILE),6_final,final.tcl,$<,$(TILE_ENV) $(FILL_SETTINGS))
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
@@ -368,15 +377,24 @@ $(TOP)/5_3_eco.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.hash
-	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) STAGE_SPEF=$(TOP)/5_2_route.spef)
+	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TOP)/5_2_route.spef)
 
-top-eco: $(TOP)/5_3_eco.odb
+$(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
+
+# second pass, on the first pass's extracted wires
+$(TOP)/5_4_eco.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
+	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
+
+top-eco: $(TOP)/5_4_eco.odb
 
 # fill, final database, DEF, netlist and SPEF
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(TOP)/6_final.hash
+$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb

@@ -56,6 +56,81 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     {*}[expr {[info exists ::env(CTS_BALANCE_LEVELS)] && $::env(CTS_BALANCE_LEVELS) ? "-balance_levels" : ""}]
 puts "cts: [llength [$block getInsts]] instances after the tree"
 
+# Move a register that the tree builder hung on a branch net, among the
+# buffers that feed whole subtrees, down to the nearest leaf net below that
+# branch. In top-route-b u_merge.packet_sent sat on a first-level branch of
+# the register tree, 150 ps ahead of the other port registers at SS (run
+# top-signoff-2t).
+proc tree_loads {net} {
+    set buffers {}
+    set sinks {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend buffers [$output getNet]
+                }
+            }
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return [list $buffers $sinks]
+}
+proc leaf_nets {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue next]
+        lassign [tree_loads $next] buffers sinks
+        if {[llength $sinks] > 2} {
+            lappend leaves $next
+        }
+        lappend queue {*}$buffers
+    }
+    return $leaves
+}
+set moved 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    lassign [tree_loads $net] buffers sinks
+    if {[llength $buffers] < 2 || [llength $sinks] == 0 || [llength $sinks] > 2} {
+        continue
+    }
+    set leaves {}
+    foreach child $buffers {
+        lappend leaves {*}[leaf_nets $child]
+    }
+    foreach pin $sinks {
+        lassign [$pin getAvgXY] found x y
+        set best ""
+        set best_distance inf
+        foreach leaf $leaves {
+            foreach other [lindex [tree_loads $leaf] 1] {
+                lassign [$other getAvgXY] found ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $leaf
+                }
+            }
+        }
+        if {$best ne ""} {
+            $pin disconnect
+            $pin connect $best
+            puts "cts: [[$pin getInst] getName] moved from branch [$net getName] to leaf [$best getName]"
+            incr moved
+        }
+    }
+}
+puts "cts: $moved registers moved from branch nets to leaves"
+
 # Hang each SRAM clock pin on the ungated register tree, CTS_SRAM_LEAD
 # buffers above the leaf net nearest to it, so that the SRAM is clocked early
 # and its 50 ps hold comes out of the skew rather than out of hold buffers on
@@ -121,11 +196,15 @@ foreach entry $srams {
     }
 
     # Drive the pin through a buffer of its own beside it, so that the
-    # 25 fF clock pins and their wires stay off the upper tree.
+    # 25 fF clock pins and their wires stay off the upper tree. The buffer is
+    # the largest tree buffer: in top-route-b the smallest one took 84 ps at
+    # FF to drive the pin, which put the SRAM 41 ps after the registers that
+    # write it instead of ahead of them, and its write data missed hold by
+    # 15.7 ps (run top-signoff-2t).
     set pin [$sram findITerm clk]
     $pin connect [$block findNet $net]
     lassign [$pin getAvgXY] found pin_x pin_y
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins [$sram getName]/clk] \
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins [get_pins [$sram getName]/clk] \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name [$sram getName]_clock_buffer -net_name [$sram getName]_clock
     puts "cts: [$sram getName] clocked from $net through its own buffer, $level stages above leaf $best"

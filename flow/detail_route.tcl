@@ -42,4 +42,6 @@ puts "route: wrote $results/5_2_route.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_2_route.spef
+# time on the parasitics read back, as the ECO stage explains
+read_spef $results/5_2_route.spef
 report_stage 5_2_route "route"

@@ -1,4 +1,11 @@
 # Timing ECO on the routed database
+#
+# The stage runs twice, as 5_3_eco and 5_4_eco, each in a session of its own.
+# The resizer gives the nets that it makes no wire parasitics of their own, so
+# a pass judges its new buffers as if they had no wires; the second pass times
+# the first one's result on fresh extraction and repairs what that shows. In
+# top-route-b a single pass left a buffer with 101 scan enable loads at
+# 0.369 ns and two SRAM write data holds at -15.7 ps that it took to be met.
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
@@ -21,8 +28,31 @@ proc keep_port_holds {} {
 keep_port_holds
 
 # time the routed wires from the route stage's extraction
+set name $::env(ECO_NAME)
 read_spef $::env(STAGE_SPEF)
-report_stage 5_3_routed "routed"
+report_stage ${name}_in "routed"
+
+# Count slew and capacitance misses in shift mode, with the case analysis on
+# the scan enables lifted, since the functional constraints hold them
+# constant and a constant net has no slew to check.
+proc restore_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    keep_port_holds
+    set_propagated_clock [all_clocks]
+}
+proc lift_scan_cases {} {
+    foreach port {scan_en scan_mode} {
+        if {[llength [get_ports -quiet $port]]} {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+}
+proc shift_electrical_misses {} {
+    lift_scan_cases
+    set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; sta::redirect_string_end]
+    restore_constraints
+    return [regexp -all {VIOLATED} $text]
+}
 
 set misses 0
 foreach corner $corners {
@@ -31,10 +61,13 @@ foreach corner $corners {
         incr misses
     }
 }
-if {!$misses} {
+set electrical [shift_electrical_misses]
+puts "eco: $electrical slew or capacitance misses with the scan enables free"
+if {!$misses && !$electrical} {
     puts "eco: nothing to repair"
-    file copy -force $::env(STAGE_INPUT) $results/5_3_eco.odb
-    puts "eco: wrote $results/5_3_eco.odb"
+    file copy -force $::env(STAGE_INPUT) $results/$name.odb
+    file copy -force $::env(STAGE_SPEF) $results/$name.spef
+    puts "eco: wrote $results/$name.odb and $name.spef"
     exit
 }
 
@@ -61,15 +94,9 @@ global_route -start_incremental
 
 # Lift the case analysis on the scan enables while repairing slew, because
 # repair_design skips a net held constant and these nets reach every flop.
-foreach port {scan_en scan_mode} {
-    if {[llength [get_ports -quiet $port]]} {
-        unset_case_analysis [get_ports $port]
-    }
-}
+lift_scan_cases
 repair_design -slew_margin $::env(SLEW_MARGIN)
-read_sdc $::env(FLOW_SDC)
-keep_port_holds
-set_propagated_clock [all_clocks]
+restore_constraints
 
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -127,11 +154,17 @@ global_connect
 detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-write_db $results/5_3_eco.odb
-puts "eco: wrote $results/5_3_eco.odb"
+write_db $results/$name.odb
+puts "eco: wrote $results/$name.odb"
 
-# Time the result on fresh extraction, after the database is written,
-# because extraction drops the router's patches.
+# Extract after the database is written, because extraction drops the
+# router's patches. The timing is read back from the written parasitics:
+# timed straight after extraction in the same session, the route stage of
+# top-route-b read +107.5 ps of setup at SS where its SPEF read back gives
+# +7.4 ps and the sign-off run -0.11 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 5_3_eco "eco"
+write_spef $results/$name.spef
+read_spef $results/$name.spef
+report_stage $name "eco"
+puts "eco: [shift_electrical_misses] slew or capacitance misses left with the scan enables free"

@@ -39,5 +39,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 puts "final: wrote $results/6_final.spef"
+# time on the parasitics read back, as the ECO stage explains
+read_spef $results/6_final.spef
 
 report_stage 6_final "final"
