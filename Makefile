@@ -197,21 +197,23 @@ $(TILE)/5_2_route.spef: $(TILE)/5_2_route.odb
 tile-route: $(TILE)/5_2_route.odb
 
 # timing repair on the extracted wires, if anything misses
-TILE_ECO_SETTINGS := SLEW_MARGIN=10
+TILE_ECO_SETTINGS := SLEW_MARGIN=10 ECO_FULL_ROUTE=1
 $(TILE)/5_3_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_eco.hash
 	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TILE)/5_2_route.spef)
+	$(call openroad_stage,$(TILE),5_3_eco_route,eco_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_3_eco)
 
 $(TILE)/5_3_eco.spef: $(TILE)/5_3_eco.odb
 
 # second pass, on the first pass's extracted wires
 $(TILE)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_4_eco.odb: $(TILE)/5_3_eco.odb $(TILE)/5_3_eco.spef $(TILE)/5_4_eco.hash
 	$(call openroad_stage,$(TILE),5_4_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TILE)/5_3_eco.spef)
+	$(call openroad_stage,$(TILE),5_4_eco_route,eco_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_4_eco)
 
 tile-eco: $(TILE)/5_4_eco.odb
 
@@ -372,21 +374,23 @@ top-route: $(TOP)/5_2_route.odb
 # timing repair on the extracted wires, if anything misses
 # rst_n gets its hold check back for the repair, since the shift mode
 # times it into the reset synchronizer's first stage
-TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n
+TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20
 $(TOP)/5_3_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.hash
 	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TOP)/5_2_route.spef)
+	$(call openroad_stage,$(TOP),5_3_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_3_eco)
 
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
 
 # second pass, on the first pass's extracted wires
 $(TOP)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
 	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
+	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco)
 
 top-eco: $(TOP)/5_4_eco.odb
 

@@ -12,47 +12,15 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# HOLD_PORTS names inputs whose hold check the functional constraints drop
-# but another mode keeps: at the top, scan_mode bypasses the reset
-# synchronizer, so the shift constraints time rst_n into its first stage with
-# a minimum input delay of 0, while the functional ones treat it as
-# asynchronous. The repair gets their hold checks back.
-proc keep_port_holds {} {
-    if {[info exists ::env(HOLD_PORTS)]} {
-        foreach port $::env(HOLD_PORTS) {
-            unset_path_exceptions -hold -from [get_ports $port]
-        }
-    }
-}
+source $::env(FLOW_DIR)/eco_common.tcl
 keep_port_holds
 
-# time the routed wires from the route stage's extraction
-set name $::env(ECO_NAME)
-read_spef $::env(STAGE_SPEF)
-report_stage ${name}_in "routed"
 
-# Count slew and capacitance misses in shift mode, with the case analysis on
-# the scan enables lifted, since the functional constraints hold them
-# constant and a constant net has no slew to check.
-proc restore_constraints {} {
-    read_sdc $::env(FLOW_SDC)
-    keep_port_holds
-    set_propagated_clock [all_clocks]
-}
-proc lift_scan_cases {} {
-    foreach port {scan_en scan_mode} {
-        if {[llength [get_ports -quiet $port]]} {
-            unset_case_analysis [get_ports $port]
-        }
-    }
-}
-proc shift_electrical_misses {} {
-    lift_scan_cases
-    set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; sta::redirect_string_end]
-    restore_constraints
-    return [regexp -all {VIOLATED} $text]
-}
+# time the routed wires from the route stage's extraction
+set eco_name $::env(ECO_NAME)
+file delete -force $results/${eco_name}_placed.odb
+read_spef $::env(STAGE_SPEF)
+report_stage ${eco_name}_in "routed"
 
 set misses 0
 foreach corner $corners {
@@ -65,9 +33,9 @@ set electrical [shift_electrical_misses]
 puts "eco: $electrical slew or capacitance misses with the scan enables free"
 if {!$misses && !$electrical} {
     puts "eco: nothing to repair"
-    file copy -force $::env(STAGE_INPUT) $results/$name.odb
-    file copy -force $::env(STAGE_SPEF) $results/$name.spef
-    puts "eco: wrote $results/$name.odb and $name.spef"
+    file copy -force $::env(STAGE_INPUT) $results/$eco_name.odb
+    file copy -force $::env(STAGE_SPEF) $results/$eco_name.spef
+    puts "eco: wrote $results/$eco_name.odb and $eco_name.spef"
     exit
 }
 
@@ -94,6 +62,15 @@ global_route -start_incremental
 
 # Lift the case analysis on the scan enables while repairing slew, because
 # repair_design skips a net held constant and these nets reach every flop.
+#
+# ECO_MAX_FANOUT caps the fanout that the repair leaves. On the top of the
+# top-test rebuild, the repair on the scan enable nets of the merge judged its
+# new buffers' nets without wires and each pass left more misses than it
+# found (81, then 165 pins over 0.32 ns once routed); a cap of 20 split the
+# 104 nets over it with 295 buffers.
+if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
+    set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
+}
 lift_scan_cases
 repair_design -slew_margin $::env(SLEW_MARGIN)
 restore_constraints
@@ -139,32 +116,42 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+#
+# Where ECO_FULL_ROUTE is 1, every signal net is routed again from a fresh
+# global route instead. On the tile, the router stopped on DRT-1231 in each
+# incremental try, at the scan enable pin of a flop that the repair left in
+# place but whose scan enable net it rebuffered; the tile's detailed route
+# from scratch reached every pin.
+set full [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+if {$full} {
+    global_route -end_incremental
+    foreach net [$block getNets] {
+        dict set touched [$net getName] 1
+    }
+}
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-global_route -end_incremental
+if {$full} {
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -congestion_iterations 30 -congestion_report_file $results/reports/${eco_name}_congestion.rpt
+} else {
+    global_route -end_incremental
+}
 puts "eco: $rerouted nets to route again"
 global_connect
 
-detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-
-write_db $results/$name.odb
-puts "eco: wrote $results/$name.odb"
-
-# Extract after the database is written, because extraction drops the
-# router's patches. The timing is read back from the written parasitics:
-# timed straight after extraction in the same session, the route stage of
-# top-route-b read +107.5 ps of setup at SS where its SPEF read back gives
-# +7.4 ps and the sign-off run -0.11 ps.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$name.spef
-read_spef $results/$name.spef
-report_stage $name "eco"
-puts "eco: [shift_electrical_misses] slew or capacitance misses left with the scan enables free"
+# Route in a session of its own (eco_route.tcl). Routed incrementally in this
+# one, the tile's first ECO pass stopped on DRT-1231, with and without
+# pin_access called again and with a site of padding around the placed
+# cells; in a session of its own it stopped on the same pin.
+write_db $results/${eco_name}_placed.odb
+puts "eco: wrote $results/${eco_name}_placed.odb"
