@@ -237,7 +237,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 $(TILE)/6_gds.hash: FORCE
 	$(call stamp,flow/gds.py,$(CELL_GDS) $(GDS_TECH))
 
-$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/6_gds.hash
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/6_final.odb $(TILE)/6_gds.hash
 	$(PYTHON) flow/gds.py --def $< --design sqrd_tile --tech $(GDS_TECH) --lef $(TECH_LEF) $(CELL_LEFS) \
 		--gds $(CELL_GDS) --out $@ > $(TILE)/logs/6_gds.log
 	tail -1 $(TILE)/logs/6_gds.log
@@ -335,8 +335,11 @@ top-picture: $(TOP)/3_place.png
 # register tree delayed at its root into the tiles' register window, the SRAMs
 # hung on the register tree one stage above the leaves, then setup and hold
 # repair at both corners. TILE_INNER_LATENCY is the middle of the tile's
-# register arrivals from its clock pin at SS, from the tile's routed tree.
-TILE_INNER_LATENCY ?= 175
+# register arrivals from its clock pin at SS, from the tile's routed tree
+# (tile-route-c: 194.1 to 257.8 ps from the first clock buffer, middle 225.9).
+# The GDS rules name the final database as well as the DEF, since make does
+# not see the DEF that the final stage rewrites as new.
+TILE_INNER_LATENCY ?= 226
 TILE_TREE_SPAN ?= 200
 TILE_TREE_BUFFERS ?= BUFx16f_ASAP7_75t_L
 TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M6 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
@@ -410,7 +413,7 @@ top-final: $(TOP)/6_final.odb
 $(TOP)/6_gds.hash: FORCE
 	$(call stamp,flow/gds.py,$(CELL_GDS) $(GDS_TECH))
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(TOP)/6_gds.hash
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/6_final.odb $(TILE)/6_final.gds $(TOP)/6_gds.hash
 	$(PYTHON) flow/gds.py --def $< --design sqrd_top --tech $(GDS_TECH) \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(TILE)/sqrd_tile.lef $(RAM_LEF) --gds $(CELL_GDS) \
 		--block sqrd_tile=$(TILE)/6_final.gds --allow-empty 'fakeram_256x128' --out $@ > $(TOP)/logs/6_gds.log
