@@ -1,4 +1,32 @@
-# Tile sign-off, first whole run
+# Tile sign-off
+
+## tile-signoff-c: the rebuilt tile, recorded
+
+`signoff run signoff/sqrd_tile.toml -j 5 --record` ran on the layout of
+tile-route-c (RTL of 4a03dd2, flow of 2338ccb, `runs/tile_route.md`), both
+modes and every corner, and wrote the tile's rows of `runs/signoff.csv`. A
+run just before it with the old pending rows ended SIGNOFF FAIL only on those
+rows (equiv, rtl, routing, drc, lvs and clocks passed under them); with them
+removed it ended:
+
+```
+SIGNOFF OPEN sqrd_tile (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+```
+
+The two open checks, in the tool's words:
+
+```
+slack setup/func/SS: -0.027695 ns (at least 0), npv.ready_slot$_DFF_P_/QN to npv.norm[0][17]$_DFF_P_/D; 271 of 23699 endpoints miss, by 4.05 ns in all
+electrical slew/func/SS: 48 pins over; worst wrf.slot[0].row[1].word[9].gate.gate/SE 0.3514 ns (at most 0.32), wrf.slot[0].row[1].word[3].gate.gate/SE 0.3511 ns (at most 0.32)
+electrical slew/func/FF: 102 pins over; worst wrf.slot[0].row[1].word[9].gate.gate/SE 0.3632 ns (at most 0.32), wrf.slot[1].row[0].word[2].value[23]$_DFF_P_/SE 0.3631 ns (at most 0.32)
+```
+
+(TT and shift mode repeat the same pins.) Figures of the run: power
+21.766 mW, hold slack +1.757 ps, cell area 10,306 um2, wire length 379,621 um,
+47,932 timed endpoints. Routing, DRC and LVS are clean, equivalence and the
+RTL checks pass on the current RTL, and the clock checks pass.
+
+## tile-signoff-b: the route trial, first whole run
 
 `signoff run signoff/sqrd_tile.toml -j 8` ran on the layout of the route
 trial tile-route-b (layout of 802a269's RTL, with two detailed-route passes),
