@@ -28,6 +28,26 @@ the figure.
 | top-route-b | 0c184fe | detailed route | +107.5 | 0 | -28.2 | - | 0 | - | - |
 | top-route-b | 0c184fe | ECO | +7.4 | 0 | +10.0 | - | 0 | - | - |
 
+| tile-route-c | 4a03dd2 RTL, 2338ccb flow | clock tree | +0.2 | 0 | +8.9 | - | - | - | - |
+| tile-route-c | 4a03dd2 RTL, 2338ccb flow | global route, hold repaired | -66.8 | -11,968.0 | +10.0 | 0 | - | - | - |
+| tile-route-c | 4a03dd2 RTL, 2338ccb flow | detailed route | -104.1 | -7,931.4 | 0.0 | - | 0 | - | - |
+| tile-route-c | 4a03dd2 RTL, 2338ccb flow | ECO pass 1, routed again | -56.4 | -9,331.6 | -5.0 | - | 0 | - | - |
+| tile-route-c | 4a03dd2 RTL, 2338ccb flow | ECO pass 2, routed again | -27.7 | -4,050.0 | +0.5 | - | 0 | 68,479 | - |
+| top-route-c | b50894b, tile-route-c views | placed | +50.8 | 0 | +0.9 | - | - | - | - |
+| top-route-c | b50894b, tile-route-c views | clock tree | +7.0 | 0 | +7.2 | - | - | - | - |
+| top-route-c | b50894b, tile-route-c views | global route, repaired | -17.0 | -48.2 | -7.0 | 0 | - | - | - |
+| top-route-c | b50894b, tile-route-c views | detailed route | -37.6 | -37.6 | -9.4 | - | 0 | - | - |
+| top-route-c | b50894b, tile-route-c views | ECO pass 1 | -2.7 | -2.7 | +1.1 | - | 0 | - | - |
+| top-route-c | b50894b, tile-route-c views | ECO pass 2 | -10.2 | -10.2 | +8.9 | - | 0 | 13,548 | - |
+
+Runs tile-route-c and top-route-c time every routed stage on its SPEF read
+back. The detailed route and ECO rows of top-route-a and top-route-b below
+were timed in the same session straight after extraction, which reads too
+well: top-route-b's route stage read +107.5 ps where its SPEF read back gives
++7.4 ps. The flow commits name the scripts; the tile's clock tree stage of
+tile-route-c ran before 2338ccb, and the committed script gives the same
+tree (rerun: the same figures, no register moved).
+
 Runs top-route-a and top-route-b use the views of the route trial tile
 tile-route-b for the eight tiles. The ECO rows are the ECO stage's own
 report after extraction, which times rst_n for hold in top-route-b.
