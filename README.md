@@ -58,9 +58,12 @@ inputs and settings, so that it reruns when their content changes.
 The figures below come from the runs named beside them
 (`runs/README.md` gives the commit of each). The bench and mutant figures are
 from the CI run of commit ca41770 on a clean checkout, which passed in 16
-minutes; the RTL and the benches have not changed since. The top's sign-off
-figures come from top-signoff-1 (flow of 8cf8f1a) and top-signoff-2t (flow of
-0c184fe), both with the route trial tile's views.
+minutes; the RTL and the benches have not changed since (the CI run of
+68e9fd0 passed as well). The layout and sign-off figures come from the
+rebuild of both levels, runs tile-route-c and top-route-c, and their
+recorded sign-off runs tile-signoff-c and top-signoff-c, made with the flow
+of commit b50894b (the tile's stages with the same scripts as far as the tile
+is concerned).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -77,54 +80,47 @@ figures come from top-signoff-1 (flow of 8cf8f1a) and top-signoff-2t (flow of
 | Tile starting utilization | 58% | 57.8% | tile-place-d |
 | SLVT share, tile and top | at most 35% | 13.3%, 5.2% | tile-place-d, top-place-e |
 
-Both levels have been taken from placement to GDS and through one whole
-sign-off run each, and neither is signed off.
+Both levels have been taken from placement to GDS and through whole
+sign-off runs, and neither is signed off.
 
-The tile's first pass is run tile-route-b on the placement of tile-place-b
-with two detailed-route passes; its whole sign-off run ended SIGNOFF OPEN,
-with 19 checks passed and equiv, rtl, routing, drc, lvs, slack, clocks and
-electrical open (`runs/tile_signoff.md`). Its figures:
-
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Tile setup slack, routed, SS | at least 0 | -40.55 ps on 11 endpoints | tile sign-off |
-| Tile hold slack, routed, FF | at least 0 | +3.1 ps | tile sign-off |
-| Tile clock insertion, SS | at most 350 ps | 265 ps | tile sign-off |
-| Tile clock skew, SS | at most 80 ps | 83.7 ps | tile sign-off |
-| Tile IR drop | at most 1.5% | 0.271% | tile sign-off |
-| Tile power on the workload | none | 22.25 mW | tile sign-off |
-| Tile routing, DRC, LVS | clean | 4,690 router violations, 235 DRC, 296 shorts | tile sign-off |
-
-The top's first whole sign-off run, top-signoff-1, ran on route run
-top-route-a (the committed flow of 8cf8f1a, routed clean, with the route
-trial tile's views and GDS in the eight tiles) and ended SIGNOFF FAIL: most
-failures were pending rows for checks that passed, and the rest are in
-`runs/top_signoff.md`. Its figures:
+The tile was rebuilt from the current RTL as run tile-route-c (placement of
+tile-place-d, flow of 2338ccb, `runs/tile_route.md`): routed clean, with two
+ECO passes. Its recorded sign-off run tile-signoff-c ended SIGNOFF OPEN,
+25 checks passed, slack and electrical open (`runs/tile_signoff.md`):
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Top setup slack, functional, SS | at least 0 | +2.9 ps | top-signoff-1 |
-| Top hold slack, functional, FF | at least 0 | +7.2 ps | top-signoff-1 |
-| Top hold slack, shift, SS | at least 0 | -92.9 ps, rst_n into the reset synchronizer | top-signoff-1 |
-| Top routing | clean | 0 router violations, 0 opens | top-signoff-1 |
-| Top IR drop | at most 1.5% | 0.485% | top-signoff-1 |
-| Top power on the workload, TT | none | 56.75 mW, 49.04 mW of it in tiles and SRAMs | top-signoff-1 |
-| Top DRC | clean | 71,251 V6 spacing in the grid's via arrays (fixed since), 986 inside the trial tiles | top-signoff-1 |
-| Top LVS | clean | one short between VDD and VSS | top-signoff-1 |
+| Tile setup slack, routed, SS | at least 0 | -27.7 ps on 271 of 23,699 endpoints | tile-signoff-c |
+| Tile hold slack, routed, FF | at least 0 | +1.8 ps | tile-signoff-c |
+| Tile clock registers from the first clock buffer, SS | 350 ps insertion, 80 ps skew | 194.1 to 257.8 ps, 63.7 ps apart | tile-route-c, own query of the ECO database |
+| Tile power on the workload | none | 21.77 mW | tile-signoff-c |
+| Tile slew | at most 0.32 ns | 48 scan enable pins over at SS, worst 0.3514 ns | tile-signoff-c |
+| Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-c |
 
-The fixes that this run called for are in the flow and the configuration
-(commit 0c184fe), and the top has been rebuilt with them and with its own
-tree to the tile clock pins (route run top-route-b, still with the route
-trial tile's views; `runs/top_clock.md`). No whole sign-off run has judged
-that rebuild; a run of slack, clocks, electrical and routing alone
-(top-signoff-2t, `runs/top_signoff.md`) found the rst_n hold mended, the port
-register skew down to one register (u_merge.packet_sent, 150 ps early), setup
--0.11 ps on one endpoint, hold -15.7 ps at FF on two SRAM write data pins,
-and 110 slew misses on the scan enable of the merge's result registers. The
-own clock-tree check on it passes the top's tree at every corner (tile clock
-pins at 226.3 to 244.4 ps, 18.1 ps apart, at SS, against 245 ps and 20 ps),
-and misses skew through the hierarchy at SS (104.9 ps against 100 ps) and
-the route trial tile's own skew at SS (85.7 ps against 80 ps).
+The top was rebuilt with the views of tile-route-c in all eight tiles as
+run top-route-c (flow of b50894b, `runs/README.md`), routed clean with two
+ECO passes, and judged by the recorded whole sign-off run top-signoff-c
+(`runs/top_signoff.md`), which ended SIGNOFF FAIL: on IR drop, which was not on the pending list
+when the run began, and on a pending DRC row for a check that now passes.
+Both rows are mended; a rerun was started for a clean verdict and its result
+is not part of these figures. Its figures:
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Top setup slack, functional, SS | at least 0 | -10.19 ps on 1 of 6,721 endpoints, u_tile0/res_last to credit_return[0] | top-signoff-c |
+| Top hold slack, FF | at least 0 | +10.04 ps | top-signoff-c |
+| Top port register skew, SS | at most 45.2 ps | 111.8 ps, 37 of 422 port registers over | top-signoff-c |
+| Top slew, capacitance | limits of the library | no pin over | top-signoff-c |
+| Top routing, LVS | clean | clean | top-signoff-c |
+| Top DRC | clean | clean | top-signoff-c |
+| Top IR drop | at most 1.5% | 1.70% VDD, 1.55% VSS, in u_tile5 and u_tile1 | top-signoff-c |
+| Top power on the workload, TT | none | 229.79 mW, each tile counted with its own run's 21.77 mW | top-signoff-c |
+| Top tile clock pins, own check, SS | 245 ps, 20 ps apart | 201.8 to 229.1 ps, 27.4 ps apart | own check on top-route-c |
+| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 409.3 to 502.2 ps, 92.9 ps | own check on top-route-c |
+
+The earlier top runs (top-signoff-1 on top-route-a and the partial
+top-signoff-2t on top-route-b, both with the route trial tile's views) are
+recorded in `runs/top_signoff.md`; the fixes they called for are in the flow.
 
 ## Own checks
 
@@ -142,9 +138,15 @@ and check what the specification asks beyond it.
 | `check-flat-timing` | `scripts/check_flat_timing.sh` | the top timed flat with the tile netlists and parasitics against the top timed on the tile's Liberty, within 10 ps at every tile pin |
 | `check-xprop` | `scripts/xprop_sim.sh` | no control output of the top unknown after reset, in four-state simulation |
 
-`check-xprop` runs in CI. `check-clock-tree` ran on the top of route run
-top-route-b with the route trial tile; the others ran on trial data taken
-from the first route trial. Their misses are in the open items.
+`check-xprop` runs in CI. All seven ran on the final data of tile-route-c
+and top-route-c (`build/own-checks/`): tile pins, utilization (tile 57.8% at
+the start, 64.1% at the end), SLVT (12.3% tile, 4.7% top, 12.1% overall),
+scan shift (all 4 tile chains at gate level, all 6 top chains) and xprop
+pass; the clock-tree check passes the tile (194.1 to 257.8 ps, 63.7 ps apart
+at SS) and the hierarchy (92.9 ps at SS) and misses the spread of the tile
+clock pins (27.4 ps at SS against 20 ps); the flat-timing check misses
+(16,157 of 18,690 pin checks over 10 ps or unmatched). Their misses are in
+the open items.
 The top's scan shift simulation stands each tile in as a shift register of
 its traced length and polarity, because the gate-level top would take about
 13 hours in Icarus; the tile's own chains are simulated at gate level.
@@ -159,27 +161,29 @@ reason from a report, a review or a failing test, named in its commit.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- The tile's layout is the route trial's, of the RTL before 4a03dd2, so
-  equiv and rtl compare unlike netlists; its detailed route is unfinished
-  (4,690 violations), its LVS has shorts, and it misses setup by 40.55 ps,
-  clock slew at TT on 2 pins and 321 slew limits. A rebuild from the current
-  RTL reached global routing with a lighter use of M2 and M3 (0.45 and 0.40
-  kept back; M2 demand from 228k to 176k, setup estimate before repair from
-  -434 to -182 ps), but its repairs on the global-route wires did not end
-  within 40 minutes, and its rerun without them stopped on GRT-0183 at a
-  gated clock net that carried a non-default rule; the flow now repairs the
-  tile's setup and slew in the ECO stage on the extracted wires and takes the
-  clock nets' non-default rules off before global routing. That rebuild has
-  not run to the end.
-- The top's whole sign-off run misses hold in shift mode on rst_n (-92.9 ps),
-  port register skew (64.7 ps against 45.2 ps), 13 slew limits, DRC (the
-  grid's V6 spacing, fixed since, and the trial tiles' own markers) and has one
-  VDD-VSS short that was not located; its record row is not written.
-- The own clock-tree check passes the top's tree at every corner on
-  top-route-b but misses skew through the hierarchy at SS; the flat-timing
-  check has not run on that rebuild.
-- `make signoff` has not run from a clean checkout since the tile's global
-  route changes, so the committed tile flow after global routing is untried.
+- Tile setup: -27.7 ps at SS on 271 endpoints, the norm unit's 20-level sums
+  (npv.ready_slot to npv.norm) with the capture clock about 47 ps ahead of
+  the launch clock. Each ECO pass reroutes the tile in full (the incremental
+  route stopped on DRT-1231), which gives back part of the repair: the two
+  passes went -104.1, -56.4, -27.7 ps.
+- Tile slew: 48 scan enable pins of the register file's clock gates and flops
+  over 0.32 ns at SS (worst 0.3514 ns), 102 at FF.
+- Top setup: -10.19 ps on credit_return[0] from u_tile0/res_last; its leaf of
+  the register tree (which also clocks u_merge.packet_sent) runs about 110 ps
+  ahead of the other port registers, so the port register skew misses too
+  (111.8 ps on 37 of 422 against 45.2 ps). The branch-register move in the
+  clock tree script took packet_sent off the branch net, onto that early leaf.
+- Top IR drop: 1.70% on VDD against 1.5%, at the tiles, with the tiles' power
+  now counted from their own run (229.79 mW in all, against 56.75 mW in
+  top-signoff-1 on the route trial tile).
+- Top levels: the tile's run is OPEN, not PASS.
+- Own checks: the tile clock pins are 27.4 ps apart at SS (limit 20 ps; 18.1
+  ps in top-route-b, before TILE_INNER_LATENCY moved from 175 to 226 ps and
+  the SRAM clock buffers grew); flat timing against the tile model differs by
+  more than 10 ps at most tile pins, cause not found.
+- `make signoff` has not run from a clean checkout since the ECO changes; the
+  two levels were built stage by stage with the committed scripts, as the
+  run table says.
 
 Known weaknesses of the bench: the mutants that survive are two at each level
 (tile: the squarer clamp, which no legal input reaches, and a Givens wait on

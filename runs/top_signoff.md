@@ -1,4 +1,37 @@
-# Top sign-off, first whole run (top-signoff-1)
+# Top sign-off
+
+## top-signoff-c: the top rebuilt on the final tile, recorded
+
+`signoff run signoff/sqrd_top.toml -j 14 --record` ran on top-route-c (flow
+of b50894b, the views and GDS of tile-route-c in all eight tiles), both modes
+and every corner, in about 50 minutes (DRC 2,522 s), and wrote the top's rows
+of `runs/signoff.csv`. It ended:
+
+```
+SIGNOFF FAIL sqrd_top (not signed off): 24 passed; failed: ir, drc; open: slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+```
+
+DRC failed only on its pending row (no marker is left: the wider M6-M7 via
+cut pitch cleared the 71,251 V6 markers, and the rebuilt tile cleared its own);
+the row is removed. LVS passes, so the VDD-VSS short of top-signoff-1 came
+with the route trial tile. The other misses, in the tool's words:
+
+```
+ir drop/VDD: 1.6963 % (at most 1.5), 11.9 mV at u_tile5 (644.82, 93.42)
+ir drop/VSS: 1.5484 % (at most 1.5), 10.8 mV at u_tile1 (271.38, 93.42)
+slack setup/func/SS: -0.010189 ns (at least 0), u_tile0/res_last to credit_return[0]$_SDFF_PN0_/D; 1 of 6721 endpoints miss, by 0.01019 ns in all
+clocks port_skew/func/SS/clk: 0.11184 ns (at most 0.045211), u_merge.packet_sent$_SDFF_PN0_/CLK at 0.3781, mean 0.4899; 37 of 422 port registers over
+levels sqrd_tile: build/signoff/sqrd_tile/report.json says OPEN
+```
+
+Electrical (no slew or capacitance miss at any corner, in either mode, after
+the fanout cap in the ECO), routing, gatesim, equiv, rtl, crossings, bench,
+coverage, mutants and power pass. Figures: power 229.79 mW (each tile counted
+with its own run's power), hold slack +10.04 ps, wire length 525,470 um,
+13,781 timed endpoints. The IR row was added after the run began, so the run
+reads it as an unlisted failure.
+
+## Earlier top runs, first whole run (top-signoff-1)
 
 `signoff run signoff/sqrd_top.toml -j 6` ran on the top of the route run
 top-route-a: the top's placement and clock tree from the committed flow of
