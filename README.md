@@ -102,8 +102,7 @@ run top-route-c (flow of b50894b, `runs/README.md`), routed clean with two
 ECO passes, and judged by the recorded whole sign-off run top-signoff-c
 (`runs/top_signoff.md`), which ended SIGNOFF FAIL: on IR drop, which was not on the pending list
 when the run began, and on a pending DRC row for a check that now passes.
-Both rows are mended; a rerun was started for a clean verdict and its result
-is not part of these figures. Its figures:
+Both rows are mended; no run has judged the mended list yet. Its figures:
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
