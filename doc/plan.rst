@@ -188,7 +188,8 @@ Size
 The tile was first estimated at about 26,000 cells. The synthesized tile is
 far larger at every value of ``TONES``, because the working register file
 alone holds 2,560 flip-flops for each tone, so the measured figures below
-replace the estimate. The planned size in the sign-off limits is 52,000 cells.
+replace the estimate. The sign-off limits plan 52,000 cells, twice the first
+estimate, as an allowance for synthesis settings.
 
 =========  ======  ===================  ==========  ===============
 ``TONES``  Cells   Area (um\ :sup:`2`)  Flip-flops  Cycles per tone

@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_tile_cycles_per_tone"
 max = 320
+
+# outline frozen with the RTL: twice as tall as wide at 58% starting
+# utilization of the synthesized scan netlist (91.26 um by 182.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 16700

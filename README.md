@@ -78,6 +78,7 @@ is concerned).
 | Tile setup WNS, placed, SS | no worse than -45 ps | +20.5 ps | tile-place-d |
 | Top setup WNS on `clk`, placed, SS | no worse than -45 ps | +61.8 ps | top-place-e |
 | Tile starting utilization | 58% | 57.8% | tile-place-d |
+| Tile outline | at most 16,700 um2, twice as tall as wide | 91.26 um by 182.52 um, 16,657 um2 | tile-place-d |
 | SLVT share, tile and top | at most 35% | 13.3%, 5.2% | tile-place-d, top-place-e |
 
 Both levels have been taken from placement to GDS and through whole
