@@ -348,7 +348,7 @@ TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M6 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASA
 	TILE_TREE_BUFFERS="$(TILE_TREE_BUFFERS)" TILE_TREE_RISE=6 TILE_TREE_SPAN=$(TILE_TREE_SPAN) \
 	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16
 $(TOP)/4_cts.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl flow/top_clock.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.hash $(TILE_VIEWS)
 	$(call openroad_stage,$(TOP),4_cts,cts.tcl,$<,$(TOP_ENV) $(TOP_CTS_SETTINGS))

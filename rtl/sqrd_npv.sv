@@ -92,17 +92,44 @@ module sqrd_npv #(
   assign ready_column = square_column[1];
   assign ready_mode   = square_mode[1];
   assign ready_last   = square_last[1];
-  assign ready_norm   = norm[ready_slot][ready_column];
-  assign difference   = {1'b0, ready_norm} - {1'b0, square};
+
+  // Decode the norm select a cycle ahead, one bit per slot and column, so
+  // that the read-modify-write below starts from a register instead of a
+  // binary decode that fans out to every norm bit.
+  logic [TONES-1:0][3:0] ready_select;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < TONES; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        ready_select[s][c] <= (square_slot[0] == SLOT_BITS'(s)) && (square_column[0] == 2'(c));
+      end
+    end
+  end
+
+  // Read the selected norm
+  always_comb begin
+    ready_norm = '0;
+    for (int s = 0; s < TONES; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        ready_norm = ready_norm | (norm[s][c] & {34{ready_select[s][c]}});
+      end
+    end
+  end
+
+  assign difference = {1'b0, ready_norm} - {1'b0, square};
 
   // Accumulate, or subtract and clamp at zero
-  always_ff @(posedge clk) begin
-    if (ready_valid) begin
-      case (ready_mode)
-        MODE_FIRST: norm[ready_slot][ready_column] <= square;
-        MODE_ADD:   norm[ready_slot][ready_column] <= ready_norm + square;
-        default:    norm[ready_slot][ready_column] <= difference[34] ? '0 : difference[33:0];
-      endcase
+  for (genvar s = 0; s < TONES; s++) begin : norm_slot
+    for (genvar c = 0; c < 4; c++) begin : norm_column
+      always_ff @(posedge clk) begin
+        if (ready_valid && ready_select[s][c]) begin
+          case (ready_mode)
+            MODE_FIRST: norm[s][c] <= square;
+            MODE_ADD:   norm[s][c] <= ready_norm + square;
+            default:    norm[s][c] <= difference[34] ? '0 : difference[33:0];
+          endcase
+        end
+      end
     end
   end
 
