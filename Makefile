@@ -168,9 +168,13 @@ tile-place: $(TILE)/3_place.odb
 # clock tree, then setup and hold repair at both corners
 TILE_CTS_SETTINGS := CLOCK_WIRE_LAYER=M5 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=0 \
-	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 CTS_BALANCE_LEVELS=1
+	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 CTS_BALANCE_LEVELS=1 \
+	GATE_HANG_BUFFER=BUFx12_ASAP7_75t_L GATE_HANG_FANOUT=6 GATE_TRUNK_BUFFER=BUFx16f_ASAP7_75t_L GATE_TRUNK_FANOUT=6 \
+	GATE_HANG_LEAD=75 GATE_HANG_DISTANCE_COST=0.3 \
+	SCAN_ENABLE_CELLS="BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R" SCAN_ENABLE_LEAF_LOADS=24 \
+	SCAN_ENABLE_BRANCH_FANOUT=8 SCAN_ENABLE_REGION_LOADS=656 SCAN_ENABLE_TRUNK_FANOUT=6 SCAN_ENABLE_SLEW=200
 $(TILE)/4_cts.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl constraints/sqrd_tile_func.sdc,$(TILE_CTS_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl flow/gate_tree.tcl flow/scan_enable_tree.tcl constraints/sqrd_tile_func.sdc,$(TILE_CTS_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE)/4_cts.hash
 	$(call openroad_stage,$(TILE),4_cts,cts.tcl,$<,$(TILE_ENV) $(TILE_CTS_SETTINGS))
@@ -178,10 +182,10 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE)/4_cts.hash
 tile-cts: $(TILE)/4_cts.odb
 
 # global route with repair, then detailed route and its extraction
-TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.45 M3 0.40 M4 0.20 M5 0.15" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=0 GRT_DESIGN_REPAIR=0 CLOCK_NDR=0 \
-	SETUP_MARGIN=20 HOLD_MARGIN=10
+TILE_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.45 M3 0.40 M4 0.20 M5 0.15" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=1 GRT_DESIGN_REPAIR=0 CLOCK_NDR=0 \
+	SETUP_MARGIN=10 HOLD_MARGIN=10 WIRE_RC=flow/wire_rc.tcl
 $(TILE)/5_1_grt.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(TILE)/5_1_grt.hash
 	$(call openroad_stage,$(TILE),5_1_grt,global_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS))
@@ -199,7 +203,7 @@ tile-route: $(TILE)/5_2_route.odb
 # timing repair on the extracted wires, if anything misses
 TILE_ECO_SETTINGS := SLEW_MARGIN=10 ECO_FULL_ROUTE=1
 $(TILE)/5_3_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_eco.hash
 	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TILE)/5_2_route.spef)
@@ -209,7 +213,7 @@ $(TILE)/5_3_eco.spef: $(TILE)/5_3_eco.odb
 
 # second pass, on the first pass's extracted wires
 $(TILE)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_4_eco.odb: $(TILE)/5_3_eco.odb $(TILE)/5_3_eco.spef $(TILE)/5_4_eco.hash
 	$(call openroad_stage,$(TILE),5_4_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TILE)/5_3_eco.spef)
@@ -420,6 +424,62 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/6_final.odb $(TILE)/6_final.gds $(
 	tail -1 $(TOP)/logs/6_gds.log
 
 top-gds: $(TOP)/6_final.gds
+
+# ---------------------------------------------------------------- hand-off views
+
+# Views for the chip that places sqrd_top, copied from the final databases of
+# both levels. The tile's abstract and models get a header that names their
+# generator, because their copies under views/ are committed.
+VIEWS := $(BUILD)/views
+VIEW_MODELS := $(patsubst $(TILE)/%,$(VIEWS)/%,$(TILE_VIEWS))
+VIEW_TILE_FILES := $(addprefix $(VIEWS)/sqrd_tile.,gds v spef)
+VIEW_TOP_FILES := $(addprefix $(VIEWS)/sqrd_top.,gds v spef)
+VIEW_SDCS := $(foreach level,sqrd_tile sqrd_top,$(foreach mode,func shift,$(VIEWS)/$(level)_$(mode).sdc))
+.PHONY: views views-commit
+
+# Refuse hand-off views from a placed tile. TILE_VIEW_SOURCE can name one for
+# an early top, and its models would then replace the final ones.
+ifneq ($(filter views views-commit signoff,$(MAKECMDGOALS)),)
+ifneq ($(strip $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF)),$(TILE)/6_final.odb $(TILE)/6_final.spef)
+$(error views: the hand-off views come from $(TILE)/6_final.odb and its SPEF, not from "$(TILE_VIEW_SOURCE)" and "$(TILE_VIEW_SPEF)")
+endif
+endif
+
+views: $(VIEW_MODELS) $(VIEW_TILE_FILES) $(VIEW_TOP_FILES) $(VIEW_SDCS)
+	@echo "views: $(words $^) files in $(VIEWS)"
+
+# tile abstract and models with their generator named
+$(filter %.lef,$(VIEW_MODELS)): $(VIEWS)/%.lef: $(TILE)/%.lef
+	@mkdir -p $(@D)
+	{ echo "# $* abstract, written by flow/tile_views.tcl through make views"; cat $<; } > $@
+
+$(filter %.lib,$(VIEW_MODELS)): $(VIEWS)/%.lib: $(TILE)/%.lib
+	@mkdir -p $(@D)
+	{ echo "/* $* timing model, written by flow/tile_views.tcl through make views */"; cat $<; } > $@
+
+# final GDS, netlist and SPEF of each level
+$(VIEW_TILE_FILES): $(VIEWS)/sqrd_tile.%: $(TILE)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_TOP_FILES): $(VIEWS)/sqrd_top.%: $(TOP)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# constraints of both modes at both levels, read as they stand by the flow
+# and by sign-off
+$(VIEW_SDCS): $(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Copy the tile's abstract and models into views/ for a commit. The tile's
+# sign-off compares them with a fresh build, so make signoff builds them.
+views-commit: $(VIEW_MODELS)
+	@mkdir -p views
+	cp $(VIEW_MODELS) views/
+	echo "views-commit: $(notdir $(VIEW_MODELS)) copied into views/"
+
+signoff: $(VIEW_MODELS)
 
 # ---------------------------------------------------------------- checks
 

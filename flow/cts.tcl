@@ -131,6 +131,11 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved registers moved from branch nets to leaves"
 
+# clock gates on the register tree, where a level asks for it
+if {[info exists ::env(GATE_HANG_BUFFER)] && $::env(GATE_HANG_BUFFER) ne ""} {
+    source $::env(FLOW_DIR)/gate_tree.tcl
+}
+
 # the top's SRAM and tile clock pins, and its register tree's delay
 if {[llength $srams] || [llength $tiles]} {
     source $::env(FLOW_DIR)/top_clock.tcl
@@ -146,6 +151,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_tree "tree"
+
+# planned scan enable tree, ahead of the repair
+if {[info exists ::env(SCAN_ENABLE_CELLS)] && $::env(SCAN_ENABLE_CELLS) ne ""} {
+    source $::env(FLOW_DIR)/scan_enable_tree.tcl
+}
 
 # Lift the case analysis on the scan enables while repairing slew, because
 # repair_design skips a net held constant and these nets reach every flop.

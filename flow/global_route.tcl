@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# a level's own wire RC, fitted on its routed wires
+if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) ne ""} {
+    source $::env(WIRE_RC)
+}
 set reports $results/reports
 file mkdir $reports
 
@@ -61,11 +66,11 @@ if {$::env(GRT_DESIGN_REPAIR)} {
 }
 
 estimate_parasitics -global_routing
-# Setup is repaired here only where GRT_SETUP_REPAIR is 1. The tile's
-# global-route estimate reads far worse than its routed wires (route trial:
-# -434 ps before repair here, +52 ps once routed), and repair on it ran for
-# 90 minutes without ending; the tile's setup is repaired on the extracted
-# wires in the ECO stage instead.
+# Setup is repaired here only where GRT_SETUP_REPAIR is 1. It is trusted on
+# the tile since the wire RC of run rc-corr-c puts the estimate within 10 ps
+# of the routed slack on 169 of the 200 worst endpoints; with the platform's
+# values the tile lost 37 ps from this estimate to its routed wires
+# (tile-route-c: -66.8 ps here, -104.1 ps routed).
 if {$::env(GRT_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }

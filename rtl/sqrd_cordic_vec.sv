@@ -25,11 +25,25 @@ module sqrd_cordic_vec #(
     logic signed [19:0] x_turned;
     logic signed [19:0] y_turned;
     logic               turned;
+    logic        [19:0] x_below;
+    logic        [19:0] y_below;
+
+    // Negate through a prefix OR of the lower bits in log depth: bit i of
+    // -x is x[i] inverted when any lower bit is set. The ripple form that
+    // synthesis made of -x_in was the tile's worst path at global route.
+    always_comb begin
+      x_below = {x_in[18:0], 1'b0};
+      y_below = {y_in[18:0], 1'b0};
+      for (int span = 1; span < 20; span = span * 2) begin
+        x_below = x_below | (x_below << span);
+        y_below = y_below | (y_below << span);
+      end
+    end
 
     always_ff @(posedge clk) begin
       turned   <= x_in[19];
-      x_turned <= x_in[19] ? -x_in : x_in;
-      y_turned <= x_in[19] ? -y_in : y_in;
+      x_turned <= x_in[19] ? (x_in ^ x_below) : x_in;
+      y_turned <= x_in[19] ? (y_in ^ y_below) : y_in;
     end
 
     assign x_stage[0]        = x_turned;

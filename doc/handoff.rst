@@ -1,0 +1,500 @@
+Hand-off notes
+==============
+
+``sqrd_top`` is delivered as one hardened block for the modem chip. It holds
+eight hardened tiles ``sqrd_tile`` in a row along its south edge, eight
+``fakeram_256x128`` SRAMs west of them, and the feeder, merge and AHB-Lite
+register block in the channels and along the north edge. The block routes
+signals on M1 to M7 and takes its supply on M7 straps. In top-route-c the die
+is 880.42 um by 222.48 um, and the tile of tile-route-c is 91.26 um by
+182.52 um.
+
+Neither level is signed off. The figures below name the run that made them,
+and the runs are listed in the run records.
+
+Pins
+----
+
+Every port delay counts from the mean clock arrival at the block's registers,
+and the constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and
+10 fF on every output. Places are those of top-route-c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 6 8 20 18
+
+   * - Interface
+     - Ports
+     - Dir
+     - Clock
+     - Budget
+     - Place
+   * - Estimator stream
+     - ``est_valid``, ``est_last``, ``est_data[127:0]``
+     - in
+     - ``clk``
+     - 45%, 406.90 ps
+     - west edge, M4, y 191.10 to 216.06 um
+   * -
+     - ``est_ready``
+     - out
+     - ``clk``
+     - 45%, 406.90 ps
+     - west edge, M4
+   * - Detector stream
+     - ``det_valid``, ``det_last``, ``det_data[127:0]``
+     - out
+     - ``clk``
+     - 45%, 406.90 ps
+     - north edge, M5, x 426.78 to 453.08 um
+   * -
+     - ``det_ready``
+     - in
+     - ``clk``
+     - 45%, 406.90 ps
+     - north edge, M5
+   * - AHB-Lite slave
+     - ``HSEL``, ``HADDR[11:0]``, ``HTRANS[1:0]``, ``HWRITE``, ``HSIZE[2:0]``,
+       ``HBURST[2:0]``, ``HPROT[3:0]``, ``HWDATA[31:0]``, ``HREADY``,
+       ``HRESETn``
+     - in
+     - ``HCLK``
+     - 50%, 2034.51 ps
+     - north edge, M5, x 4.14 to 22.38 um
+   * -
+     - ``HRDATA[31:0]``, ``HREADYOUT``, ``HRESP``, ``irq``
+     - out
+     - ``HCLK``
+     - 50%, 2034.51 ps
+     - north edge, M5
+   * - Clocks
+     - ``clk``
+     - in
+     - 
+     - 
+     - north edge, M5, x 505.69 um
+   * -
+     - ``HCLK``
+     - in
+     - 
+     - 
+     - north edge, M5, x 4.14 um
+   * - Reset
+     - ``rst_n``
+     - in
+     - none
+     - see Resets
+     - north edge, M5, x 454.04 um
+   * - Scan
+     - ``scan_en``, ``scan_mode``
+     - in
+     - none
+     - held constant in each mode
+     - north edge, M5, x 454.24 to 456.73 um
+   * -
+     - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in, out
+     - ``clk``
+     - 40%, 361.69 ps
+     - north edge, M5
+   * -
+     - ``scan_in[5]``, ``scan_out[5]``
+     - in, out
+     - ``HCLK``
+     - 40% of the ``HCLK`` period
+     - north edge, M5
+   * - Supply
+     - ``VDD``, ``VSS``
+     - inout
+     - 
+     - 
+     - M7 straps over the whole die
+
+In the shift mode every budget is the same share of the 10 ns shift period.
+The AHB-Lite slave has zero wait states, so ``HREADYOUT`` is always 1 and
+``HRESP`` always OKAY. The register map and stream rules are in
+:doc:`interface`.
+
+The tile's pins matter to you only through its views. Its constraints assume
+a ``BUFx2_ASAP7_75t_L`` on every input and 4 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 18 32
+
+   * - Ports
+     - Dir
+     - Place
+     - Budget
+   * - ``chain_in_valid``, ``chain_in_sop``, ``chain_in_hop[2:0]``,
+       ``chain_in_data[127:0]``
+     - in
+     - west edge, M4
+     - 40%, 361.69 ps
+   * - ``chain_out_*``, the same 133 bits
+     - out
+     - east edge, M4
+     - 40%, 361.69 ps
+   * - ``res_valid``, ``res_last``, ``res_data[127:0]``
+     - out
+     - north edge, M5
+     - 65%, 587.74 ps
+   * - ``res_ready``
+     - in
+     - north edge, M5
+     - 65%, 587.74 ps
+   * - ``rst_n``
+     - in
+     - north edge, M5
+     - 40%, 361.69 ps
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - north edge, M5
+     - 40%, 361.69 ps
+   * - ``scan_en``, ``clk``
+     - in
+     - north edge, M5
+     - none
+   * - ``VDD``, ``VSS``
+     - inout
+     - M5 straps
+     - none
+
+Each west chain pin has its east twin at the same offset and layer, so tile
+*i*'s east pins face tile *i* + 1's west pins across the channel between
+them.
+
+Clocks
+------
+
+===========  ===========  ============  =======================================
+Port         Period       Frequency     Domain
+===========  ===========  ============  =======================================
+``clk``      904.22 ps    1,105.92 MHz  tiles, feeder, SRAMs, merge
+``HCLK``     4069.01 ps   245.76 MHz    register block
+===========  ===========  ============  =======================================
+
+The two clocks are asynchronous and may come from different sources. Every
+crossing goes through a two-stage synchronizer or carries data held until a
+synchronized request, and the constraints bound each crossing to one ``clk``
+period with no hold check. Either clock may run slower. The constraints name
+the fabric clock ``hclk``.
+
+The block's tree is built from the ``clk`` pin, so its insertion delay adds to
+yours. The specification allows 595 ps of insertion and 100 ps of skew from
+the pin to any register through the tiles. The own clock-tree check measured
+409.3 to 502.2 ps at SS on top-route-c (92.9 ps of skew). The ``HCLK`` tree
+has no recorded figure.
+
+Resets
+------
+
+All registers reset synchronously, so keep each reset low for at least its
+minimum length while its clocks run.
+
+=============  ================================  ====================================
+Reset          Minimum low time                  At the pin
+=============  ================================  ====================================
+``rst_n``      32 ``clk`` cycles and 4 ``HCLK``  asynchronous, into a three-stage
+               cycles                            reset synchronizer
+``HRESETn``    4 ``HCLK`` cycles                 synchronous to ``HCLK``, released on
+                                                 a rising edge as AMBA requires
+=============  ================================  ====================================
+
+In the functional mode ``rst_n`` has no budget. Only its wire to the
+synchronizer's first stage is bounded, to one ``clk`` period, and it has no
+hold check. ``scan_mode`` bypasses the synchronizer, so in the shift mode
+``rst_n`` acts directly and is timed as a ``clk`` input at 40%. What each
+reset clears is in :doc:`interface`, section Resets.
+
+Modes
+-----
+
+=========  =============  ===============  ======================================
+Mode       ``scan_en``    ``scan_mode``    Clocks
+=========  =============  ===============  ======================================
+``func``   0              0                ``clk`` 904.22 ps, ``HCLK`` 4069.01 ps
+``shift``  1              1                both at 10 ns
+=========  =============  ===============  ======================================
+
+Each mode has its own constraints at each level, which hold ``scan_en`` and
+``scan_mode`` by case analysis. Both modes add 27 ps of setup and 8 ps of hold
+uncertainty and 5% of on-chip variation either way, and the SRAMs, which have
+only a typical view, get 10% either way.
+
+Scan chains
+-----------
+
+================  ==========  ====================================================
+Chain             Clock       Flip-flops
+================  ==========  ====================================================
+0 to 3            ``clk``     chain *c* of tile 0, then of tile 1 and so on to tile
+                              7
+4                 ``clk``     the top's own ``clk`` registers
+5                 ``HCLK``    the top's ``HCLK`` registers
+================  ==========  ====================================================
+
+Chain *c* enters on ``scan_in[c]`` and leaves on ``scan_out[c]``. No chain
+mixes clocks, so none needs a lockup latch, and the two clocks may shift
+independently. Every scan flip-flop is an ``SDFH`` with only an inverted
+output, so every stage inverts the shifted data. The stages of a synchronizer
+stay in order on one chain.
+
+``scan_en`` drives the scan enable of every flip-flop and the test enable of
+every tile clock gate, so the shift reaches gated registers. ``scan_mode``
+only bypasses the ``rst_n`` synchronizer, because the top has no clock gates
+of its own. The own scan-shift check holds ``scan_en``, ``scan_mode``,
+``rst_n`` and ``HRESETn`` high and every other input low while it shifts.
+
+The run records give no chain lengths. ``make tile-global`` and ``make
+top-global`` print ``scan: chain N has M flops`` for the chains they stitch
+(tile chains 0 to 3, top chains 4 and 5). ``make check-scan-shift`` traces
+every chain of the final netlists through the tiles, prints its length and
+whether it inverts, and shifts a random pattern through it.
+
+Supply grid
+-----------
+
+Sizes are in micrometres. Spacing is between a VDD strap and its VSS twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 34 9 9 9 9
+
+   * - Level
+     - Layer
+     - Use
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+   * - both
+     - M1, M2
+     - rails along the rows
+     - 0.018
+     - none
+     - 0.54
+     - 0
+   * - tile
+     - M5
+     - vertical straps, the tile's supply pins
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - top
+     - M5
+     - vertical straps over the top's logic
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - top
+     - M5
+     - straps over each SRAM, onto its M4 supply pins
+     - 0.12
+     - 0.072
+     - 2.7
+     - 1.0
+   * - top
+     - M6
+     - horizontal straps over the whole die
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - top
+     - M7
+     - vertical straps, the block's supply pins
+     - 0.544
+     - 0.32
+     - 10.8
+     - 2.0
+
+The top connects M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The M6 to M7 vias
+are arrays at 80 nm cut pitch, because the default arrays break the V6 cut
+spacing. Each tile joins the top's M6 straps from its own M5 straps, and the
+top's M5 straps are cut over the tiles. The tile abstract of tile-route-c has
+17 M5 pin straps for each net, and the top of top-route-c has 81 M7 straps for
+each net.
+
+The specification allows 3% of static IR drop per rail, 1.5% inside a tile
+and 1.5% in the top's grid, since the drops add. Your grid must bring the
+supply to the M7 straps within your own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - Top static IR drop, VDD
+     - 1.5%
+     - 1.70%, 11.9 mV at ``u_tile5``
+     - top-signoff-c
+   * - Top static IR drop, VSS
+     - 1.5%
+     - 1.55%, 10.8 mV at ``u_tile1``
+     - top-signoff-c
+   * - Tile static IR drop, VDD
+     - 1.5%
+     - 0.295%, 2.07 mV
+     - tile-signoff-c
+   * - Tile static IR drop, VSS
+     - 1.5%
+     - 0.241%, 1.69 mV
+     - tile-signoff-c
+   * - Top power on the workload, TT
+     - none
+     - 229.79 mW
+     - top-signoff-c
+   * - Tile power on the workload, TT
+     - none
+     - 21.77 mW
+     - tile-signoff-c
+
+The top's power counts each tile with its own run's 21.77 mW and each SRAM at
+the specification's 3 mW. In tile-signoff-c the activity came from a
+simulation without cell delays, so glitch power is left out.
+
+Views
+-----
+
+``make views`` copies the hand-off views from the final databases of both
+levels into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - View
+     - Files
+     - Notes
+   * - tile layout
+     - ``sqrd_tile.gds``
+     - the kit's cell layouts merged on the final DEF
+   * - tile abstract
+     - ``sqrd_tile.lef``
+     - pins, supply straps and blockages
+   * - tile timing models
+     - ``sqrd_tile_ss.lib``, ``sqrd_tile_tt.lib``, ``sqrd_tile_ff.lib``
+     - one corner a session, from the final tile and its SPEF
+   * - tile netlist and parasitics
+     - ``sqrd_tile.v``, ``sqrd_tile.spef``
+     - fillers and taps left out of the netlist
+   * - top layout
+     - ``sqrd_top.gds``
+     - the tile's GDS in each tile, the SRAMs empty
+   * - top netlist and parasitics
+     - ``sqrd_top.v``, ``sqrd_top.spef``
+     - the tiles and SRAMs as instances
+   * - constraints
+     - ``sqrd_tile_func.sdc``, ``sqrd_tile_shift.sdc``, ``sqrd_top_func.sdc``,
+       ``sqrd_top_shift.sdc``
+     - copies of the project's constraints
+
+The tile models are at the kit's corners, which they give as SS at 0.63 V and
+100 °C, TT at 0.70 V and 25 °C, and FF at 0.77 V and 0 °C (views of
+tile-route-c). Each level has one SPEF, extracted once with the kit's
+extraction rules, and the same wires serve every corner. The tile's abstract
+and its three models also go under ``views/`` in the repository (``make
+views-commit``), with a header line that names their generator, and the
+tile's sign-off compares them with a fresh build.
+
+The constraints get their port delays from the sign-off command's SDC helper
+(``at_mean_arrival``), which measures the mean register clock arrival of the
+layout it is read with. Outside the project you need that helper, or you
+replace each call by the block's latency.
+
+Every output table of the tile models is indexed by the load alone, from
+2.88 fF to 184.32 fF in seven points. Outside that range the timer
+extrapolates. At SS every output transition stays below the 0.32 ns slew limit
+up to 92.16 fF (at most 274.7 ps) and exceeds it at 184.32 fF (344.4 to
+543.9 ps), so keep the load of a tile output at most 92.16 fF (views of
+tile-route-c). The setup and hold constraints and the clock latency are single
+values with no input slew index. They were written with a
+``BUFx2_ASAP7_75t_L`` on every data input and no driving cell on ``clk``, so
+they do not follow the slew that reaches the pin. The input pins load 0.63 to
+3.31 fF and ``clk`` 17.89 fF at SS, and the clock latency from ``clk`` to the
+registers is 184.7 to 260.1 ps for a rising edge at SS (views of
+tile-route-c).
+
+Known limitations
+-----------------
+
+* The tile models and the tiles timed flat disagree. The own flat-timing check
+  on top-route-c found 16,157 of 18,690 tile pin checks over SS, TT and FF
+  more than 10 ps apart or with a path in only one view, the largest
+  -139.1 ps at SS (hold at ``u_tile7/res_data[97]``), and the flat view reads
+  20 to 40 ps less setup slack at the chain inputs. The cause has not been
+  found, so time the block flat with the tile netlist and SPEF where the margin
+  is small.
+* The tile models are written from the functional constraints only, so
+  ``scan_en`` has no arc and the shift mode times the tiles on the functional
+  model. They carry no power, and they list ``VDD`` and ``VSS`` as plain
+  inputs.
+* Neither an abstract nor a timing model of ``sqrd_top`` itself is built.
+* The kit has no layout for ``fakeram_256x128``, so the SRAMs are empty in the
+  top's GDS. Their timing comes from a typical view only.
+* No capture mode is constrained. The functional mode holds ``scan_mode`` at
+  0 and the shift mode holds ``scan_en`` at 1, so a capture with
+  ``scan_mode`` at 1 and ``scan_en`` at 0 has not been timed.
+* The kit has no antenna rules, so neither level was checked for antennas
+  (tile-signoff-c, top-signoff-c). It has no LVS deck either, so the LVS of
+  tile-signoff-c traced the layout's metal to the cells' pins and extracted no
+  device. The DRC deck of tile-signoff-c ran on 38 of the tile's 190 windows.
+* ``make signoff`` has not run from a clean checkout since the ECO stages
+  changed. The two levels were built stage by stage with the committed
+  scripts.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 14 22
+
+   * - Item
+     - Measured
+     - Limit
+     - Run
+   * - tile setup slack
+     - -27.7 ps at SS on 271 of 23,699 endpoints, ``npv.ready_slot`` to
+       ``npv.norm``
+     - 0
+     - tile-signoff-c
+   * - tile slew
+     - 48 scan enable pins over at SS (102 at FF), worst 0.3514 ns
+     - 0.32 ns
+     - tile-signoff-c
+   * - tile level
+     - the tile's run ended SIGNOFF OPEN, not PASS
+     - PASS
+     - tile-signoff-c
+   * - top setup slack
+     - -10.19 ps at SS on 1 of 6,721 endpoints, ``u_tile0/res_last`` to
+       ``credit_return[0]``
+     - 0
+     - top-signoff-c
+   * - top port register skew
+     - 111.8 ps at SS, 37 of 422 port registers over
+     - 45.2 ps
+     - top-signoff-c
+   * - top IR drop
+     - 1.70% on VDD, 1.55% on VSS
+     - 1.5%
+     - top-signoff-c
+   * - tile clock pins
+     - 201.8 to 229.1 ps at SS, 27.4 ps apart
+     - 20 ps apart
+     - own check on top-route-c
+   * - flat timing against the tile models
+     - 16,157 of 18,690 pin checks over 10 ps or unmatched
+     - 10 ps
+     - own check on top-route-c
+
+The top's run top-signoff-c ended SIGNOFF FAIL on its IR drop and on a pending
+DRC row for a check that passed. Both rows are mended, and no run has judged
+the mended list yet.
