@@ -262,15 +262,21 @@ $(TILE)/sqrd_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE)/views.has
 
 $(TILE)/sqrd_tile.lef: $(TILE)/sqrd_tile_ss.lib
 
-tile-views: $(TILE)/sqrd_tile_ss.lib $(TILE)/sqrd_tile_tt.lib $(TILE)/sqrd_tile_ff.lib $(TILE)/sqrd_tile.lef
+$(TILE)/sqrd_tile_%_early.lib: $(TILE)/sqrd_tile_%.lib
+	test -s $@
+
+tile-views: $(TILE)/sqrd_tile_ss.lib $(TILE)/sqrd_tile_tt.lib $(TILE)/sqrd_tile_ff.lib $(TILE)/sqrd_tile.lef \
+	$(TILE)/sqrd_tile_ss_early.lib $(TILE)/sqrd_tile_tt_early.lib $(TILE)/sqrd_tile_ff_early.lib
 
 # ---------------------------------------------------------------- top
 
-TILE_VIEWS := $(TILE)/sqrd_tile.lef $(TILE)/sqrd_tile_ss.lib $(TILE)/sqrd_tile_tt.lib $(TILE)/sqrd_tile_ff.lib
+TILE_VIEWS := $(TILE)/sqrd_tile.lef $(TILE)/sqrd_tile_ss.lib $(TILE)/sqrd_tile_tt.lib $(TILE)/sqrd_tile_ff.lib \
+	$(TILE)/sqrd_tile_ss_early.lib $(TILE)/sqrd_tile_tt_early.lib $(TILE)/sqrd_tile_ff_early.lib
 TOP_ENV := DESIGN=sqrd_top RESULTS=$(TOP) FLOW_SDC=constraints/sqrd_top_func.sdc \
 	MACRO_LEFS="$(TILE)/sqrd_tile.lef $(RAM_LEF)" MAX_ROUTING_LAYER=M7 MACRO_ORIENTATIONS="R0 MY" \
 	SS_LIBS="$(SS_LIBS) $(TILE)/sqrd_tile_ss.lib $(RAM_LIB)" FF_LIBS="$(FF_LIBS) $(TILE)/sqrd_tile_ff.lib $(RAM_LIB)" \
-	TT_LIBS="$(TT_LIBS) $(TILE)/sqrd_tile_tt.lib $(RAM_LIB)"
+	TT_LIBS="$(TT_LIBS) $(TILE)/sqrd_tile_tt.lib $(RAM_LIB)" SS_EARLY_LIBS=$(TILE)/sqrd_tile_ss_early.lib \
+	FF_EARLY_LIBS=$(TILE)/sqrd_tile_ff_early.lib TT_EARLY_LIBS=$(TILE)/sqrd_tile_tt_early.lib
 
 # Synthesis with the tile as a black box of its RTL's ports, so that the top
 # can be synthesized before the tile has views. The black box keeps the
@@ -544,7 +550,7 @@ check-slvt: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	@env $(CHECK_ENV) $(PYTHON) scripts/check_slvt.py
 
 # clock insertion and skew in the tile, through the hierarchy and to the tiles
-CHECK_VIEWS := $(foreach corner,ss tt ff,$(CHECK_TILE_VIEWS)/sqrd_tile_$(corner).lib)
+CHECK_VIEWS := $(foreach corner,ss tt ff,$(CHECK_TILE_VIEWS)/sqrd_tile_$(corner).lib $(CHECK_TILE_VIEWS)/sqrd_tile_$(corner)_early.lib)
 check-clock-tree: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(CHECK_VIEWS) | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 	@env $(CHECK_ENV) scripts/check_clock_tree.sh $(OWN)/clock-tree
 

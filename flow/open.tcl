@@ -10,6 +10,13 @@ foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIBS) {
         read_liberty -corner $corner $lib
     }
+    # early views of hardened blocks, whose main views have late arcs only
+    set early [string toupper $corner]_EARLY_LIBS
+    if {[info exists ::env($early)]} {
+        foreach lib $::env($early) {
+            read_liberty -corner $corner -min $lib
+        }
+    }
 }
 source $platform/liberty_suppressions.tcl
 

@@ -3,6 +3,12 @@
 source [file dirname [info script]]/timing_setup.tcl
 set table $::env(SLACK_TABLE)
 
+# The tile's early clock-to-output arcs are in a view of their own, since a
+# Liberty arc has one delay for early and late paths.
+if {$view eq "model"} {
+    read_liberty -min [need $::env(TILE_EARLY_LIB)]
+}
+
 proc escape {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
@@ -104,6 +110,72 @@ proc find {kind name} {
 # tile's port net, and one through an output pin starts at that net's
 # driver. The flow buffers every tile port, so these pins carry only the
 # boundary paths.
+proc boundary_pins {instance name direction} {
+    global tag corner view
+    if {$view eq "model"} {
+        set pins [find pins $instance/$name]
+        if {![llength $pins]} {
+            puts "$tag: FAIL  $corner $view: no pin $instance/$name"
+            exit 1
+        }
+        return $pins
+    }
+    set net [find nets $instance/$name]
+    if {![llength $net]} {
+        puts "$tag: FAIL  $corner $view: no net $instance/$name inside the tile"
+        exit 1
+    }
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin is_hierarchical]} {
+            continue
+        }
+        set pin_direction [get_property $pin direction]
+        if {($direction eq "input" && $pin_direction eq "input") || ($direction eq "output" && $pin_direction eq "output")} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        puts "$tag: FAIL  $corner $view: nothing inside $instance on $name"
+        exit 1
+    }
+    return $pins
+}
+
+# Time again path by path the checks that the check script lists, which
+# differ on pin slacks. A pin slack can be optimistic under reconvergence
+# pessimism removal, since OpenSTA can give a pin the credit of another
+# launch that shares its downstream pins (416.4 ps against a worst path of
+# 356.9 ps for hold at u_tile0/res_ready, flat view at SS). The path search
+# takes over a second a pin in the flat view, too long for every pin.
+if {[info exists ::env(RECHECK)]} {
+    set input [open $::env(RECHECK)]
+    set lines [split [string trim [read $input]] "\n"]
+    close $input
+    set directions [dict create {*}[concat {*}$ports]]
+    set file [open $table w]
+    foreach line $lines {
+        lassign $line instance name side
+        if {$instance ni $tiles || ![dict exists $directions $name] || $side ni {setup hold}} {
+            puts "$tag: FAIL  $corner $view: recheck line not understood: $line"
+            exit 1
+        }
+        set pins [boundary_pins $instance $name [dict get $directions $name]]
+        set result none
+        foreach end [find_timing_paths -through $pins -path_delay [dict get {setup max hold min} $side] \
+                         -group_path_count 1 -endpoint_path_count 1] {
+            set value [get_property $end slack]
+            if {[string is double -strict $value] && abs($value) < 1e6 && ($result eq "none" || $value < $result)} {
+                set result $value
+            }
+        }
+        puts $file "$instance $name $side $result"
+    }
+    close $file
+    puts "$tag: $corner $view: wrote [llength $lines] path slacks to $table"
+    exit 0
+}
+
 set file [open $table w]
 set rows 0
 foreach instance $tiles {
@@ -112,33 +184,7 @@ foreach instance $tiles {
         if {$name in {clk VDD VSS}} {
             continue
         }
-        if {$view eq "model"} {
-            set pins [find pins $instance/$name]
-            if {![llength $pins]} {
-                puts "$tag: FAIL  $corner $view: no pin $instance/$name"
-                exit 1
-            }
-        } else {
-            set net [find nets $instance/$name]
-            if {![llength $net]} {
-                puts "$tag: FAIL  $corner $view: no net $instance/$name inside the tile"
-                exit 1
-            }
-            set pins {}
-            foreach pin [get_pins -quiet -of_objects $net] {
-                if {[get_property $pin is_hierarchical]} {
-                    continue
-                }
-                set pin_direction [get_property $pin direction]
-                if {($direction eq "input" && $pin_direction eq "input") || ($direction eq "output" && $pin_direction eq "output")} {
-                    lappend pins $pin
-                }
-            }
-            if {![llength $pins]} {
-                puts "$tag: FAIL  $corner $view: nothing inside $instance on $name"
-                exit 1
-            }
-        }
+        set pins [boundary_pins $instance $name $direction]
         puts $file "$instance $name $direction [worst $pins max] [worst $pins min]"
         incr rows
     }
