@@ -15,6 +15,11 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/eco_common.tcl
 keep_port_holds
 
+# a level's own wire RC, for the wires of the nets that the repair makes
+if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) ne ""} {
+    source $::env(WIRE_RC)
+}
+
 
 # time the routed wires from the route stage's extraction
 set eco_name $::env(ECO_NAME)
@@ -118,10 +123,13 @@ foreach net [$block getNets] {
 }
 #
 # Where ECO_FULL_ROUTE is 1, every signal net is routed again from a fresh
-# global route instead. On the tile, the router stopped on DRT-1231 in each
-# incremental try, at the scan enable pin of a flop that the repair left in
-# place but whose scan enable net it rebuffered; the tile's detailed route
-# from scratch reached every pin.
+# global route instead. On the tile the incremental route stopped on
+# DRT-1231 in each try, at a scan pin of a flop that the repair left alone
+# on a net that kept its wire (wrf...value[37]/SE, beside a new hold buffer
+# in the row below), and again at ofmt.r12[14]/SI once the wires of every
+# net on the cells beside each changed cell were dropped as well (trial
+# eco-inc-c on tile-route-c). The detailed route from scratch reaches every
+# pin.
 set full [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
 if {$full} {
     global_route -end_incremental
