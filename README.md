@@ -21,7 +21,7 @@ needs.
 | `doc/top.rst` | micro-architecture of the top |
 | `doc/design_review.rst` | review cases R1 to R10 and S1 to S4 with their fixes and tests |
 | `doc/integration.rst` | what an integrator connects and provides |
-| `runs/README.md` | run table and records of the runs that decided something |
+| `runs/index.rst` | run table and records of the runs that decided something |
 
 ## Tools
 
@@ -56,7 +56,7 @@ inputs and settings, so that it reruns when their content changes.
 ## Results
 
 The figures below come from the runs named beside them
-(`runs/README.md` gives the commit of each). The bench and mutant figures are
+(`runs/index.rst` gives the commit of each). The bench and mutant figures are
 from the CI run of commit ca41770 on a clean checkout, which passed in 16
 minutes; the RTL and the benches have not changed since (the CI run of
 68e9fd0 passed as well). The layout and sign-off figures come from the
@@ -85,9 +85,9 @@ Both levels have been taken from placement to GDS and through whole
 sign-off runs, and neither is signed off.
 
 The tile was rebuilt from the current RTL as run tile-route-c (placement of
-tile-place-d, flow of 2338ccb, `runs/tile_route.md`): routed clean, with two
+tile-place-d, flow of 2338ccb, `runs/tile_route.rst`): routed clean, with two
 ECO passes. Its recorded sign-off run tile-signoff-c ended SIGNOFF OPEN,
-25 checks passed, slack and electrical open (`runs/tile_signoff.md`):
+25 checks passed, slack and electrical open (`runs/tile_signoff.rst`):
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -99,9 +99,9 @@ ECO passes. Its recorded sign-off run tile-signoff-c ended SIGNOFF OPEN,
 | Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-c |
 
 The top was rebuilt with the views of tile-route-c in all eight tiles as
-run top-route-c (flow of b50894b, `runs/README.md`), routed clean with two
+run top-route-c (flow of b50894b, `runs/index.rst`), routed clean with two
 ECO passes, and judged by the recorded whole sign-off run top-signoff-c
-(`runs/top_signoff.md`), which ended SIGNOFF FAIL: on IR drop, which was not on the pending list
+(`runs/top_signoff.rst`), which ended SIGNOFF FAIL: on IR drop, which was not on the pending list
 when the run began, and on a pending DRC row for a check that now passes.
 Both rows are mended; no run has judged the mended list yet. Its figures:
 
@@ -120,7 +120,7 @@ Both rows are mended; no run has judged the mended list yet. Its figures:
 
 The earlier top runs (top-signoff-1 on top-route-a and the partial
 top-signoff-2t on top-route-b, both with the route trial tile's views) are
-recorded in `runs/top_signoff.md`; the fixes they called for are in the flow.
+recorded in `runs/top_signoff.rst`; the fixes they called for are in the flow.
 
 ## Own checks
 
