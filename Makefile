@@ -342,19 +342,20 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/picture.tcl
 top-picture: $(TOP)/3_place.png
 
 # Clock tree: the tile clock pins on a balanced tree of their own, the
-# register tree delayed at its root into the tiles' register window, the SRAMs
-# hung on the register tree one stage above the leaves, then setup and hold
+# register tree delayed at its root into the tiles' register window and its
+# early parts padded up to its latest registers, the SRAMs on a branch of
+# their own CTS_SRAM_LEAD ps ahead of the registers, then setup and hold
 # repair at both corners. TILE_INNER_LATENCY is the middle of the tile's
 # register arrivals from its clock pin at SS, from the tile's routed tree
 # (tile-route-c: 194.1 to 257.8 ps from the first clock buffer, middle 225.9).
 # The GDS rules name the final database as well as the DEF, since make does
 # not see the DEF that the final stage rewrites as new.
 TILE_INNER_LATENCY ?= 226
-TILE_TREE_SPAN ?= 200
+TILE_TREE_SPAN ?= 95
 TILE_TREE_BUFFERS ?= BUFx16f_ASAP7_75t_L
-TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M6 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=1 \
-	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 \
+TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M4 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=40 SRAM_TREE_SPAN=100 \
+	CTS_BALANCE_TOLERANCE=12 CTS_BALANCE_ROUNDS=12 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 \
 	TILE_TREE_BUFFERS="$(TILE_TREE_BUFFERS)" TILE_TREE_RISE=6 TILE_TREE_SPAN=$(TILE_TREE_SPAN) \
 	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16
 $(TOP)/4_cts.hash: FORCE

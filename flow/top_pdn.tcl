@@ -21,9 +21,14 @@ add_pdn_connect -grid top -layers {M5 M6}
 # array of vias between the M6 and M7 straps breaks: 80 nm of cut pitch.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# tiles: their M5 straps are their supply pins
+# Tiles: their M5 straps are their supply pins. Over them the M6 straps
+# stand at half the top's pitch, which doubles the vias down to those pins.
+# At the top's pitch the static drop at the tiles' middles was 1.70% on VDD
+# (run top-signoff-c).
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells sqrd_tile
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid tiles -layers {M5 M6}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAMs: M4 supply stripes, crossed by M5 straps
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -orient {R0 MY}
