@@ -347,10 +347,10 @@ top-picture: $(TOP)/3_place.png
 # their own CTS_SRAM_LEAD ps ahead of the registers, then setup and hold
 # repair at both corners. TILE_INNER_LATENCY is the middle of the tile's
 # register arrivals from its clock pin at SS, from the tile's routed tree
-# (tile-route-c: 194.1 to 257.8 ps from the first clock buffer, middle 225.9).
+# (tile-route-e: 211.1 to 276.2 ps from the first clock buffer, middle 243.6).
 # The GDS rules name the final database as well as the DEF, since make does
 # not see the DEF that the final stage rewrites as new.
-TILE_INNER_LATENCY ?= 226
+TILE_INNER_LATENCY ?= 244
 TILE_TREE_SPAN ?= 95
 TILE_TREE_BUFFERS ?= BUFx16f_ASAP7_75t_L
 TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M4 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
