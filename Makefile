@@ -522,7 +522,7 @@ check-floorplan-top: $(PLACED_TOP)
 # default. Each can be pointed at a later or earlier database, netlist or
 # SPEF through its variable.
 OWN := $(BUILD)/own-checks
-CHECK_TILE_LEF ?= $(TILE)/sqrd_tile.lef
+CHECK_TILE_LEF ?= $(VIEWS)/sqrd_tile.lef
 CHECK_TILE_FLOORPLAN ?= $(TILE)/2_floorplan.odb
 CHECK_TILE_DB ?= $(TILE)/6_final.odb
 CHECK_TOP_DB ?= $(TOP)/6_final.odb

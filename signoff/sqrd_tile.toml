@@ -88,3 +88,12 @@ reason = "scan flops are swapped in and stitched by location in the floorplan an
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# tile abstract and models, committed with their generator's header
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
