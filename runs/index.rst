@@ -41,6 +41,17 @@ top-route-c   b50894b, tile-route-c views  global route, repaired       -17.0   
 top-route-c   b50894b, tile-route-c views  detailed route               -37.6           -37.6           -9.4           \-        0      \-      \-
 top-route-c   b50894b, tile-route-c views  ECO pass 1                   -2.7            -2.7            +1.1           \-        0      \-      \-
 top-route-c   b50894b, tile-route-c views  ECO pass 2                   -10.2           -10.2           +8.9           \-        0      13,548  \-
+
+tile-route-d  762bcc3                      placed                       +19.3           0               -1.5           \-        \-     57,762  9,445.1
+tile-route-d  762bcc3                      clock tree                   -19.1           -871.9          +9.5           \-        \-     \-      \-
+tile-route-d  762bcc3                      global route, not repaired   -53.3           -12,426.0       -5.3           0         \-     \-      \-
+tile-tree-d   762bcc3, trial tree script   clock tree                   0.0             0               +9.8           \-        \-     \-      \-
+tile-tree-d   762bcc3, trial tree script   global route, not repaired   -44.8           -10,477.8       -10.3          0         \-     \-      \-
+tile-route-e  6922772                      placed                       +20.0           0               -1.6           \-        \-     56,760  9,392.8
+tile-route-e  6922772                      clock tree                   -0.2            -0.2            +9.9           \-        \-     \-      \-
+tile-route-e  6922772                      global route, repaired       +5.2            0               +2.5           0         \-     \-      \-
+tile-route-e  6922772                      detailed route               +4.4            0               +2.0           \-        0      \-      \-
+tile-route-e  6922772, ECO 7c60295         ECO, nothing to repair       +4.4            0               +2.0           \-        0      67,281  \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read
@@ -69,6 +80,8 @@ Records
 - `Tile sign-off, first whole run <tile_signoff.rst>`_
 - `Top sign-off, first whole run <top_signoff.rst>`_
 - `Top clock tree to the tile pins <top_clock.rst>`_
+- `Wire RC correlation on the routed tile <rc_correlation.rst>`_
+- `Tile closure <tile_closure.rst>`_
 
 Pictures
 --------
