@@ -181,10 +181,13 @@ if {[llength $tiles]} {
     tile_tree $port_net [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMin] $ordered 0
     puts "cts: $::tree_count(tile_clock) buffers drive the [llength $tiles] tile clock pins"
 
-    # Give the tile tree's nets double width and spacing on M4 and M5, so
-    # that the global router keeps every leg on one layer. Without the rule
-    # it put twin legs on M4 and M6.
-    create_ndr -name tile_clock -width {M4:M5 0.048} -spacing {M4:M5 0.048}
+    # Give the tile tree's nets double spacing on M4 and M5, so that the
+    # global router keeps every leg on one layer. Without the rule it put twin
+    # legs on M4 and M6. The width stays the default, because M4 and M5 are
+    # RECTONLY: at 48 nm the wires met the 24 nm tile pins in shapes that the
+    # detailed router could not repair (21 Rect Only violations left in trial
+    # top-h try6).
+    create_ndr -name tile_clock -spacing {M4:M5 0.048}
     foreach net [$block getNets] {
         if {[string match tile_clock_*_net [$net getName]]} {
             assign_ndr -ndr tile_clock -net [$net getName]
