@@ -4,7 +4,8 @@ Design review
 Each row is a case in which the plan, worked through step by step, failed a
 requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
-before design work began, and rows S1 to S4 in a second reading of the plan.
+before design work began, rows S1 to S4 in a second reading of the plan, and
+rows C1 to C8 in the layout and sign-off runs that closed the levels.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,8 @@ before design work began, and rows S1 to S4 in a second reading of the plan.
        sign-off run on the sustained workload and applies it at the tile's M5
        supply pins. A tile without a power figure fails the analysis.
      - Top sign-off run, check ir, in which each tile copy counts with the
-       power of the tile's own run (22.25 mW on the workload in the tile's
-       first whole run). The top has not been routed, so this has not run.
+       power of the tile's own run (21.76 mW on the workload in run
+       tile-signoff-e).
    * - S3
      - A CTRL change while batch A is being read and batch B written changed
        the tone count of both, so batch A ended early and batch B was parsed
@@ -132,3 +133,71 @@ before design work began, and rows S1 to S4 in a second reading of the plan.
        length covers the other domain's synchronizer and capture.
      - Bench run reset sweep, with the reset edge in each cycle of a transfer;
        the crossings check of the sign-off tool on the netlist.
+   * - C1
+     - The tree builder puts the clock gates on a tree of their own that
+       meets the register tree only at the clock port. Every path between a
+       gated and an ungated register then carries the 5% derate on both
+       whole trees: at global route a path launched at 314.8 ps and captured
+       at 269.4 ps, -53.3 ps.
+     - serious
+     - After the tree is built, each clock gate is hung through local
+       buffers on the register tree net that puts its registers at the
+       ungated registers' mean, and the gates' own tree is removed.
+     - Run tile-route-e: the unrepaired tree reads -24.3 ps and -971.7 ps TNS
+       against -49.8 ps and -12,338.8 ps with the builder's tree (tile-route-d).
+   * - C2
+     - The norm update decoded its binary slot and column select inside the
+       cycle and fanned it out to all 272 norm bits, ahead of the 34-bit add
+       and clamp: -27.7 ps at SS in run tile-signoff-c.
+     - serious
+     - The select is a registered one-hot decoded a cycle earlier, so the
+       pivot loop keeps its 4 cycles.
+     - The benches' pivot loop and clamp cases (R4, R8) bit-exact;
+       tile-signoff-e, check slack.
+   * - C3
+     - The phase CORDIC's quadrant stage was mapped as a ripple of OR gates
+       over 8 levels for ``-x_in``, about 450 ps behind a 108-load select.
+     - serious
+     - The negation uses a prefix OR of the lower bits in log depth.
+     - Equal to two's complement negation on all 2^20 inputs; the benches
+       bit-exact; tile-signoff-e, check slack.
+   * - C4
+     - The tile's global route estimate read 37.3 ps better than its routed
+       wires on the worst path (-66.8 against -104.1 ps), so repair could not
+       be trusted before detailed routing.
+     - serious
+     - The tile's layer RC is fitted on the routed SPEF of the worst 200
+       paths, and setup is repaired at global route on it.
+     - Run rc-corr-c (169 of 200 paths within 10 ps, against 70); run
+       tile-route-e (+5.2 ps estimated, +4.4 ps routed).
+   * - C5
+     - The placement repair built the scan enable net as a chain with 80 to
+       110 loads a leaf, whose routed slew was 2.2 to 2.6 times its
+       estimate: 48 pins over 0.32 ns at SS.
+     - serious
+     - A planned scan enable tree by register-file bank, leaves of about 24
+       loads, is built at the clock tree stage.
+     - Run tile-signoff-e, check electrical.
+   * - C6
+     - The tile's Liberty views had no derate on their setup and hold arcs,
+       one clock-to-output value for both analyses, and an ideal clock port,
+       so the top on the views differed from flat timing by up to 139.1 ps.
+     - serious
+     - Check arcs measured with the derates as tables over input slew, an
+       early view of clock-to-output read with ``-min``, and the top's clock
+       slew at the clock port.
+     - Own flat-timing check at SS, TT and FF.
+   * - C7
+     - At the top six SRAM clock buffers hung on one repeater net of the
+       register tree, and a leaf hung straight off a first-level branch, so
+       the port registers spread 111.8 ps against 45.2 ps.
+     - serious
+     - The SRAMs get a branch of their own, and early register subtrees are
+       padded up to the latest.
+     - Top sign-off run, check clocks.
+   * - C8
+     - The tiles' 21.76 mW each reached their M5 supply pins only through M6
+       straps at 5.4 um, 1.70% of drop on VDD against 1.5%.
+     - serious
+     - M6 straps at 2.7 um over the tile row.
+     - Top sign-off run, check ir.
