@@ -603,16 +603,17 @@ ci:
 	@$(MAKE) --no-print-directory -j2 --output-sync=line ci-verify ci-flow
 	echo "ci: pass"
 
-# The whole flow to GDS at both levels, then sign-off of the tile and of the
-# top and the own checks. Each goes ahead whatever the others give, and the
-# target fails if any fails. The top's check of levels reads the tile's run
-# from its default folder.
+# The whole flow to GDS at both levels and the tile's hand-off views, then
+# the release sign-off of the tile and of the top, recorded, and the own
+# checks. Each goes ahead whatever the others give, and the target fails if
+# any fails. The top's check of levels reads the tile's run from its default
+# folder.
 signoff: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	@status=0
 	echo "signoff: sqrd_tile"
-	$(SIGNOFF) run signoff/sqrd_tile.toml -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_tile.toml --release --record -j $(THREADS) || status=1
 	echo "signoff: sqrd_top"
-	$(SIGNOFF) run signoff/sqrd_top.toml -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_top.toml --release --record -j $(THREADS) || status=1
 	echo "signoff: own checks"
 	$(MAKE) --no-print-directory own-checks || status=1
 	exit $$status
