@@ -488,6 +488,26 @@ views-commit: $(VIEW_MODELS)
 
 signoff: $(VIEW_MODELS)
 
+# Unit pictures of the final databases with their ten worst setup paths at
+# SS. They go through query, so that no stage is rebuilt, and are made again
+# on every call.
+.PHONY: pictures
+pictures: runs/sqrd_tile_units.png runs/sqrd_top_units.png
+
+runs/sqrd_tile_units.png: FORCE
+	@test -f $(TILE)/6_final.odb -a -f $(TILE)/6_final.spef || { echo "pictures: no final tile database"; exit 1; }
+	mkdir -p $(BUILD)/pictures
+	CORNERS=ss PICTURE_SPEF=$(TILE)/6_final.spef PICTURE=$(BUILD)/pictures/sqrd_tile_units.png \
+		$(MAKE) --no-print-directory query LEVEL=tile DB=$(TILE)/6_final.odb SCRIPT=flow/picture_units.tcl | grep -E "^picture:|ERROR|Error"
+	convert $(BUILD)/pictures/sqrd_tile_units.png -resize 900x -colors 64 $@
+
+runs/sqrd_top_units.png: FORCE
+	@test -f $(TOP)/6_final.odb -a -f $(TOP)/6_final.spef || { echo "pictures: no final top database"; exit 1; }
+	mkdir -p $(BUILD)/pictures
+	CORNERS=ss PICTURE_SPEF=$(TOP)/6_final.spef PICTURE=$(BUILD)/pictures/sqrd_top_units.png \
+		$(MAKE) --no-print-directory query LEVEL=top DB=$(TOP)/6_final.odb SCRIPT=flow/picture_units.tcl | grep -E "^picture:|ERROR|Error"
+	convert $(BUILD)/pictures/sqrd_top_units.png -resize 1800x -colors 64 $@
+
 # ---------------------------------------------------------------- checks
 
 # constraints and taps before routing, at each level
