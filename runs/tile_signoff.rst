@@ -1,6 +1,38 @@
 Tile sign-off
 =============
 
+tile-signoff-e: the closed tile, recorded
+-----------------------------------------
+
+``signoff run signoff/sqrd_tile.toml -j 6 --record`` ran on the layout of
+tile-route-e (commit 6922772 for the RTL and the stages, record Tile
+closure) with the committed views of commit 3595412. A first run ended
+SIGNOFF FAIL only because the pending rows for slack and electrical had
+nothing left to judge. With the rows removed the whole run, 25 minutes,
+ended::
+
+    SIGNOFF PASS sqrd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+===========================  =========================================================
+Figure                       tile-signoff-e (tile-signoff-c before)
+===========================  =========================================================
+setup slack, func/SS         +4.4 ps (-27.7 ps on 271 endpoints)
+hold slack, FF               +2.6 ps (+1.8 ps)
+slew misses                  none (48 scan enable pins at SS, 102 at FF)
+clock latency, skew, SS      291.1 ps, 63.0 ps
+port register skew           36.6 ps
+power on the workload, TT    21.76 mW (21.77 mW)
+IR drop                      0.223%, 1.56 mV
+cell area, utilization       10,249.7 um2, 64.2%
+wire length                  390,736 um
+mutants, control mutants     96.7%, 95%
+lines, branches              99.83%, 98.81%
+synthesized cells            57,312
+===========================  =========================================================
+
+The check rebuilt compared the committed LEF and six Liberty views with the
+ones that ``make views`` builds from this layout, and passed.
+
 tile-signoff-c: the rebuilt tile, recorded
 ------------------------------------------
 
