@@ -387,8 +387,10 @@ top-route: $(TOP)/5_2_route.odb
 
 # timing repair on the extracted wires, if anything misses
 # rst_n gets its hold check back for the repair, since the shift mode
-# times it into the reset synchronizer's first stage
-TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20
+# times it into the reset synchronizer's first stage. The top routes again
+# in full, as the tile does: in top-route-d its incremental route stopped on
+# DRT-1231 at sram_write_data[98]$_DFF_P_/D.
+TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 ECO_FULL_ROUTE=1
 $(TOP)/5_3_eco.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
