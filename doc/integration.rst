@@ -56,9 +56,12 @@ your grid must deliver the supply to the M7 straps within your own budget.
 Views
 -----
 
-``make tile-gds tile-views`` builds the tile's hand-off views under
-``build/sqrd_tile/``: the GDS, the LEF abstract, Liberty at SS, TT and FF,
-each written in a session of its own, the netlist and the SPEF. ``make
-top-gds`` builds the top from that one model set of the tile, used for all
-eight copies, and writes its GDS, netlist, DEF and SPEF under
-``build/sqrd_top/``. The constraints of each level are in ``constraints/``.
+``make views`` builds every hand-off view under ``build/views/`` from the
+final databases: the tile's GDS, LEF abstract, Liberty at SS, TT and FF (a
+main view and an early view of each, every corner written in a session of
+its own), netlist and SPEF, the top's GDS, netlist and SPEF, and the
+constraints of both modes at both levels. The top is built from that one
+model set of the tile, used for all eight copies. The tile's LEF and Liberty
+views are also committed under ``views/``, and the tile's sign-off compares
+them with the rebuilt ones. The hand-off notes describe the views and the
+range in which the tile model holds.
