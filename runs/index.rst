@@ -52,6 +52,13 @@ tile-route-e  6922772                      clock tree                   -0.2    
 tile-route-e  6922772                      global route, repaired       +5.2            0               +2.5           0         \-     \-      \-
 tile-route-e  6922772                      detailed route               +4.4            0               +2.0           \-        0      \-      \-
 tile-route-e  6922772, ECO 7c60295         ECO, nothing to repair       +4.4            0               +2.0           \-        0      67,281  \-
+
+top-route-d   f2c51d9, tile-route-e views  placed                       +50.2           0               -13.3          \-        \-     10,981  \-
+top-route-d   ec0041d, tile-route-e views  clock tree                   +4.6            0               +9.9           \-        \-     \-      \-
+top-route-d   ec0041d, tile-route-e views  global route, repaired       +1.3            0               +10.0          0         \-     \-      \-
+top-route-d   ec0041d, tile-route-e views  detailed route               -2.2            -2.2            -10.1          \-        0      \-      \-
+top-route-d   07b7e6f, tile-route-e views  ECO pass 1, routed again     -9.6            -33.3           +5.5           \-        0      \-      \-
+top-route-d   07b7e6f, tile-route-e views  ECO pass 2, routed again     -6.2            -6.2            +7.1           \-        0      13,395  \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read
