@@ -5,19 +5,22 @@ Hand-off notes
 eight hardened tiles ``sqrd_tile`` in a row along its south edge, eight
 ``fakeram_256x128`` SRAMs west of them, and the feeder, merge and AHB-Lite
 register block in the channels and along the north edge. The block routes
-signals on M1 to M7 and takes its supply on M7 straps. In top-route-c the die
-is 880.42 um by 222.48 um, and the tile of tile-route-c is 91.26 um by
+signals on M1 to M7 and takes its supply on M7 straps. In top-route-d the die
+is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 182.52 um.
 
-Neither level is signed off. The figures below name the run that made them,
-and the runs are listed in the run records.
+The tile is signed off. Its run tile-signoff-e on the layout of tile-route-e
+ended SIGNOFF PASS with 28 checks passed. The top is not signed off.
+@@TOPSTATUS@@ The figures below name the run that made them, and the runs are
+listed in the run records.
 
 Pins
 ----
 
 Every port delay counts from the mean clock arrival at the block's registers,
 and the constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and
-10 fF on every output. Places are those of top-route-c.
+10 fF on every output. Places are those of top-route-d, the same as in
+top-route-c.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +186,33 @@ the fabric clock ``hclk``.
 The block's tree is built from the ``clk`` pin, so its insertion delay adds to
 yours. The specification allows 595 ps of insertion and 100 ps of skew from
 the pin to any register through the tiles. The own clock-tree check measured
-409.3 to 502.2 ps at SS on top-route-c (92.9 ps of skew). The ``HCLK`` tree
-has no recorded figure.
+the routed tree of top-route-d from its first buffer, which the clock reaches
+24.8 ps after the edge at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pins, own check on top-route-d
+     - SS
+     - TT
+     - FF
+   * - tile registers through the tiles
+     - 429.0 to 508.1 ps
+     - @@TT@@
+     - 286.3 to 337.3 ps
+   * - the eight tile clock pins
+     - 214.5 to 228.8 ps
+     - 169.3 to 181.8 ps
+     - 143.2 to 154.7 ps
+   * - the top's own ``clk`` registers
+     - 379.4 to 478.9 ps
+     - @@TTTOP@@
+     - 256.1 to 322.5 ps
+
+At SS the tile registers lie 79.0 ps apart and the tile clock pins 14.3 ps
+apart. The ``HCLK`` tree reaches its registers at 105.3 to 130.8 ps at SS by
+the final stage report of top-route-d.
 
 Resets
 ------
@@ -304,6 +332,13 @@ Sizes are in micrometres. Spacing is between a VDD strap and its VSS twin.
      - 5.4
      - 0.513
    * - top
+     - M6
+     - horizontal straps over each tile, between those above
+     - 0.288
+     - 0.096
+     - 2.7
+     - 0.513
+   * - top
      - M7
      - vertical straps, the block's supply pins
      - 0.544
@@ -314,9 +349,14 @@ Sizes are in micrometres. Spacing is between a VDD strap and its VSS twin.
 The top connects M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The M6 to M7 vias
 are arrays at 80 nm cut pitch, because the default arrays break the V6 cut
 spacing. Each tile joins the top's M6 straps from its own M5 straps, and the
-top's M5 straps are cut over the tiles. The tile abstract of tile-route-c has
-17 M5 pin straps for each net, and the top of top-route-c has 81 M7 straps for
-each net.
+top's M5 straps are cut over the tiles. Over the tiles the M6 straps stand at
+half the top's pitch, which doubles the vias down to the tile's pins, since
+at the full pitch the top's drop at the tiles' middles was 1.70% on VDD
+(top-signoff-c). The tile abstract of tile-route-e has 17 M5 pin straps for
+each net. The top of top-route-d has 81 M7 straps for each net, from y 2.15
+um to 220.33 um. Its supply pins also include five shorter M7 straps (three
+VDD, two VSS) in the channels west of ``u_tile3``, ``u_tile4`` and
+``u_tile7``, which end at y 186.80 um.
 
 The specification allows 3% of static IR drop per rail, 1.5% inside a tile
 and 1.5% in the top's grid, since the drops add. Your grid must bring the
@@ -340,20 +380,20 @@ supply to the M7 straps within your own budget.
      - top-signoff-c
    * - Tile static IR drop, VDD
      - 1.5%
-     - 0.295%, 2.07 mV
-     - tile-signoff-c
+     - 0.223%, 1.56 mV at ``clkbuf_0_clk``
+     - tile-signoff-e
    * - Tile static IR drop, VSS
      - 1.5%
-     - 0.241%, 1.69 mV
-     - tile-signoff-c
+     - 0.221%, 1.54 mV
+     - tile-signoff-e
    * - Top power on the workload, TT
      - none
      - 229.79 mW
      - top-signoff-c
    * - Tile power on the workload, TT
      - none
-     - 21.77 mW
-     - tile-signoff-c
+     - 21.76 mW
+     - tile-signoff-e
 
 The top's power counts each tile with its own run's 21.77 mW and each SRAM at
 the specification's 3 mW. In tile-signoff-c the activity came from a
@@ -380,7 +420,13 @@ levels into ``build/views/``.
      - pins, supply straps and blockages
    * - tile timing models
      - ``sqrd_tile_ss.lib``, ``sqrd_tile_tt.lib``, ``sqrd_tile_ff.lib``
-     - one corner a session, from the final tile and its SPEF
+     - one corner a session, from the final tile and its SPEF, with the late
+       clock-to-output delays
+   * - tile early timing models
+     - ``sqrd_tile_ss_early.lib``, ``sqrd_tile_tt_early.lib``,
+       ``sqrd_tile_ff_early.lib``
+     - the same checks with the early clock-to-output delays, read with
+       ``read_liberty -min``
    * - tile netlist and parasitics
      - ``sqrd_tile.v``, ``sqrd_tile.spef``
      - fillers and taps left out of the netlist
@@ -393,33 +439,49 @@ levels into ``build/views/``.
    * - constraints
      - ``sqrd_tile_func.sdc``, ``sqrd_tile_shift.sdc``, ``sqrd_top_func.sdc``,
        ``sqrd_top_shift.sdc``
-     - copies of the project's constraints
+     - copies of the project's constraints, which need the sign-off
+       command's SDC helper (see below)
 
 The tile models are at the kit's corners, which they give as SS at 0.63 V and
 100 °C, TT at 0.70 V and 25 °C, and FF at 0.77 V and 0 °C (views of
-tile-route-c). Each level has one SPEF, extracted once with the kit's
+tile-route-e). Each level has one SPEF, extracted once with the kit's
 extraction rules, and the same wires serve every corner. The tile's abstract
-and its three models also go under ``views/`` in the repository (``make
-views-commit``), with a header line that names their generator, and the
-tile's sign-off compares them with a fresh build.
+and its six models are also committed under ``views/`` in the repository
+(``make views-commit``), with a header line that names their generator, and
+the tile's sign-off compares them with a fresh build. In tile-signoff-e the
+committed views equalled the rebuilt ones.
 
-The constraints get their port delays from the sign-off command's SDC helper
-(``at_mean_arrival``), which measures the mean register clock arrival of the
-layout it is read with. Outside the project you need that helper, or you
-replace each call by the block's latency.
+Each corner has a main and an early model. The main model holds the late
+clock-to-output delays as the timer writes them. The early model holds the
+same checks and the clock-to-output delays of the earliest paths, measured
+without the on-chip derates, because the top puts its derates on every delay
+arc. The flow and the own flat-timing check read the early models with
+``read_liberty -min``. The sign-off command times the top on the main models
+only, since the early models cannot be given to it.
+
+Each SDC file sources the sign-off command's SDC helper ``sdc.tcl`` for its
+port budgets. The helper's ``at_mean_arrival`` measures the mean register
+clock arrival of the layout that the SDC is read with, and every port delay
+is given against a register clock pin at that arrival (``-reference_pin``).
+Outside the project you need that helper, or you drop the call and add the
+mean arrival of the table below to every port delay, the minimum and the
+maximum.
+
+@@ARRIVALS@@
 
 Every output table of the tile models is indexed by the load alone, from
 2.88 fF to 184.32 fF in seven points. Outside that range the timer
 extrapolates. At SS every output transition stays below the 0.32 ns slew limit
-up to 92.16 fF (at most 274.7 ps) and exceeds it at 184.32 fF (344.4 to
-543.9 ps), so keep the load of a tile output at most 92.16 fF (views of
-tile-route-c). The setup and hold constraints and the clock latency are single
-values with no input slew index. They were written with a
-``BUFx2_ASAP7_75t_L`` on every data input and no driving cell on ``clk``, so
-they do not follow the slew that reaches the pin. The input pins load 0.63 to
-3.31 fF and ``clk`` 17.89 fF at SS, and the clock latency from ``clk`` to the
-registers is 184.7 to 260.1 ps for a rising edge at SS (views of
-tile-route-c).
+up to 92.16 fF (at most 275.1 ps) and exceeds it at 184.32 fF (387.2 to
+544.1 ps), so keep the load of a tile output at most 92.16 fF. The setup and
+hold checks are tables over the input transition, from 5 ps to 320 ps in
+seven points, measured with the on-chip derates. The models were written with
+an 80 ps transition at ``clk``, which puts about the top's 130 ps at the
+tile's first clock buffers, and their clock arcs are single values that do
+not follow the transition that reaches the pin. The input pins load 0.66 to
+2.30 fF and ``clk`` 16.08 fF at SS, and the clock latency from ``clk`` to the
+registers is 214.0 to 289.1 ps for a rising edge at SS. All figures of this
+paragraph are read from the views of tile-route-e.
 
 Known limitations
 -----------------

@@ -19,6 +19,22 @@ foreach inst [$block getInsts] {
 }
 puts "final: $fillers filler cells"
 
+# Rename every net that shares its name with an instance. The SPEF name map
+# then holds the name twice, and sign-off found no parasitics for 61 such
+# clock_pad nets of the top's padding buffers in top-signoff-d.
+set instance_names {}
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Write the database and the DEF before extraction, because extraction drops
 # the router's patches.
 write_db $results/6_final.odb
