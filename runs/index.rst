@@ -89,6 +89,7 @@ Records
 - `Top clock tree to the tile pins <top_clock.rst>`_
 - `Wire RC correlation on the routed tile <rc_correlation.rst>`_
 - `Tile closure <tile_closure.rst>`_
+- `Top closure <top_closure.rst>`_
 
 Pictures
 --------
