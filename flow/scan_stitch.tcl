@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set port [clock_root [$inst findITerm CLK]]
-    if {[regexp {^(.*sync_stage)\[(\d+)\]} [$inst getName] -> synchronizer stage]} {
+    # Database names escape the brackets, so the pattern allows a backslash
+    # before each. Without it no synchronizer was grouped, and in top-route-d
+    # chain 4 ended on the reset synchronizer's first stage.
+    if {[regexp {^(.*sync_stage)\\?\[(\d+)\\?\]} [$inst getName] -> synchronizer stage]} {
         dict set stages $port $synchronizer $stage $inst
     } else {
         dict lappend elements $port [list [list $inst] {*}[centre $inst]]

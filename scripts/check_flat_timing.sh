@@ -69,9 +69,11 @@ run_sessions() {
 run_sessions ""
 
 # Compare setup and hold slack pin by pin. The first pass lists the checks
-# that differ, and the second judges them on their worst paths.
+# that differ, and the second judges them on their worst paths. At about
+# 1.4 s a pin in the flat view, 800 pins keep a corner under 40 minutes;
+# top-route-d had 320 at SS.
 compare() {
-python3 - "$work" "$limit" "${RECHECK_LIMIT:-200}" "$1" "${corners[@]}" <<'PYTHON'
+python3 - "$work" "$limit" "${RECHECK_LIMIT:-800}" "$1" "${corners[@]}" <<'PYTHON'
 import os
 import sys
 
