@@ -199,7 +199,7 @@ the routed tree of top-route-d from its first buffer, which the clock reaches
      - FF
    * - tile registers through the tiles
      - 429.0 to 508.1 ps
-     - @@TT@@
+     - 338.6 to 398.6 ps
      - 286.3 to 337.3 ps
    * - the eight tile clock pins
      - 214.5 to 228.8 ps
@@ -207,12 +207,18 @@ the routed tree of top-route-d from its first buffer, which the clock reaches
      - 143.2 to 154.7 ps
    * - the top's own ``clk`` registers
      - 379.4 to 478.9 ps
-     - @@TTTOP@@
+     - 301.8 to 377.3 ps
      - 256.1 to 322.5 ps
 
 At SS the tile registers lie 79.0 ps apart and the tile clock pins 14.3 ps
-apart. The ``HCLK`` tree reaches its registers at 105.3 to 130.8 ps at SS by
-the final stage report of top-route-d.
+apart. The check read the final data of top-route-d before the final stage
+renamed the nets that shared a name with an instance, so 61 nets of the
+register tree's padding buffers were timed without their full parasitics.
+Those nets belong to the top's register tree, not to the tree of the tile
+clock pins, so only the last row can differ on the renamed data. The check has
+not run on that data. The ``HCLK`` tree
+reaches its registers at 105.3 to 130.8 ps at SS by the final stage report of
+top-route-d.
 
 Resets
 ------
