@@ -95,7 +95,14 @@ Pictures
 --------
 
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
-(``sqrd_tile_route.png``, run tile-route-b) the placed top
-(``sqrd_top_place.png``, run top-place-e) and the routed top after its ECO
-(``sqrd_top_route.png``, run top-route-b, scaled to 1,800 pixels wide) are
-drawn by ``flow/picture.tcl`` without the supply grid. The tile pictures were scaled to 900 pixels wide.
+(``sqrd_tile_route.png``, run tile-route-e), the placed top
+(``sqrd_top_place.png``, run top-place-e) and the routed top
+(``sqrd_top_route.png``, run top-route-d) are drawn by ``flow/picture.tcl``
+without the supply grid and scaled to 900 pixels wide. The unit pictures
+(``sqrd_tile_units.png`` of tile-route-e and ``sqrd_top_units.png`` of
+top-route-d) are drawn by ``flow/picture_units.tcl`` through ``make
+pictures``: cells coloured by unit (at the tile wrf green, rot yellow, bnd
+magenta, npv red, ofmt blue, seq dark magenta, the rest dark green; cells
+without a unit in their names take the unit of most of their loads) and the
+ten worst setup paths at SS drawn in cyan from cell to cell, numbered at
+their endpoints.
