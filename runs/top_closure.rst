@@ -67,3 +67,24 @@ The own clock-tree check on the final data passed at every corner::
     clock-tree: pass  ss tile registers through the hierarchy skew 79.0 ps is at most 100 ps
     clock-tree: pass  ff tile clock pins skew 11.5 ps is at most 20 ps
     clock-tree: pass  tt tile clock pins skew 12.5 ps is at most 20 ps
+
+Sign-off run top-signoff-d
+--------------------------
+
+``signoff run signoff/sqrd_top.toml -j 14 --record`` ran on the final
+layout, after a first run had shown the padding nets without parasitics.
+It ended::
+
+    SIGNOFF FAIL sqrd_top (not signed off): 27 passed; failed: crossings; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+    fail reset/rst_n: rst_n to u_reset_sync.u_sync.sync_stage[0]: stage 1 of 2 (u_reset_sync.u_sync.sync_stage[0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[4], u_reset_sync.u_sync.sync_stage[1]
+    fail slew/func/SS: 11 pins over; worst _11481_/B 0.3736 ns (at most 0.32), _11579_/B 0.3633 ns (at most 0.32)
+    ir drop/VDD pass 1.2053 % (at most 1.5), 8.44 mV at u_tile5 (644.82, 93.42)
+    ir drop/VSS pass 1.1779 % (at most 1.5), 8.25 mV at u_tile5 (644.628, 93.42)
+
+The crossings row was added to the pending list while the run went on, so
+the run judged crossings without it. Setup (+7.8 ps), hold (+0.8 ps), clocks,
+IR drop, DRC, LVS, routing and levels passed; power on the workload was
+229.97 mW. The stitching fault behind crossings is fixed in the flow
+(escaped brackets in the synchronizer pattern), and the top has not been
+rebuilt with it.
