@@ -11,7 +11,9 @@ is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 
 The tile is signed off. Its run tile-signoff-e on the layout of tile-route-e
 ended SIGNOFF PASS with 28 checks passed. The top is not signed off.
-@@TOPSTATUS@@ The figures below name the run that made them, and the runs are
+Its run top-signoff-d on the layout of
+top-route-d ended SIGNOFF FAIL with 27 checks passed, on the crossings check,
+and left the electrical check open (see Open items). The figures below name the run that made them, and the runs are
 listed in the run records.
 
 Pins
@@ -116,7 +118,7 @@ top-route-c.
 In the shift mode every budget is the same share of the 10 ns shift period.
 The AHB-Lite slave has zero wait states, so ``HREADYOUT`` is always 1 and
 ``HRESP`` always OKAY. The register map and stream rules are in
-:doc:`interface`.
+*Roselite-SQRD interface*.
 
 The tile's pins matter to you only through its views. Its constraints assume
 a ``BUFx2_ASAP7_75t_L`` on every input and 4 fF on every output.
@@ -186,14 +188,14 @@ the fabric clock ``hclk``.
 The block's tree is built from the ``clk`` pin, so its insertion delay adds to
 yours. The specification allows 595 ps of insertion and 100 ps of skew from
 the pin to any register through the tiles. The own clock-tree check measured
-the routed tree of top-route-d from its first buffer, which the clock reaches
-24.8 ps after the edge at SS.
+the routed tree of top-route-d without the on-chip derates, from its first
+buffer, which the clock reaches 24.8 ps after the edge at SS.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Clock pins, own check on top-route-d
+   * - Clock pins
      - SS
      - TT
      - FF
@@ -239,7 +241,7 @@ In the functional mode ``rst_n`` has no budget. Only its wire to the
 synchronizer's first stage is bounded, to one ``clk`` period, and it has no
 hold check. ``scan_mode`` bypasses the synchronizer, so in the shift mode
 ``rst_n`` acts directly and is timed as a ``clk`` input at 40%. What each
-reset clears is in :doc:`interface`, section Resets.
+reset clears is in *Roselite-SQRD interface*, section Resets.
 
 Modes
 -----
@@ -271,8 +273,9 @@ Chain             Clock       Flip-flops
 Chain *c* enters on ``scan_in[c]`` and leaves on ``scan_out[c]``. No chain
 mixes clocks, so none needs a lockup latch, and the two clocks may shift
 independently. Every scan flip-flop is an ``SDFH`` with only an inverted
-output, so every stage inverts the shifted data. The stages of a synchronizer
-stay in order on one chain.
+output, so every stage inverts the shifted data. The stitching should keep the
+stages of a synchronizer in order on one chain, but in top-route-d chain 4
+ends on the first stage of the ``rst_n`` synchronizer (see Open items).
 
 ``scan_en`` drives the scan enable of every flip-flop and the test enable of
 every tile clock gate, so the shift reaches gated registers. ``scan_mode``
@@ -378,12 +381,12 @@ supply to the M7 straps within your own budget.
      - Run
    * - Top static IR drop, VDD
      - 1.5%
-     - 1.70%, 11.9 mV at ``u_tile5``
-     - top-signoff-c
+     - 1.21%, 8.44 mV at ``u_tile5``
+     - top-signoff-d
    * - Top static IR drop, VSS
      - 1.5%
-     - 1.55%, 10.8 mV at ``u_tile1``
-     - top-signoff-c
+     - 1.18%, 8.25 mV at ``u_tile5``
+     - top-signoff-d
    * - Tile static IR drop, VDD
      - 1.5%
      - 0.223%, 1.56 mV at ``clkbuf_0_clk``
@@ -394,16 +397,16 @@ supply to the M7 straps within your own budget.
      - tile-signoff-e
    * - Top power on the workload, TT
      - none
-     - 229.79 mW
-     - top-signoff-c
+     - 229.97 mW
+     - top-signoff-d
    * - Tile power on the workload, TT
      - none
      - 21.76 mW
      - tile-signoff-e
 
-The top's power counts each tile with its own run's 21.77 mW and each SRAM at
-the specification's 3 mW. In tile-signoff-c the activity came from a
-simulation without cell delays, so glitch power is left out.
+The top's power counts each tile with its own run's 21.76 mW and each SRAM at
+the specification's 3 mW. In both runs the activity came from a simulation
+without cell delays, so glitch power is left out.
 
 Views
 -----
@@ -473,7 +476,13 @@ Outside the project you need that helper, or you drop the call and add the
 mean arrival of the table below to every port delay, the minimum and the
 maximum.
 
-@@ARRIVALS@@
+=========  ========  ========  ========  ========  ==============
+Level      Clock     SS        TT        FF        Run
+=========  ========  ========  ========  ========  ==============
+tile       ``clk``   291.1 ps  215.9 ps  175.2 ps  tile-signoff-e
+top        ``clk``   474.5 ps  371.6 ps  313.8 ps  top-signoff-d
+top        ``HCLK``  118.0 ps  87.9 ps   71.1 ps   top-signoff-d
+=========  ========  ========  ========  ========  ==============
 
 Every output table of the tile models is indexed by the load alone, from
 2.88 fF to 184.32 fF in seven points. Outside that range the timer
@@ -482,9 +491,10 @@ up to 92.16 fF (at most 275.1 ps) and exceeds it at 184.32 fF (387.2 to
 544.1 ps), so keep the load of a tile output at most 92.16 fF. The setup and
 hold checks are tables over the input transition, from 5 ps to 320 ps in
 seven points, measured with the on-chip derates. The models were written with
-an 80 ps transition at ``clk``, which puts about the top's 130 ps at the
-tile's first clock buffers, and their clock arcs are single values that do
-not follow the transition that reaches the pin. The input pins load 0.66 to
+an 80 ps transition at ``clk``, chosen so that the tile's first clock buffers
+see about the 130 ps that the top's tree delivers. Their clock arcs are single
+values, which do not follow the transition that reaches the pin. The input
+pins load 0.66 to
 2.30 fF and ``clk`` 16.08 fF at SS, and the clock latency from ``clk`` to the
 registers is 214.0 to 289.1 ps for a rising edge at SS. All figures of this
 paragraph are read from the views of tile-route-e.
@@ -492,27 +502,35 @@ paragraph are read from the views of tile-route-e.
 Known limitations
 -----------------
 
-* The tile models and the tiles timed flat disagree. The own flat-timing check
-  on top-route-c found 16,157 of 18,690 tile pin checks over SS, TT and FF
-  more than 10 ps apart or with a path in only one view, the largest
-  -139.1 ps at SS (hold at ``u_tile7/res_data[97]``), and the flat view reads
-  20 to 40 ps less setup slack at the chain inputs. The cause has not been
-  found, so time the block flat with the tile netlist and SPEF where the margin
-  is small.
+* The own flat-timing check compares the top timed on the tile models with
+  the top timed flat through the tile's netlist and SPEF, at every tile pin
+  and corner. With the present models it passed at SS, TT and FF on the data
+  of tile-route-c and top-route-c, with at most 8.1 ps between the two
+  views. On top-route-d it failed, because 288 pin checks at SS lie 10.0 to
+  10.3 ps apart, most of them setup at ``res_data`` and the chain inputs. The
+  largest difference is +10.3 ps at SS (setup at ``u_tile3/res_data[10]``),
+  -7.9 ps at TT and -6.4 ps at FF. The check times path by path only the pin
+  checks whose pin slacks differ, so an error that both views share at a pin
+  would pass.
 * The tile models are written from the functional constraints only, so
   ``scan_en`` has no arc and the shift mode times the tiles on the functional
   model. They carry no power, and they list ``VDD`` and ``VSS`` as plain
   inputs.
 * Neither an abstract nor a timing model of ``sqrd_top`` itself is built.
 * The kit has no layout for ``fakeram_256x128``, so the SRAMs are empty in the
-  top's GDS. Their timing comes from a typical view only.
+  top's GDS. Their timing comes from a typical view only, and their power is
+  the specification's 3 mW each.
 * No capture mode is constrained. The functional mode holds ``scan_mode`` at
   0 and the shift mode holds ``scan_en`` at 1, so a capture with
   ``scan_mode`` at 1 and ``scan_en`` at 0 has not been timed.
 * The kit has no antenna rules, so neither level was checked for antennas
-  (tile-signoff-c, top-signoff-c). It has no LVS deck either, so the LVS of
-  tile-signoff-c traced the layout's metal to the cells' pins and extracted no
-  device. The DRC deck of tile-signoff-c ran on 38 of the tile's 190 windows.
+  (tile-signoff-e, top-signoff-d). It has no LVS deck either, so the LVS of
+  both runs traced the layout's metal to the cells' pins and extracted no
+  device, and top-signoff-d traced each tile only to its pins. The DRC deck ran on 38 of
+  the tile's 190 windows (tile-signoff-e) and on 410 of the top's 2,047
+  windows (top-signoff-d).
+* The ECO stage routes both levels again in full, because the incremental
+  route stops on DRT-1231 at pins of cells that the repair did not change.
 * ``make signoff`` has not run from a clean checkout since the ECO stages
   changed. The two levels were built stage by stage with the committed
   scripts.
@@ -528,41 +546,22 @@ Open items
      - Measured
      - Limit
      - Run
-   * - tile setup slack
-     - -27.7 ps at SS on 271 of 23,699 endpoints, ``npv.ready_slot`` to
-       ``npv.norm``
-     - 0
-     - tile-signoff-c
-   * - tile slew
-     - 48 scan enable pins over at SS (102 at FF), worst 0.3514 ns
+   * - top reset synchronizer on the scan chain
+     - chain 4 ends on the first stage ``u_reset_sync.u_sync.sync_stage[0]``,
+       which also feeds ``scan_out[4]``
+     - a first stage feeds one flip-flop only
+     - top-signoff-d
+   * - top slew
+     - 11 pins over at SS (1 at TT), worst ``_11481_/B`` at 0.3736 ns
      - 0.32 ns
-     - tile-signoff-c
-   * - tile level
-     - the tile's run ended SIGNOFF OPEN, not PASS
-     - PASS
-     - tile-signoff-c
-   * - top setup slack
-     - -10.19 ps at SS on 1 of 6,721 endpoints, ``u_tile0/res_last`` to
-       ``credit_return[0]``
-     - 0
-     - top-signoff-c
-   * - top port register skew
-     - 111.8 ps at SS, 37 of 422 port registers over
-     - 45.2 ps
-     - top-signoff-c
-   * - top IR drop
-     - 1.70% on VDD, 1.55% on VSS
-     - 1.5%
-     - top-signoff-c
-   * - tile clock pins
-     - 201.8 to 229.1 ps at SS, 27.4 ps apart
-     - 20 ps apart
-     - own check on top-route-c
+     - top-signoff-d
    * - flat timing against the tile models
-     - 16,157 of 18,690 pin checks over 10 ps or unmatched
+     - 288 pin checks at SS 10.0 to 10.3 ps apart, largest +10.3 ps (setup
+       at ``u_tile3/res_data[10]``)
      - 10 ps
-     - own check on top-route-c
+     - own check on top-route-d
 
-The top's run top-signoff-c ended SIGNOFF FAIL on its IR drop and on a pending
-DRC row for a check that passed. Both rows are mended, and no run has judged
-the mended list yet.
+In top-signoff-d the top met setup by +7.8 ps at SS and hold by +0.8 ps at FF,
+and its port registers lay within 34.8 ps of their mean at SS against
+45.2 ps. The stitching fault behind the crossings row has been fixed, but the
+top has not been rebuilt with the fix, and no sign-off run has judged it.

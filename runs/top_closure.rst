@@ -87,4 +87,5 @@ the run judged crossings without it. Setup (+7.8 ps), hold (+0.8 ps), clocks,
 IR drop, DRC, LVS, routing and levels passed; power on the workload was
 229.97 mW. The stitching fault behind crossings is fixed in the flow
 (escaped brackets in the synchronizer pattern), and the top has not been
-rebuilt with it.
+rebuilt with it. A run of the crossings check alone with the row in place
+(``--only crossings``) ended ``SIGNOFF PARTIAL ... open: crossings``.
