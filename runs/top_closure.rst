@@ -59,7 +59,8 @@ The router left no violation at any stage. After the second ECO pass 11
 pins were still over the slew limit at SS (worst ``_11481_/B`` at
 0.3736 ns).
 
-The own clock-tree check on the final data passed at every corner::
+The own clock-tree check passed at every corner, on the final data before
+the net renaming, which changes no geometry::
 
     clock-tree: pass  ss tile clock pins insertion 228.8 ps is at most 245 ps
     clock-tree: pass  ss tile clock pins skew 14.3 ps is at most 20 ps
