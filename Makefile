@@ -252,13 +252,17 @@ tile-gds: $(TILE)/6_final.gds
 # extracted wires. Each corner is written in a session of its own. An early
 # top can use a placed tile with TILE_VIEW_SOURCE=$(TILE)/3_place.odb and an
 # empty TILE_VIEW_SPEF, which estimates the wires instead.
+# TILE_CLOCK_SLEW is the slew of the top's tree at the tile's first clock
+# buffers: 62.0 to 63.9 ps over the eight tiles and three corners of
+# top-route-d, read in the flat view.
 TILE_VIEW_SOURCE ?= $(TILE)/6_final.odb
 TILE_VIEW_SPEF ?= $(TILE)/6_final.spef
+TILE_VIEW_SETTINGS := TILE_CLOCK_SLEW=63
 $(TILE)/views.hash: FORCE
-	$(call stamp,flow/open.tcl flow/tile_views.tcl constraints/sqrd_tile_func.sdc,$(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/tile_views.tcl constraints/sqrd_tile_func.sdc,$(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE_VIEW_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/sqrd_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE)/views.hash | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
-	$(call openroad_stage,$(TILE),views_$*,tile_views.tcl,$<,$(TILE_ENV) CORNERS=$* TIMING_VIEWS=1 VIEW_SPEF=$(TILE_VIEW_SPEF))
+	$(call openroad_stage,$(TILE),views_$*,tile_views.tcl,$<,$(TILE_ENV) $(TILE_VIEW_SETTINGS) CORNERS=$* TIMING_VIEWS=1 VIEW_SPEF=$(TILE_VIEW_SPEF))
 
 $(TILE)/sqrd_tile.lef: $(TILE)/sqrd_tile_ss.lib
 
@@ -325,7 +329,12 @@ top-global: $(TOP)/3_1_global.odb
 
 # Repair and detailed placement. Setup is repaired with a margin, which the
 # clock tree's skew and the routed wires will take.
-TOP_PLACE_SETTINGS := SETUP_MARGIN=50
+# MAX_WIRE_LENGTH (um) splits long nets at every repair of the top, and
+# GRT_RESISTANCE_AWARE keeps long nets off the resistive layers: top-route-d's
+# last full reroute ran 2-pin nets of about 150 um from BUFx2 drivers on M2
+# and left 11 pins over 0.32 ns at SS.
+TOP_WIRE_SETTINGS := MAX_WIRE_LENGTH=100
+TOP_PLACE_SETTINGS := SETUP_MARGIN=50 $(TOP_WIRE_SETTINGS)
 $(TOP)/3_place.hash: FORCE
 	$(call stamp,flow/open.tcl flow/detail_place.tcl flow/stage_report.tcl constraints/sqrd_top_func.sdc,$(TOP_PLACE_SETTINGS) $(COMMON_SETTINGS))
 
@@ -357,7 +366,7 @@ TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M4 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASA
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=40 SRAM_TREE_SPAN=100 \
 	CTS_BALANCE_TOLERANCE=12 CTS_BALANCE_ROUNDS=12 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 \
 	TILE_TREE_BUFFERS="$(TILE_TREE_BUFFERS)" TILE_TREE_RISE=6 TILE_TREE_SPAN=$(TILE_TREE_SPAN) \
-	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16
+	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16 $(TOP_WIRE_SETTINGS)
 $(TOP)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl flow/top_clock.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
 
@@ -368,7 +377,7 @@ top-cts: $(TOP)/4_cts.odb
 
 # global route with repair, then detailed route and its extraction
 TOP_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=1 GRT_DESIGN_REPAIR=1 \
-	SETUP_MARGIN=0 HOLD_MARGIN=10
+	SETUP_MARGIN=0 HOLD_MARGIN=10 GRT_RESISTANCE_AWARE=1 $(TOP_WIRE_SETTINGS)
 $(TOP)/5_1_grt.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(COMMON_SETTINGS))
 

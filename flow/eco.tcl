@@ -77,7 +77,7 @@ if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
     set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 }
 lift_scan_cases
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) {*}[expr {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne "" ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
 restore_constraints
 
 # repair setup, then hold at both corners
@@ -150,7 +150,8 @@ if {$full} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     pin_access
-    global_route -congestion_iterations 30 -congestion_report_file $results/reports/${eco_name}_congestion.rpt
+    set route_flags [expr {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE) ? {-resistance_aware} : {}}]
+    global_route -congestion_iterations 30 -congestion_report_file $results/reports/${eco_name}_congestion.rpt {*}$route_flags
 } else {
     global_route -end_incremental
 }

@@ -15,11 +15,46 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# Give the clock port a slew of 80 ps, which puts the top's slew of about
-# 130 ps at the tile's first clock buffers at every corner, since the model's
-# arcs can't follow the slew at the top. A driving cell is not used, because
-# write_timing_model would add its delay to every arc.
-set_input_transition 80 [get_ports clk]
+# Give the clock port the transition that puts TILE_CLOCK_SLEW ps, the slew
+# that the top's tree delivers, at the tile's first clock buffers, since the
+# model's arcs can't follow the slew at the top. The wire from the port adds
+# to the transition, so the port's value comes from two trial values on a
+# straight line. A driving cell is not used, because write_timing_model would
+# add its delay to every arc.
+if {![info exists ::env(TILE_CLOCK_SLEW)]} {
+    puts "views: FAIL  TILE_CLOCK_SLEW is not set"
+    exit 1
+}
+set clock_goal $::env(TILE_CLOCK_SLEW)
+set clock_port [get_ports clk]
+proc first_buffer_slew {} {
+    global clock_port
+    sta::worst_slack_cmd max
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets [get_full_name $clock_port]]] {
+        if {[get_property $pin direction] eq "input"} {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return $worst
+}
+set_input_transition 0 $clock_port
+set slew_0 [first_buffer_slew]
+set_input_transition $clock_goal $clock_port
+set slew_1 [first_buffer_slew]
+if {$slew_1 <= $slew_0} {
+    puts "views: FAIL  the slew at the first clock buffers does not follow the port"
+    exit 1
+}
+set clock_transition [expr {max(0.0, $clock_goal * ($clock_goal - $slew_0) / ($slew_1 - $slew_0))}]
+set_input_transition $clock_transition $clock_port
+set clock_slew [first_buffer_slew]
+puts [format "views: %s: clock port transition %.1f ps for %.1f ps at the first clock buffers (goal %.1f ps)" \
+    $corner $clock_transition $clock_slew $clock_goal]
+if {abs($clock_slew - $clock_goal) > 2.0} {
+    puts "views: FAIL  the first clock buffers' slew misses the goal by more than 2 ps"
+    exit 1
+}
 
 # late view
 set late $results/sqrd_tile_$corner.lib
@@ -99,8 +134,13 @@ dict for {key row} $series {
 }
 set check_index [join $slews ,]
 
-# Measure the early clock-to-output tables without the derates, as
-# write_timing_model does for the late ones, because it writes no early arc.
+# Measure the clock-to-output tables without the derates, which the top puts
+# on them. write_timing_model writes no early arc, and its late arcs barely
+# follow the clock port's transition: from 80 ps to 18 ps they moved about
+# 2 ps at SS where the registers' clock moved 8 ps, so that the chain paths
+# between tiles, whose check arcs are measured here, read 6 ps apart from the
+# flat view. Both sides are measured, and the written late values are
+# replaced.
 foreach side {-early -late} {
     set_timing_derate $side -cell_delay 1.0
     set_timing_derate $side -net_delay 1.0
@@ -123,15 +163,18 @@ foreach load $loads {
     foreach port $outputs {
         set name [get_full_name $port]
         foreach edge {rise fall} {
-            dict lappend series [list $name cell_$edge] [measured [get_property $port slack_min_$edge] $name]
-            dict lappend series [list $name ${edge}_transition] [format %.5f [get_property $port slew_min_$edge]]
+            dict lappend series [list early $name cell_$edge] [measured [get_property $port slack_min_$edge] $name]
+            dict lappend series [list early $name ${edge}_transition] [format %.5f [get_property $port slew_min_$edge]]
+            dict lappend series [list late $name cell_$edge] \
+                [measured [expr {$period - [get_property $port slack_max_$edge]}] $name]
+            dict lappend series [list late $name ${edge}_transition] [format %.5f [get_property $port slew_max_$edge]]
         }
     }
 }
-set delays [dict create]
+set delays [dict create early {} late {}]
 dict for {key row} $series {
-    lassign $key name table
-    dict set delays $name rising_edge $table [join $row ,]
+    lassign $key side name table
+    dict set delays $side $name rising_edge $table [join $row ,]
 }
 
 # Replace the values of a written view, by pin, timing type and table.
@@ -176,13 +219,13 @@ proc write_view {path text} {
     puts "views: wrote $path"
 }
 
-# The late view keeps the written delays, and the early view, read with
-# read_liberty -min, takes the early tables.
+# The late view takes the late tables, and the early view, read with
+# read_liberty -min, the early ones.
 set template "  lu_table_template(sqrd_tile_check) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$check_index\");\n  \}\n"
 set text [regsub {\n(  type \()} $text "\n$template\\1"]
-write_view $late [rewrite $text $checks]
+write_view $late [rewrite $text [dict merge $checks [dict get $delays late]]]
 set text [regsub {library \((\w+)\)} $text {library (\1_early)}]
-write_view $results/sqrd_tile_${corner}_early.lib [rewrite $text [dict merge $checks $delays]]
+write_view $results/sqrd_tile_${corner}_early.lib [rewrite $text [dict merge $checks [dict get $delays early]]]
 
 # abstract, once
 if {$corner eq "ss"} {

@@ -236,9 +236,12 @@ if {[llength $tiles]} {
         }
         lassign [pin_xy [lindex $register_roots 0]] x y
         set root_pins [lmap pin $register_roots {sta::find_pin [pin_name $pin]}]
+        # Nets are named apart from their buffers: a net named as an
+        # instance loses its parasitics in the SPEF name map, and the ECO of
+        # top-route-d saw 61 clock_pad nets bare.
         insert_buffer -buffer_cell $::env(TILE_DELAY_BUFFER) -load_pins $root_pins \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name clock_delay_$delays -net_name clock_delay_$delays
+            -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
         # the new buffer drives the old roots
         set driver [[[lindex $register_roots 0] getNet] getFirstOutput]
         set register_roots [list [tree_input [$driver getInst]]]
@@ -301,7 +304,7 @@ if {[llength $tiles]} {
                 lassign [pin_xy $load] x y
                 insert_buffer -buffer_cell $::env(TILE_DELAY_BUFFER) -load_pins [sta::find_pin [pin_name $load]] \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                    -buffer_name clock_pad -net_name clock_pad
+                    -buffer_name clock_pad -net_name clock_pad_net
                 incr inserted
             } elseif {$early <= $tolerance && [dict exists $sinks $name]} {
                 set group {}
@@ -314,7 +317,7 @@ if {[llength $tiles]} {
                     lassign [pin_xy [sta::sta_to_db_pin [lindex $group 0]]] x y
                     insert_buffer -buffer_cell $::env(TILE_DELAY_BUFFER) -load_pins $group \
                         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                        -buffer_name clock_pad -net_name clock_pad
+                        -buffer_name clock_pad -net_name clock_pad_net
                     incr inserted
                 }
             }
