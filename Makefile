@@ -329,12 +329,7 @@ top-global: $(TOP)/3_1_global.odb
 
 # Repair and detailed placement. Setup is repaired with a margin, which the
 # clock tree's skew and the routed wires will take.
-# MAX_WIRE_LENGTH (um) splits long nets at every repair of the top, and
-# GRT_RESISTANCE_AWARE keeps long nets off the resistive layers: top-route-d's
-# last full reroute ran 2-pin nets of about 150 um from BUFx2 drivers on M2
-# and left 11 pins over 0.32 ns at SS.
-TOP_WIRE_SETTINGS := MAX_WIRE_LENGTH=100
-TOP_PLACE_SETTINGS := SETUP_MARGIN=50 $(TOP_WIRE_SETTINGS)
+TOP_PLACE_SETTINGS := SETUP_MARGIN=50
 $(TOP)/3_place.hash: FORCE
 	$(call stamp,flow/open.tcl flow/detail_place.tcl flow/stage_report.tcl constraints/sqrd_top_func.sdc,$(TOP_PLACE_SETTINGS) $(COMMON_SETTINGS))
 
@@ -366,7 +361,7 @@ TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M4 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASA
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=40 SRAM_TREE_SPAN=100 \
 	CTS_BALANCE_TOLERANCE=12 CTS_BALANCE_ROUNDS=12 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 \
 	TILE_TREE_BUFFERS="$(TILE_TREE_BUFFERS)" TILE_TREE_RISE=6 TILE_TREE_SPAN=$(TILE_TREE_SPAN) \
-	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16 $(TOP_WIRE_SETTINGS)
+	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16
 $(TOP)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl flow/top_clock.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
 
@@ -377,7 +372,7 @@ top-cts: $(TOP)/4_cts.odb
 
 # global route with repair, then detailed route and its extraction
 TOP_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=1 GRT_DESIGN_REPAIR=1 \
-	SETUP_MARGIN=0 HOLD_MARGIN=10 GRT_RESISTANCE_AWARE=1 $(TOP_WIRE_SETTINGS)
+	SETUP_MARGIN=0 HOLD_MARGIN=10
 $(TOP)/5_1_grt.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/global_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(COMMON_SETTINGS))
 
@@ -399,7 +394,10 @@ top-route: $(TOP)/5_2_route.odb
 # times it into the reset synchronizer's first stage. The top routes again
 # in full, as the tile does: in top-route-d its incremental route stopped on
 # DRT-1231 at sram_write_data[98]$_DFF_P_/D.
-TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 ECO_FULL_ROUTE=1
+# MAX_WIRE_LENGTH (um) splits long nets at each ECO pass: top-route-d's last
+# full reroute ran 2-pin nets of about 150 um from BUFx2 drivers on M2 and
+# left 11 pins over 0.32 ns at SS.
+TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 ECO_FULL_ROUTE=1 MAX_WIRE_LENGTH=120
 $(TOP)/5_3_eco.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 

@@ -164,7 +164,7 @@ foreach port {scan_en scan_mode} {
         unset_case_analysis [get_ports $port]
     }
 }
-repair_design {*}[expr {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne "" ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
+repair_design
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

@@ -12,10 +12,8 @@ unset_case_analysis [get_ports scan_en]
 # buffer the ports
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
-# electrical repair, the scan_en tree included. MAX_WIRE_LENGTH (um) splits
-# long nets: in top-route-d, 2-pin nets of about 150 um from BUFx2 drivers
-# came back on M2 from the ECO's full reroute, up to 0.374 ns at SS.
-repair_design {*}[expr {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne "" ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
+# electrical repair, the scan_en tree included
+repair_design
 global_connect
 puts "repair: [llength [$block getInsts]] instances after repair_design"
 

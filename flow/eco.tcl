@@ -150,8 +150,7 @@ if {$full} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     pin_access
-    set route_flags [expr {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE) ? {-resistance_aware} : {}}]
-    global_route -congestion_iterations 30 -congestion_report_file $results/reports/${eco_name}_congestion.rpt {*}$route_flags
+    global_route -congestion_iterations 30 -congestion_report_file $results/reports/${eco_name}_congestion.rpt
 } else {
     global_route -end_incremental
 }

@@ -36,11 +36,7 @@ if {[info exists ::env(CLOCK_NDR)] && !$::env(CLOCK_NDR)} {
 
 # route, stopping on any overflow
 pin_access
-# GRT_RESISTANCE_AWARE puts long nets on the low-resistance layers: the full
-# reroute of top-route-d's last ECO pass ran 2-pin nets of about 120 um on M2
-# and left 11 slew misses at SS.
-set route_flags [expr {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE) ? {-resistance_aware} : {}}]
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}$route_flags
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_routed "global route"
 
@@ -59,7 +55,7 @@ foreach port {scan_en scan_mode} {
 # its incremental routing without ending; the tile's slew and capacitance are
 # repaired on the extracted wires in the ECO stage instead.
 if {$::env(GRT_DESIGN_REPAIR)} {
-    repair_design {*}[expr {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne "" ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
+    repair_design
 }
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

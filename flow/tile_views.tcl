@@ -66,7 +66,12 @@ if {![regexp {index_1\("([^"]*)"\)} $text -> index]} {
     puts "views: FAIL  no load index in $late"
     exit 1
 }
-set loads [split [string map {" " ""} $index] ,]
+set written_loads [split [string map {" " ""} $index] ,]
+# The clock-to-output tables are measured again over a load index that
+# starts lower than the written one (2.88 fF), because most tile pins see 1
+# to 2 fF at the top.
+set loads [concat {0.36 0.72 1.44} $written_loads]
+set load_index [join [lmap load $loads {format %.5f $load}] ", "]
 
 # timing arcs of the written view, by pin
 set arcs [dict create]
@@ -157,9 +162,22 @@ foreach port [all_outputs] {
     }
     lappend outputs $port
 }
+# A port's set_load reaches the timer only when the port net's parasitics
+# are read or estimated after it: the reduced network keeps the load that it
+# was built with, which was the constraints' 4 fF. Each load is therefore set
+# before the parasitics are read again (a res_data net at 1 fF read 4.7 ps
+# less than at 4 fF once read again, and the same without).
+proc load_parasitics {} {
+    if {$::routed} {
+        read_spef $::env(VIEW_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
+}
 set series [dict create]
 foreach load $loads {
     set_load $load $outputs
+    load_parasitics
     foreach port $outputs {
         set name [get_full_name $port]
         foreach edge {rise fall} {
@@ -194,6 +212,10 @@ proc rewrite {text replacements} {
                 lappend result $line
                 set line "$indent  index_1(\"$::check_index\");"
             }
+        } elseif {[regexp {^(\s*index_1\(")[^"]*("\);)} $line -> head tail]
+                  && $type eq "rising_edge" && [dict exists $replacements $pin $type $table]} {
+            # the clock-to-output tables take the measured load index
+            set line $head$::load_index$tail
         } elseif {[regexp {^(\s*values\(")[^"]*("\);)} $line -> head tail]
                   && [dict exists $replacements $pin $type $table]} {
             set line $head[dict get $replacements $pin $type $table]$tail
