@@ -418,10 +418,19 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
 top-eco: $(TOP)/5_4_eco.odb
 
 # fill, final database, DEF, netlist and SPEF
+# last slew and capacitance misses by threshold swap, with no routing
+$(TOP)/5_4_eco.spef: $(TOP)/5_4_eco.odb
+
+$(TOP)/5_5_swap.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_5_swap.odb: $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP)/5_5_swap.hash
+	$(call openroad_stage,$(TOP),5_5_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_ECO_SETTINGS) STAGE_SPEF=$(TOP)/5_4_eco.spef)
+
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb $(TOP)/6_final.hash
+$(TOP)/6_final.odb: $(TOP)/5_5_swap.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb

@@ -5,7 +5,7 @@ Each row is a case in which the plan, worked through step by step, failed a
 requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
-rows C1 to C8 in the layout and sign-off runs that closed the levels.
+rows C1 to C11 in the layout and sign-off runs that closed the levels.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +201,34 @@ rows C1 to C8 in the layout and sign-off runs that closed the levels.
      - serious
      - M6 straps at 2.7 um over the tile row.
      - Top sign-off run, check ir.
+   * - C9
+     - The tile models' clock-to-output tables were measured with the output
+       loads set after the parasitics were read. The timer keeps the load that
+       a port net's reduced parasitics were built with, so every table point
+       up to 4 fF read the constraints' 4 fF: a ``res_data`` pin that carries
+       1.4 fF at the top read about 5 ps late and a 17.5 ps transition
+       against 9.6 ps in the flat view.
+     - serious
+     - Each load point is set before the tile's parasitics are read again,
+       over an index from 0.36 fF, and the late tables are measured as the
+       early ones are.
+     - Own flat-timing check: the model sessions on top-route-d read the
+       chain pins within 2.1 ps of the flat view.
+   * - C10
+     - The tile models were written for the 130 ps clock slew of the
+       top-route-c tree at the tile's first clock buffers; the top-route-d
+       tree delivers 62 to 64 ps, so the tile's registers were about 9 ps late
+       in the models at SS on every path between a tile and the top (288 pin
+       checks over 10 ps).
+     - serious
+     - The clock port's transition is fitted in the writing session to a
+       stated slew at the first clock buffers (``TILE_CLOCK_SLEW``, 63 ps).
+     - Own flat-timing check at SS, TT and FF.
+   * - C11
+     - The top's ECO routes every net again, and the last reroute of
+       top-route-d ran 2-pin nets of about 150 um from BUFx2 drivers on M2,
+       which left 11 pins over 0.32 ns at SS after the last repair.
+     - serious
+     - The ECO passes split nets longer than 120 um.
+     - Top sign-off run, check electrical.
+

@@ -460,11 +460,12 @@ and its six models are also committed under ``views/`` in the repository
 the tile's sign-off compares them with a fresh build. In tile-signoff-e the
 committed views equalled the rebuilt ones.
 
-Each corner has a main and an early model. The main model holds the late
-clock-to-output delays as the timer writes them. The early model holds the
-same checks and the clock-to-output delays of the earliest paths, measured
-without the on-chip derates, because the top puts its derates on every delay
-arc. The flow and the own flat-timing check read the early models with
+Each corner has a main and an early model. Both hold the same checks. The
+main model holds the clock-to-output delays of the latest paths, and the
+early model those of the earliest paths. Both are measured in the writing
+session without the on-chip derates, because the top puts its derates on
+every delay arc, and they replace the late delays that the timer writes,
+which barely follow the transition at ``clk``. The flow and the own flat-timing check read the early models with
 ``read_liberty -min``. The sign-off command times the top on the main models
 only, since the early models cannot be given to it.
 
@@ -484,20 +485,35 @@ top        ``clk``   474.5 ps  371.6 ps  313.8 ps  top-signoff-d
 top        ``HCLK``  118.0 ps  87.9 ps   71.1 ps   top-signoff-d
 =========  ========  ========  ========  ========  ==============
 
-Every output table of the tile models is indexed by the load alone, from
-2.88 fF to 184.32 fF in seven points. Outside that range the timer
+Every output table of the tile models is indexed by the load at the pin
+alone, from 0.36 fF to 184.32 fF in ten points. Outside that range the timer
 extrapolates. At SS every output transition stays below the 0.32 ns slew limit
-up to 92.16 fF (at most 275.1 ps) and exceeds it at 184.32 fF (387.2 to
-544.1 ps), so keep the load of a tile output at most 92.16 fF. The setup and
-hold checks are tables over the input transition, from 5 ps to 320 ps in
-seven points, measured with the on-chip derates. The models were written with
-an 80 ps transition at ``clk``, chosen so that the tile's first clock buffers
-see about the 130 ps that the top's tree delivers. Their clock arcs are single
-values, which do not follow the transition that reaches the pin. The input
-pins load 0.66 to
-2.30 fF and ``clk`` 16.08 fF at SS, and the clock latency from ``clk`` to the
-registers is 214.0 to 289.1 ps for a rising edge at SS. All figures of this
-paragraph are read from the views of tile-route-e.
+up to 92.16 fF (at most 309.8 ps) and exceeds it at 184.32 fF (434.8 to
+616.3 ps), so keep the load of a tile output at most 92.16 fF. The input pins
+load 0.66 to 2.30 fF and ``clk`` 16.08 fF at SS. These figures are read from
+the views of tile-route-e written at commit d6a5b8f. Each point is measured with the load set before the tile's
+parasitics are read again, because the timer keeps the load that a port net's
+reduced parasitics were built with: the views up to tile-route-e had every
+output table measured at the constraints' 4 fF or above, so that a
+``res_data`` pin with 1.4 fF at the top read about 5 ps late and a 17.5 ps
+transition where the flat view reads 9.6 ps. The setup and hold checks are
+tables over the input transition, from 5 ps to 320 ps in seven points,
+measured with the on-chip derates.
+
+The models are written with the transition at ``clk`` that gives the tile's
+first clock buffers 63 ps: 17.9 ps at SS, 16.6 ps at TT and 14.7 ps at FF.
+That is the slew of the top's tree at those buffers in the flat view of
+top-route-d, 62.0 to 63.9 ps over the eight tiles and three corners. The
+clock arcs are single values, which do not follow the transition that
+reaches the pin, so a top whose tree delivers another slew needs views
+written for it (``TILE_CLOCK_SLEW``). At SS 45 ps more slew at the buffers
+moves the registers' clock by about 8 ps.
+
+Two terms stay between the models and the flat view. The top's driver of a
+tile's ``clk`` sees the pin's 16.08 fF at SS as one lumped load, where the
+flat view sees it behind the tile's wire, so the driver reads about 3 ps
+slower and the wire about 1 ps faster: the tile's registers are about 2 ps
+late in the models at SS, on every path between a tile and the top.
 
 Known limitations
 -----------------
