@@ -361,7 +361,7 @@ TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M4 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASA
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 CTS_SRAM_LEAD=40 SRAM_TREE_SPAN=100 \
 	CTS_BALANCE_TOLERANCE=12 CTS_BALANCE_ROUNDS=12 CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 \
 	TILE_TREE_BUFFERS="$(TILE_TREE_BUFFERS)" TILE_TREE_RISE=6 TILE_TREE_SPAN=$(TILE_TREE_SPAN) \
-	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16
+	TILE_INNER_LATENCY=$(TILE_INNER_LATENCY) TILE_DELAY_BUFFER=BUFx4_ASAP7_75t_L TILE_DELAY_LIMIT=16 CTS_PAD_FANOUT=12
 $(TOP)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl flow/top_clock.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
 
@@ -396,8 +396,9 @@ top-route: $(TOP)/5_2_route.odb
 # DRT-1231 at sram_write_data[98]$_DFF_P_/D.
 # MAX_WIRE_LENGTH (um) splits long nets at each ECO pass: top-route-d's last
 # full reroute ran 2-pin nets of about 150 um from BUFx2 drivers on M2 and
-# left 11 pins over 0.32 ns at SS.
-TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 ECO_FULL_ROUTE=1 MAX_WIRE_LENGTH=120
+# left 11 pins over 0.32 ns at SS. The ECO repairs setup to 10 ps, since
+# top-route-e's last reroute took 1.9 ps from a repair to 0.
+TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 ECO_FULL_ROUTE=1 MAX_WIRE_LENGTH=120 SETUP_MARGIN=10
 $(TOP)/5_3_eco.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 

@@ -313,9 +313,20 @@ if {[llength $tiles]} {
                         lappend group [lindex $entry 0]
                     }
                 }
-                if {[llength $group]} {
-                    lassign [pin_xy [sta::sta_to_db_pin [lindex $group 0]]] x y
-                    insert_buffer -buffer_cell $::env(TILE_DELAY_BUFFER) -load_pins $group \
+                # At most CTS_PAD_FANOUT sinks a padding buffer, in order of
+                # position: in top-route-e one BUFx4 drove 30 registers of
+                # the merge at 83.6 ps of slew at TT, against 60 ps.
+                set group [lsort -command {apply {{a b} {
+                    lassign [pin_xy [sta::sta_to_db_pin $a]] xa ya
+                    lassign [pin_xy [sta::sta_to_db_pin $b]] xb yb
+                    expr {$xa == $xb ? $ya - $yb : $xa - $xb}
+                }}} $group]
+                set chunks [expr {([llength $group] + $::env(CTS_PAD_FANOUT) - 1) / $::env(CTS_PAD_FANOUT)}]
+                for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+                    set part [lrange $group [expr {$chunk * [llength $group] / $chunks}] \
+                        [expr {($chunk + 1) * [llength $group] / $chunks - 1}]]
+                    lassign [pin_xy [sta::sta_to_db_pin [lindex $part 0]]] x y
+                    insert_buffer -buffer_cell $::env(TILE_DELAY_BUFFER) -load_pins $part \
                         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                         -buffer_name clock_pad -net_name clock_pad_net
                     incr inserted

@@ -90,3 +90,86 @@ IR drop, DRC, LVS, routing and levels passed; power on the workload was
 (escaped brackets in the synchronizer pattern), and the top has not been
 rebuilt with it. A run of the crossings check alone with the row in place
 (``--only crossings``) ended ``SIGNOFF PARTIAL ... open: crossings``.
+
+Runs top-route-e1 and top-route-e
+---------------------------------
+
+Top-route-e was built with the views of commit d6a5b8f on tile-route-e's
+tile (clock port fitted to 63 ps at the tile's first clock buffers, output
+tables measured with each load set before the parasitics are read again),
+the clock padding nets named apart from their buffers at the clock tree
+stage, and the scan stitching fix of 4356c3a.
+
+**Trial top-route-e1 (commit e4ec8ad), stopped.** To keep long nets off M2,
+this trial split nets at 100 um from placement on (``repair_design
+-max_wire_length``) and routed with ``global_route -resistance_aware``. The
+resistance-aware route moved the top registers' clock 42 ps earlier from
+global to detailed route while the tile pins stayed (capture at
+``credit_return[7]`` at 458.5 ps after global route, 416.2 ps routed), and
+the tile-to-credit paths carried four more repeaters::
+
+    repaired: ss setup WNS 1.5 ps, TNS 0.0 ps, hold WNS 31.0 ps, TNS 0.0 ps
+    route: ss setup WNS -49.9 ps, TNS -166.3 ps, hold WNS 15.1 ps, TNS 0.0 ps
+
+The run was stopped at its first ECO pass. Both changes were taken out; long
+nets are split at 120 um in the ECO passes only (d6a5b8f).
+
+**Top-route-e (commit d6a5b8f, swap stage cbe211f).** Figures by the flow's
+stage reports:
+
+=========================  ===================  ==============
+Stage                      Setup WNS / TNS      Hold WNS, FF
+=========================  ===================  ==============
+placed                     +53.0 / 0 ps         -8.5 ps
+clock tree                 +0.2 / 0 ps          +9.5 ps
+global route, repaired     -5.7 / -5.7 ps       +8.9 ps
+detailed route             +7.6 / 0 ps          -1.8 ps
+ECO pass 1, routed again   -75.4 / -1,354.2 ps  +2.3 ps
+ECO pass 2, routed again   -1.9 / -3.5 ps       +1.1 ps
+swap and final             -1.9 / -3.5 ps       +1.1 ps
+=========================  ===================  ==============
+
+The router left no violation at any stage. The first ECO pass split 595
+long wires with 891 buffers; its reroute put the reset fan-out to
+``tones_out`` through three BUFx2 fan-out buffers in a row (-75.4 ps), which
+the second pass resized away. The second pass left one pin over the slew
+limit, ``_10440_/B`` at 0.326 ns, driven by ``place5499`` (BUFx2 at L) over a
+long net. The new stage ``5_5_swap`` (``flow/eco_swap.tcl``) steps such
+drivers to a faster threshold of the same outline and routes nothing::
+
+    swap: place5499 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R for _10440_/B
+    swap: place5499 BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_SL for _10440_/B
+    swap: 2 drivers swapped, 0 pins left over their limits
+
+The own checks on top-route-e (``scripts/check_clock_tree.sh``,
+``scripts/check_flat_timing.sh``, ``scripts/scan_shift.py sqrd_top`` and
+``scripts/check_slvt.py``) all passed::
+
+    clock-tree: pass  ss tile clock pins skew 13.6 ps is at most 20 ps
+    clock-tree: pass  ss tile registers through the hierarchy skew 78.3 ps is at most 100 ps
+    flat-timing: ss: 6230 pin checks compared, 14 of them on their worst paths, 282 without a path in either view, largest difference +3.6 ps (setup at u_tile0/res_data[81])
+    flat-timing: ff: 6230 pin checks compared, 12 of them on their worst paths, 282 without a path in either view, largest difference -8.4 ps (hold at u_tile7/res_data[69])
+    flat-timing: tt: 6230 pin checks compared, 10 of them on their worst paths, 282 without a path in either view, largest difference -9.3 ps (hold at u_tile7/res_data[26])
+    flat-timing: pass  every tile boundary path agrees within 10 ps
+    scan-shift: all 6 chains of sqrd_top shift correctly
+
+Sign-off run top-signoff-e
+--------------------------
+
+``signoff run signoff/sqrd_top.toml --record -j 8`` at commit cbe211f, on
+top-route-e, took 2,929 s and ended::
+
+    SIGNOFF FAIL sqrd_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.001877 ns (at least 0), u_tile0/res_valid to credit_return[0]$_SDFF_PN0_/D; 3 of 6721 endpoints miss, by 0.00422 ns in all
+    fail slew/func/TT: 83.603 ps (at most 60), u_merge.result_data[898]$_SDFF_PN0_/CLK; 39 of 2247 pins over
+
+Crossings and electrical, open in top-signoff-d, passed, as did hold
+(+2.3 ps), the port register skew (32.3 ps at SS against 45.2 ps), IR drop
+(1.21% on VDD, 1.18% on VSS), DRC, LVS and routing; power on the workload
+was 229.93 mW. The clock slew misses are the registers behind two padding
+buffers of the clock tree stage: ``clock_pad7466`` (BUFx4) drove 30
+registers of the merge and ``clock_pad7433`` 23. Swapping both to SLVT in a
+query session left 35 pins over 60 ps at TT, so the padding now splits a
+group into buffers of at most 12 sinks (``CTS_PAD_FANOUT``), and the ECO
+passes repair setup to a 10 ps margin, since the last reroute took 1.9 ps
+from a repair to 0.
