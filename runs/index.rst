@@ -59,6 +59,17 @@ top-route-d   ec0041d, tile-route-e views  global route, repaired       +1.3    
 top-route-d   ec0041d, tile-route-e views  detailed route               -2.2            -2.2            -10.1          \-        0      \-      \-
 top-route-d   07b7e6f, tile-route-e views  ECO pass 1, routed again     -9.6            -33.3           +5.5           \-        0      \-      \-
 top-route-d   07b7e6f, tile-route-e views  ECO pass 2, routed again     -6.2            -6.2            +7.1           \-        0      13,395  \-
+
+top-route-e1  e4ec8ad, trial               placed                       +54.4           0               -7.1           \-        \-     \-      \-
+top-route-e1  e4ec8ad, trial               global route, repaired       +1.5            0               +10.1          0         \-     \-      \-
+top-route-e1  e4ec8ad, trial               detailed route, stopped      -49.9           -166.3          -14.9          \-        0      \-      \-
+top-route-e   d6a5b8f                      placed                       +53.0           0               -8.5           \-        \-     10,871  \-
+top-route-e   d6a5b8f                      clock tree                   +0.2            0               +9.5           \-        \-     \-      \-
+top-route-e   d6a5b8f                      global route, repaired       -5.7            -5.7            +8.9           0         \-     \-      \-
+top-route-e   d6a5b8f                      detailed route               +7.6            0               -1.8           \-        0      \-      \-
+top-route-e   d6a5b8f                      ECO pass 1, routed again     -75.4           -1,354.2        +2.3           \-        0      \-      \-
+top-route-e   d6a5b8f                      ECO pass 2, routed again     -1.9            -3.5            +1.1           \-        0      \-      \-
+top-route-e   cbe211f                      swap and final               -1.9            -3.5            +1.1           \-        0      13,828  \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read

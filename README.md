@@ -9,22 +9,22 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top, run top-route-d](runs/sqrd_top_route.png)
+![Routed top, run top-route-e](runs/sqrd_top_route.png)
 
 ## Status
 
 The tile is signed off: its recorded run tile-signoff-e on the layout of
 tile-route-e ended SIGNOFF PASS with 28 checks passed. The top is not signed
-off. Its recorded run top-signoff-d on the layout of top-route-d, built on
-that tile's views, passed 27 checks (setup, hold, clocks, IR drop, DRC, LVS,
-routing and levels among them) and ended SIGNOFF FAIL on crossings: scan
-chain 4 ends on the reset synchronizer's first stage. The stitching is now
-fixed, but the top has not been rebuilt with the fix. Eleven pins stay over
-the slew limit at SS (electrical, open). The layout figures come from the
-runs named beside them, made with the flow of commits 6922772 to 07b7e6f
-(the run table gives each stage's commit); the bench figures come from the
-CI run of da1aa4e. `make signoff` has not run from a clean checkout with
-this flow; both levels were built stage by stage with the committed scripts.
+off. Its recorded run top-signoff-e on the layout of top-route-e, built on
+that tile's views as rewritten at d6a5b8f, passed 27 checks (crossings,
+electrical, hold, port register skew, IR drop, DRC, LVS, routing and levels
+among them) and ended SIGNOFF FAIL on setup, -1.9 ps at SS on 3 endpoints,
+and on clocks, 39 register clock pins over 60 ps of slew at TT behind two
+padding buffers. The layout figures come from the runs named beside them,
+made with the flow of commits 6922772 to cbe211f (the run table gives each
+stage's commit); the bench figures come from the CI run of da1aa4e. `make
+signoff` has not run from a clean checkout with this flow; both levels were
+built stage by stage with the committed scripts.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,19 +45,20 @@ this flow; both levels were built stage by stage with the committed scripts.
 | Tile power on the workload, TT | none | 21.76 mW | tile-signoff-e |
 | Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-e |
 | Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | own check on the released LEF |
-| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on tile-route-e and top-route-d |
-| SLVT share | at most 35% | tile 12.4%, top 4.8%, whole 12.2% | own check on tile-route-e and top-route-d |
-| Top setup slack, SS | at least 0 | +7.8 ps | top-signoff-d |
-| Top hold slack, FF | at least 0 | +0.8 ps | top-signoff-d |
-| Top port register skew | the tool's clocks check | pass, 45.6 ps | top-signoff-d |
-| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-d |
-| Top power on the workload, TT | none | 229.97 mW, each tile with its own run's 21.76 mW | top-signoff-d |
-| Top routing, DRC, LVS | clean | clean | top-signoff-d |
-| Top slew | at most 0.32 ns | 11 pins over at SS, worst 0.3736 ns | top-signoff-d |
-| Top clock-domain crossings | pass | scan chain 4 ends on the reset synchronizer's first stage | top-signoff-d |
-| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 228.8 ps, 14.3 ps apart (11.5 FF, 12.5 TT) | top-route-d |
-| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 508.1 ps, 79.0 ps | top-route-d |
-| Top on the tile models against flat timing | within 10 ps | SS: 288 pin checks at 10.0 to 10.3 ps, largest +10.3 ps; FF within 6.4 ps, TT within 7.9 ps | own check on top-route-d |
+| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on tile-route-e and top-route-e |
+| SLVT share | at most 35% | tile 12.4%, top 4.7%, whole 12.2% | own check on tile-route-e and top-route-e |
+| Top setup slack, SS | at least 0 | -1.9 ps on 3 endpoints | top-signoff-e |
+| Top hold slack, FF | at least 0 | +2.3 ps | top-signoff-e |
+| Top port register skew | at most 45.2 ps | 32.3 ps at SS | top-signoff-e |
+| Top register clock slew, TT | at most 60 ps | 39 pins over, worst 83.6 ps | top-signoff-e |
+| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-e |
+| Top power on the workload, TT | none | 229.93 mW, each tile with its own run's 21.76 mW | top-signoff-e |
+| Top routing, DRC, LVS | clean | clean | top-signoff-e |
+| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-e |
+| Top clock-domain crossings | pass | pass | top-signoff-e |
+| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.4 ps, 13.6 ps apart (10.0 FF, 11.3 TT) | top-route-e |
+| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 513.9 ps, 78.3 ps | top-route-e |
+| Top on the tile models against flat timing | within 10 ps | largest +3.6 ps at SS, -8.4 ps at FF, -9.3 ps at TT | own check on top-route-e |
 
 ## Test command and tools
 
@@ -100,29 +101,28 @@ run table with its records (`runs/index.rst`).
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure, or here.
 
-- Top crossings: in top-route-d scan chain 4 ends on the reset synchronizer's
-  first stage, because the stitching's pattern missed the escaped brackets of
-  database names. The pattern is fixed and a trial global placement of the
-  top ends the chain on the last stage, but the top has not been rebuilt.
-- Top slew: 11 pins over 0.32 ns at SS after the second ECO pass (worst
-  0.3736 ns). Until the final stage renamed them, 63 nets of the clock
-  padding buffers shared their names with instances, so the ECO passes read
-  them without parasitics; naming them apart at the clock tree stage would
-  let the ECO see them. Not done.
-- Flat timing: the own check misses by up to 0.3 ps over its 10 ps on 288
-  pin checks at SS on top-route-d and passes at FF and TT. The views give
-  the clock port a slew fitted to top-route-c's tree.
+- Top setup: -1.9 ps at SS on 3 endpoints from `u_tile0/res_valid` to
+  `credit_return[0]` (top-signoff-e). The ECO repaired setup to 0 and the
+  last full reroute took 1.9 ps; the ECO now repairs to a 10 ps margin, not
+  yet signed off.
+- Top clock slew at TT: 39 register clock pins over 60 ps, worst 83.6 ps,
+  behind two padding buffers that drove 30 and 23 registers (top-signoff-e).
+  The padding now splits groups to 12 sinks a buffer, not yet signed off.
 - The ECO routes both levels again in full, because the incremental route
   stops on DRT-1231 at pins of cells that it did not change (tried with the
   touched nets alone and with all nets beside each changed cell dropped).
-- The sign-off command times the top on the tile's main Liberty views only,
-  whose clock-to-output arcs are late; the early views that the flow and the
-  flat-timing check read with `-min` cannot be given to it.
+- The sign-off command times the top on the tile's main Liberty views only;
+  the early views that the flow and the flat-timing check read with `-min`
+  cannot be given to it.
 - The flat-timing check re-times path by path only the pin checks whose pin
-  slacks differ, so an error common to both views at a pin would pass.
-- `make signoff` has not run end to end from a clean checkout.
+  slacks differ, so an error common to both views at a pin would pass. About
+  2 ps of the difference at SS is the top's clock driver seeing the tile's
+  `clk` pin as one lumped 16.08 fF.
+- `make signoff` has not run end to end from a clean checkout. A clean build
+  of the tile at 3 threads reached detailed routing after 99 minutes and was
+  killed for memory while the top routed beside it.
 
 Known weaknesses of the bench: the surviving mutants (tile: the squarer
 clamp, which no legal input reaches, and a Givens wait on another row's phase
