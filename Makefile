@@ -422,11 +422,12 @@ top-eco: $(TOP)/5_4_eco.odb
 # last slew and capacitance misses by threshold swap, with no routing
 $(TOP)/5_4_eco.spef: $(TOP)/5_4_eco.odb
 
+TOP_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3
 $(TOP)/5_5_swap.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_ECO_SETTINGS) $(TOP_SWAP_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_5_swap.odb: $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP)/5_5_swap.hash
-	$(call openroad_stage,$(TOP),5_5_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_ECO_SETTINGS) STAGE_SPEF=$(TOP)/5_4_eco.spef)
+	$(call openroad_stage,$(TOP),5_5_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(TOP_SWAP_SETTINGS) STAGE_SPEF=$(TOP)/5_4_eco.spef)
 
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))

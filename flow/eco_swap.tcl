@@ -1,7 +1,7 @@
 # Last electrical misses by threshold swap on the routed database
 #
 # Every driver of a pin over its slew or capacitance limit, in either mode
-# and at either corner, takes the same cell at a faster threshold (L to R to
+# and at either corner, takes the same cell at a faster threshold (R to L to
 # SL) if one exists with the same outline. The wires stay as they are, so the
 # stage routes nothing. In top-route-e the second ECO pass left one pin over
 # the limit, _10440_/B at 0.326 ns at SS, driven by a BUFx2 at L over a long
@@ -38,7 +38,7 @@ proc faster {master} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt]} {
         return ""
     }
-    foreach next [dict get {L {R SL} R {SL} SL {}} $vt] {
+    foreach next [dict get {R {L SL} L {SL} SL {}} $vt] {
         set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
         if {$candidate ne "NULL" && [$candidate getWidth] == [$master getWidth]
                 && [$candidate getHeight] == [$master getHeight]} {
@@ -101,6 +101,88 @@ foreach name $after {
     set slew [expr {[llength $pin] ? [format " (slew %.1f ps at the worst corner)" [get_property $pin slew_max]] : ""}]
     puts "swap: left over its limit: $name$slew"
 }
+
+# Then setup: while the worst path at the slow corner misses SWAP_SETUP_MARGIN
+# ps, the combinational cell of largest delay on it that has a faster
+# threshold of the same outline takes it, and the swap is taken back if hold
+# at any corner falls below zero. In top-route-f the last reroute left
+# -2.9 ps on the reset fan-out to a clock gate's enable.
+set slow [lindex $corners 0]
+proc worst_hold {} {
+    set worst 1
+    foreach corner $::corners {
+        set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+    }
+    return $worst
+}
+proc worst_path {} {
+    set text [sta::redirect_string_begin
+        report_checks -path_delay max -scenes $::slow -sort_by_slack -group_path_count 1 -digits 3
+        sta::redirect_string_end]
+    set cells {}
+    set slack ""
+    set arrived 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            break
+        } elseif {[string match "*data arrival time*" $line]} {
+            set arrived 1
+        } elseif {!$arrived && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> delay inst pin master]} {
+            lappend cells [list $delay $inst $pin $master]
+        }
+    }
+    if {$slack eq ""} {
+        puts "swap: FAIL  no slack in the worst path report"
+        exit 1
+    }
+    return [list $slack $cells]
+}
+set margin [expr {[info exists ::env(SWAP_SETUP_MARGIN)] ? $::env(SWAP_SETUP_MARGIN) : 0}]
+set refused {}
+for {set step 0} {$step < 40} {incr step} {
+    lassign [worst_path] slack cells
+    if {$slack >= $margin} {
+        break
+    }
+    set best ""
+    foreach entry [lsort -real -decreasing -index 0 $cells] {
+        lassign $entry delay name pin master
+        if {[regexp {^(SDF|DFF|ICG)} $master] || $name in $refused} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set mterm [[$inst getMaster] findMTerm $pin]
+        if {$mterm eq "NULL" || [$mterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set next [faster [$inst getMaster]]
+        if {$next ne ""} {
+            set best [list $inst $next]
+            break
+        }
+    }
+    if {$best eq ""} {
+        puts [format "swap: worst setup path at %.1f ps has no cell left to swap" $slack]
+        break
+    }
+    lassign $best inst next
+    set old [[$inst getMaster] getName]
+    set hold [worst_hold]
+    replace_cell [$inst getName] [$next getName]
+    if {[worst_hold] < 0 && [worst_hold] < $hold} {
+        replace_cell [$inst getName] $old
+        lappend refused [$inst getName]
+        puts "swap: [$inst getName] $old kept, since the swap cost hold"
+        continue
+    }
+    puts [format "swap: %s %s to %s on the worst setup path at %.1f ps" [$inst getName] $old [$next getName] $slack]
+    incr swapped
+}
+lassign [worst_path] slack cells
+puts [format "swap: worst setup at %s %.1f ps, worst hold %.1f ps" $slow $slack [expr {1e12 * [worst_hold]}]]
 
 write_db $results/5_5_swap.odb
 puts "swap: wrote $results/5_5_swap.odb"
