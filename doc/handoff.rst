@@ -9,12 +9,15 @@ signals on M1 to M7 and takes its supply on M7 straps. In top-route-d the die
 is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 182.52 um.
 
-The tile is signed off. Its run tile-signoff-e on the layout of tile-route-e
-ended SIGNOFF PASS with 28 checks passed. The top is not signed off.
-Its run top-signoff-d on the layout of
-top-route-d ended SIGNOFF FAIL with 27 checks passed, on the crossings check,
-and left the electrical check open (see Open items). The figures below name the run that made them, and the runs are
-listed in the run records.
+Both levels are signed off. The tile's run tile-signoff-e on the layout of
+tile-route-e ended SIGNOFF PASS with 28 checks passed. The top's run
+top-signoff-f on the layout of top-route-f ended SIGNOFF PASS with 29 checks
+passed: setup +10.0 ps at SS, hold +9.7 ps at FF, port register skew 23.9 ps,
+IR drop 1.21%, power 229.97 mW. The own clock-tree check fails on
+top-route-f at the tile clock pins, 23.2 ps apart at SS against 20 ps (top
+closure record). Many figures below still come from top-route-d and
+top-signoff-d, whose top has the same floorplan, pins and grid; each names
+the run that made it, and the runs are listed in the run records.
 
 Pins
 ----

@@ -70,6 +70,12 @@ top-route-e   d6a5b8f                      detailed route               +7.6    
 top-route-e   d6a5b8f                      ECO pass 1, routed again     -75.4           -1,354.2        +2.3           \-        0      \-      \-
 top-route-e   d6a5b8f                      ECO pass 2, routed again     -1.9            -3.5            +1.1           \-        0      \-      \-
 top-route-e   cbe211f                      swap and final               -1.9            -3.5            +1.1           \-        0      13,828  \-
+top-route-f   cfb7ea8                      clock tree                   +0.5            0               +9.5           \-        \-     \-      \-
+top-route-f   cfb7ea8                      global route, repaired       -32.0           -74.6           +1.6           0         \-     \-      \-
+top-route-f   cfb7ea8                      detailed route               +18.5           0               -1.3           \-        0      \-      \-
+top-route-f   cfb7ea8                      ECO pass 1, routed again     -86.3           -1,591.3        +4.9           \-        0      \-      \-
+top-route-f   cfb7ea8                      ECO pass 2, routed again     -2.9            -2.9            +7.9           \-        0      \-      \-
+top-route-f   76ff8e5                      swap and final               +10.0           0               +7.9           \-        0      15,557  \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read
@@ -108,7 +114,7 @@ Pictures
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
 (``sqrd_tile_route.png``, run tile-route-e), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
-(``sqrd_top_route.png``, run top-route-e) are drawn by ``flow/picture.tcl``
+(``sqrd_top_route.png``, run top-route-f) are drawn by ``flow/picture.tcl``
 without the supply grid and scaled to 900 pixels wide. The unit pictures
 (``sqrd_tile_units.png`` of tile-route-e and ``sqrd_top_units.png`` of
 top-route-d) are drawn by ``flow/picture_units.tcl`` through ``make

@@ -173,3 +173,76 @@ query session left 35 pins over 60 ps at TT, so the padding now splits a
 group into buffers of at most 12 sinks (``CTS_PAD_FANOUT``), and the ECO
 passes repair setup to a 10 ps margin, since the last reroute took 1.9 ps
 from a repair to 0.
+
+Run top-route-f
+---------------
+
+Top-route-f rebuilt the top from its clock tree stage with the padding
+groups split to at most 12 sinks a buffer (commit cfb7ea8) and the ECO
+passes repairing setup to a 10 ps margin, then the swap stage of 76ff8e5::
+
+    cts: 63 pad buffers in 7 rounds, top registers at 545.1 to 580.0 ps (target 557.0)
+
+=========================  ===================  ==============
+Stage                      Setup WNS / TNS      Hold WNS, FF
+=========================  ===================  ==============
+clock tree                 +0.5 / 0 ps          +9.5 ps
+global route, repaired     -32.0 / -74.6 ps     +1.6 ps
+detailed route             +18.5 / 0 ps         -1.3 ps
+ECO pass 1, routed again   -86.3 / -1,591.3 ps  +4.9 ps
+ECO pass 2, routed again   -2.9 / -2.9 ps       +7.9 ps
+swap and final             +10.0 / 0 ps         +7.9 ps
+=========================  ===================  ==============
+
+The global route's worst path after repair was the budget from the port
+``scan_in[4]`` to ``tones_in[30]``, through three BUFx16f repeaters; the
+detailed route read it +18.5 ps. As in top-route-e the first ECO pass's
+reroute left the reset fan-out slow, and the second pass repaired it. The
+second pass left -2.9 ps on the reset fan-out to the enable of clock gate
+``_12716_``. The swap stage now also swaps cells on the worst setup path at
+SS, and keeps a swap only where hold stays at or above zero::
+
+    swap: place5013 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL on the worst setup path at -2.9 ps
+    swap: worst setup at ss 10.0 ps, worst hold 7.9 ps
+
+Until 76ff8e5 the stage stepped L to R, but at R a cell is slower than at L;
+in top-route-e the one swapped driver went on to SL, so only its log line
+shows the wrong step.
+
+A first sign-off run on top-route-f was stopped once slack and clocks had
+passed under their pending rows, which the tool then asks to remove; the
+rows were removed (commit after 76ff8e5) and the run began again.
+
+Sign-off run top-signoff-f
+--------------------------
+
+``signoff run signoff/sqrd_top.toml --record -j 10`` on top-route-f, with
+the tile views of d6a5b8f, took 2,854 s and ended::
+
+    SIGNOFF PASS sqrd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From its report: setup +10.0 ps at SS (``u_feed.stage_select[7]`` to
+``chain_data[49]``), hold +9.7 ps at FF, port register skew 23.9 ps at SS
+against 45.2 ps, register clock slew at most 42.3 ps at TT against 60 ps, IR
+drop 1.21% on VDD and 1.18% on VSS at ``u_tile5``, power on the workload
+229.97 mW, DRC, LVS and routing clean.
+
+The own checks on top-route-f: scan shift (all 6 chains), SLVT share (top
+4.3%) and flat timing pass; the clock-tree check fails on the tile clock
+pins::
+
+    flat-timing: ss: 6230 pin checks compared, 19 of them on their worst paths, 282 without a path in either view, largest difference +3.4 ps (setup at u_tile0/res_data[52])
+    flat-timing: ff: 6230 pin checks compared, 16 of them on their worst paths, 282 without a path in either view, largest difference -8.9 ps (hold at u_tile6/res_data[15])
+    flat-timing: tt: 6230 pin checks compared, 15 of them on their worst paths, 282 without a path in either view, largest difference -9.7 ps (hold at u_tile0/res_data[15])
+    flat-timing: pass  every tile boundary path agrees within 10 ps
+    clock-tree: FAIL  ss tile clock pins insertion 247.8 ps is at most 245 ps
+    clock-tree: FAIL  ss tile clock pins skew 23.2 ps is at most 20 ps
+    clock-tree: FAIL  tt tile clock pins skew 21.3 ps is at most 20 ps
+    clock-tree: pass  ss tile registers through the hierarchy skew 87.9 ps is at most 100 ps
+
+The leg to ``u_tile2/clk`` is the late one. Its repeaters ``tile_clock_2``
+and ``tile_clock_7`` read 5.8 ps and 7.4 ps more at SS (derated, wire to
+their inputs included) than in top-route-e, where the same tree passed with
+13.6 ps: every ECO pass routes the clock nets again with the rest, so the
+tile pin tree's routes change from run to run. Keeping the clock nets' wires
+through the ECO's full reroute is the next step; not done.

@@ -9,22 +9,21 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top, run top-route-e](runs/sqrd_top_route.png)
+![Routed top, run top-route-f](runs/sqrd_top_route.png)
 
 ## Status
 
-The tile is signed off: its recorded run tile-signoff-e on the layout of
-tile-route-e ended SIGNOFF PASS with 28 checks passed. The top is not signed
-off. Its recorded run top-signoff-e on the layout of top-route-e, built on
-that tile's views as rewritten at d6a5b8f, passed 27 checks (crossings,
-electrical, hold, port register skew, IR drop, DRC, LVS, routing and levels
-among them) and ended SIGNOFF FAIL on setup, -1.9 ps at SS on 3 endpoints,
-and on clocks, 39 register clock pins over 60 ps of slew at TT behind two
-padding buffers. The layout figures come from the runs named beside them,
-made with the flow of commits 6922772 to cbe211f (the run table gives each
-stage's commit); the bench figures come from the CI run of da1aa4e. `make
-signoff` has not run from a clean checkout with this flow; both levels were
-built stage by stage with the committed scripts.
+Both levels are signed off. The tile's recorded run tile-signoff-e on the
+layout of tile-route-e ended SIGNOFF PASS with 28 checks passed. The top's
+recorded run top-signoff-f on the layout of top-route-f, built on that tile's
+views as written at d6a5b8f, ended SIGNOFF PASS with 29 checks passed. The
+own clock-tree check fails on top-route-f: the tile clock pins lie 23.2 ps
+apart at SS against 20 ps (see Open items). The layout figures come from the
+runs named beside them, made with the flow of commits 6922772 to 76ff8e5
+(the run table gives each stage's commit); the bench figures come from the
+CI run of da1aa4e. `make signoff` has not run from a clean checkout with
+this flow; both levels were built stage by stage with the committed scripts,
+so release 1.0 is not made.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,20 +44,20 @@ built stage by stage with the committed scripts.
 | Tile power on the workload, TT | none | 21.76 mW | tile-signoff-e |
 | Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-e |
 | Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | own check on the released LEF |
-| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on tile-route-e and top-route-e |
-| SLVT share | at most 35% | tile 12.4%, top 4.7%, whole 12.2% | own check on tile-route-e and top-route-e |
-| Top setup slack, SS | at least 0 | -1.9 ps on 3 endpoints | top-signoff-e |
-| Top hold slack, FF | at least 0 | +2.3 ps | top-signoff-e |
-| Top port register skew | at most 45.2 ps | 32.3 ps at SS | top-signoff-e |
-| Top register clock slew, TT | at most 60 ps | 39 pins over, worst 83.6 ps | top-signoff-e |
-| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-e |
-| Top power on the workload, TT | none | 229.93 mW, each tile with its own run's 21.76 mW | top-signoff-e |
-| Top routing, DRC, LVS | clean | clean | top-signoff-e |
-| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-e |
-| Top clock-domain crossings | pass | pass | top-signoff-e |
-| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.4 ps, 13.6 ps apart (10.0 FF, 11.3 TT) | top-route-e |
-| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 513.9 ps, 78.3 ps | top-route-e |
-| Top on the tile models against flat timing | within 10 ps | largest +3.6 ps at SS, -8.4 ps at FF, -9.3 ps at TT | own check on top-route-e |
+| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on tile-route-e and top-route-f |
+| SLVT share | at most 35% | tile 12.4%, top 4.3%, whole 12.2% | own check on tile-route-e and top-route-f |
+| Top setup slack, SS | at least 0 | +10.0 ps | top-signoff-f |
+| Top hold slack, FF | at least 0 | +9.7 ps | top-signoff-f |
+| Top port register skew | at most 45.2 ps | 23.9 ps at SS | top-signoff-f |
+| Top register clock slew, TT | at most 60 ps | 42.3 ps | top-signoff-f |
+| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-f |
+| Top power on the workload, TT | none | 229.97 mW, each tile with its own run's 21.76 mW | top-signoff-f |
+| Top routing, DRC, LVS | clean | clean | top-signoff-f |
+| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-f |
+| Top clock-domain crossings | pass | pass | top-signoff-f |
+| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 247.8 ps, 23.2 ps apart (20.0 FF, 21.3 TT): fails | top-route-f |
+| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 527.1 ps, 87.9 ps | top-route-f |
+| Top on the tile models against flat timing | within 10 ps | largest +3.4 ps at SS, -8.9 ps at FF, -9.7 ps at TT | own check on top-route-f |
 
 ## Test command and tools
 
@@ -101,15 +100,18 @@ run table with its records (`runs/index.rst`).
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure, or here.
+Every open sign-off item stands in `signoff/pending` with its figure; the
+list is empty. Open beside it:
 
-- Top setup: -1.9 ps at SS on 3 endpoints from `u_tile0/res_valid` to
-  `credit_return[0]` (top-signoff-e). The ECO repaired setup to 0 and the
-  last full reroute took 1.9 ps; the ECO now repairs to a 10 ps margin, not
-  yet signed off.
-- Top clock slew at TT: 39 register clock pins over 60 ps, worst 83.6 ps,
-  behind two padding buffers that drove 30 and 23 registers (top-signoff-e).
-  The padding now splits groups to 12 sinks a buffer, not yet signed off.
+- Own clock-tree check on top-route-f: the tile clock pins lie 23.2 ps apart
+  at SS (21.3 ps at TT) against 20 ps, and the latest reaches 247.8 ps
+  against 245 ps. The same tree passed in top-route-e (13.6 ps). Each ECO pass
+  routes the clock nets again with the rest, and the leg to `u_tile2` came
+  back 13 ps slower. Keeping the clock nets' wires through the ECO reroute
+  is the next step; not done.
+- The flat-timing check passes on top-route-f with 9.7 ps at TT, close to its
+  10 ps. About 2 ps at SS is the top's clock driver seeing the tile's `clk`
+  pin as one lumped 16.08 fF.
 - The ECO routes both levels again in full, because the incremental route
   stops on DRT-1231 at pins of cells that it did not change (tried with the
   touched nets alone and with all nets beside each changed cell dropped).
@@ -117,9 +119,7 @@ Every open item stands in `signoff/pending` with its figure, or here.
   the early views that the flow and the flat-timing check read with `-min`
   cannot be given to it.
 - The flat-timing check re-times path by path only the pin checks whose pin
-  slacks differ, so an error common to both views at a pin would pass. About
-  2 ps of the difference at SS is the top's clock driver seeing the tile's
-  `clk` pin as one lumped 16.08 fF.
+  slacks differ, so an error common to both views at a pin would pass.
 - `make signoff` has not run end to end from a clean checkout. A clean build
   of the tile at 3 threads reached detailed routing after 99 minutes and was
   killed for memory while the top routed beside it.
