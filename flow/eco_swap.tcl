@@ -1,6 +1,6 @@
-# Last electrical misses by threshold swap on the routed database
+# Last clock skew, electrical and setup misses by threshold swap on the routed database
 #
-# Every driver of a pin over its slew or capacitance limit, in either mode
+# Then every driver of a pin over its slew or capacitance limit, in either mode
 # and at either corner, takes the same cell at a faster threshold (R to L to
 # SL) if one exists with the same outline. The wires stay as they are, so the
 # stage routes nothing. In top-route-e the second ECO pass left one pin over
@@ -48,7 +48,137 @@ proc faster {master} {
     return ""
 }
 
+# First the skew at the hard macros' clock pins (CLOCK_TRIM_PINS, given as
+# MASTER/PIN), down to CLOCK_TRIM_SKEW ps at the slow corner, derated. While
+# the pins spread wider, one buffer on the latest pin's path takes a faster
+# threshold of the same outline: of the buffers off the earliest pin's path,
+# the one whose earliest reached pin is latest, so that early pins are not
+# made earlier. A swap that does not narrow the spread, or that takes hold
+# below zero, is taken back. In top-route-f the ECO's full reroutes routed
+# the clock nets again, and the leg to u_tile2 and u_tile3 came back 13 ps
+# slower than in top-route-e: 247.8 ps at u_tile2/clk against 224.5 ps at
+# u_tile7/clk at SS, nominal, where the tile clock pins may be 20 ps apart.
 set swapped 0
+set slow [lindex $corners 0]
+proc worst_hold {} {
+    set worst 1
+    foreach corner $::corners {
+        set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+    }
+    return $worst
+}
+# the cells from the clock root to a pin, root first
+proc clock_path {pin} {
+    set cells {}
+    while {1} {
+        set driver ""
+        foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $other direction] eq "output"} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set cells [linsert $cells 0 [get_full_name $cell]]
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set pin $inputs
+    }
+    return $cells
+}
+proc pin_arrivals {names} {
+    set times {}
+    foreach name $names {
+        set time [get_property [get_pins $name] arrival_max_rise]
+        if {![string is double -strict $time] || abs($time) > 1e6} {
+            puts "swap: FAIL  no clock arrival at $name"
+            exit 1
+        }
+        dict set times $name $time
+    }
+    return $times
+}
+proc spread {times} {
+    set values [dict values $times]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+if {[info exists ::env(CLOCK_TRIM_PINS)] && $::env(CLOCK_TRIM_PINS) ne ""} {
+    # MASTER/PIN: that pin on every instance of that master
+    lassign [split $::env(CLOCK_TRIM_PINS) /] trim_master trim_pin
+    set trim_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $trim_master} {
+            lappend trim_pins [$inst getName]/$trim_pin
+        }
+    }
+    set trim_pins [lsort -dictionary $trim_pins]
+    if {[llength $trim_pins] < 2} {
+        puts "swap: FAIL  CLOCK_TRIM_PINS $::env(CLOCK_TRIM_PINS) finds [llength $trim_pins] pins"
+        exit 1
+    }
+    set trim_target $::env(CLOCK_TRIM_SKEW)
+    set paths {}
+    foreach name $trim_pins {
+        dict set paths $name [clock_path [get_pins $name]]
+    }
+    set times [pin_arrivals $trim_pins]
+    puts [format "swap: clock pins %s %.1f ps apart at %s, derated" $::env(CLOCK_TRIM_PINS) [spread $times] $slow]
+    set refused {}
+    for {set step 0} {$step < 20 && [spread $times] > $trim_target} {incr step} {
+        set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $times] 0]
+        set earliest [lindex [lsort -stride 2 -index 1 -real -increasing $times] 0]
+        # a candidate's reach: the pins whose paths pass through it
+        set best ""
+        set best_reach -1
+        foreach cell [dict get $paths $latest] {
+            if {$cell in [dict get $paths $earliest] || $cell in $refused} {
+                continue
+            }
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL" || [faster [$inst getMaster]] eq ""} {
+                continue
+            }
+            set reach {}
+            foreach {name path} $paths {
+                if {$cell in $path} {
+                    lappend reach [dict get $times $name]
+                }
+            }
+            set earliest_reached [tcl::mathfunc::min {*}$reach]
+            if {$earliest_reached > $best_reach} {
+                set best $inst
+                set best_reach $earliest_reached
+            }
+        }
+        if {$best eq ""} {
+            puts [format "swap: clock pins %.1f ps apart, no buffer left to swap on the path to %s" [spread $times] $latest]
+            break
+        }
+        set old [[$best getMaster] getName]
+        set next [[faster [$best getMaster]] getName]
+        set hold [worst_hold]
+        replace_cell [$best getName] $next
+        set new_times [pin_arrivals $trim_pins]
+        if {[spread $new_times] >= [spread $times] - 0.1 || ([worst_hold] < 0 && [worst_hold] < $hold)} {
+            replace_cell [$best getName] $old
+            lappend refused [$best getName]
+            puts [format "swap: %s %s kept, since the swap gave %.1f ps apart and hold %.1f ps" [$best getName] $old [spread $new_times] [expr {1e12 * [worst_hold]}]]
+            continue
+        }
+        puts [format "swap: %s %s to %s on the clock path to %s, %.1f to %.1f ps apart" [$best getName] $old $next $latest [spread $times] [spread $new_times]]
+        set times $new_times
+        incr swapped
+    }
+    foreach {name time} $times {
+        puts [format "swap: clock pin %s at %.1f ps" $name $time]
+    }
+    puts [format "swap: clock pins %.1f ps apart at %s, derated" [spread $times] $slow]
+}
+
 set before [violators]
 puts "swap: [llength $before] pins over their slew or capacitance limit"
 # A driver steps one threshold a round, until no pin is over its limit or no
@@ -107,14 +237,6 @@ foreach name $after {
 # threshold of the same outline takes it, and the swap is taken back if hold
 # at any corner falls below zero. In top-route-f the last reroute left
 # -2.9 ps on the reset fan-out to a clock gate's enable.
-set slow [lindex $corners 0]
-proc worst_hold {} {
-    set worst 1
-    foreach corner $::corners {
-        set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
-    }
-    return $worst
-}
 proc worst_path {} {
     set text [sta::redirect_string_begin
         report_checks -path_delay max -scenes $::slow -sort_by_slack -group_path_count 1 -digits 3
