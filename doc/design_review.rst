@@ -5,7 +5,7 @@ Each row is a case in which the plan, worked through step by step, failed a
 requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
-rows C1 to C11 in the layout and sign-off runs that closed the levels.
+rows C1 to C12 in the layout and sign-off runs that closed the levels.
 
 .. list-table::
    :header-rows: 1
@@ -231,4 +231,16 @@ rows C1 to C11 in the layout and sign-off runs that closed the levels.
      - serious
      - The ECO passes split nets longer than 120 um.
      - Top sign-off run, check electrical.
+   * - C12
+     - The top's ECO passes route the clock nets again with every other net,
+       so the tree to the tile clock pins changes from run to run: in
+       top-route-f the leg to ``u_tile2`` and ``u_tile3`` came back about
+       13 ps slower than in top-route-e, and the tile clock pins lay 23.2 ps
+       apart at SS against 20 ps.
+     - serious
+     - The swap stage after the ECO trims that spread by threshold swaps on
+       the late leg's buffers, to 15 ps at SS derated
+       (``CLOCK_TRIM_SKEW``), with no routing.
+     - Own clock-tree check at SS, TT and FF (run top-route-g: 10.2 ps at
+       SS).
 

@@ -5,27 +5,27 @@ Hand-off notes
 eight hardened tiles ``sqrd_tile`` in a row along its south edge, eight
 ``fakeram_256x128`` SRAMs west of them, and the feeder, merge and AHB-Lite
 register block in the channels and along the north edge. The block routes
-signals on M1 to M7 and takes its supply on M7 straps. In top-route-d the die
+signals on M1 to M7 and takes its supply on M7 straps. In top-route-g the die
 is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 182.52 um.
 
 Both levels are signed off. The tile's run tile-signoff-e on the layout of
 tile-route-e ended SIGNOFF PASS with 28 checks passed. The top's run
-top-signoff-f on the layout of top-route-f ended SIGNOFF PASS with 29 checks
+top-signoff-g on the layout of top-route-g ended SIGNOFF PASS with 29 checks
 passed: setup +10.0 ps at SS, hold +9.7 ps at FF, port register skew 23.9 ps,
-IR drop 1.21%, power 229.97 mW. The own clock-tree check fails on
-top-route-f at the tile clock pins, 23.2 ps apart at SS against 20 ps (top
-closure record). Many figures below still come from top-route-d and
-top-signoff-d, whose top has the same floorplan, pins and grid; each names
-the run that made it, and the runs are listed in the run records.
+IR drop 1.21%, power 229.98 mW. The own checks pass on top-route-g, among
+them the clock-tree check (tile clock pins 10.2 ps apart at SS) and the
+flat-timing check (top closure record). Each figure below names the run
+that made it, and the runs are listed in the run records. Top-route-d to
+top-route-g share the floorplan, the pins and the supply grid.
 
 Pins
 ----
 
 Every port delay counts from the mean clock arrival at the block's registers,
 and the constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and
-10 fF on every output. Places are those of top-route-d, the same as in
-top-route-c.
+10 fF on every output. Places are those of top-route-g, read from its final DEF; top-route-c to
+top-route-g share the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +191,8 @@ the fabric clock ``hclk``.
 The block's tree is built from the ``clk`` pin, so its insertion delay adds to
 yours. The specification allows 595 ps of insertion and 100 ps of skew from
 the pin to any register through the tiles. The own clock-tree check measured
-the routed tree of top-route-d without the on-chip derates, from its first
-buffer, which the clock reaches 24.8 ps after the edge at SS.
+the routed tree of top-route-g without the on-chip derates, from its first
+buffer, which the clock reaches 23.6 ps after the edge at SS.
 
 .. list-table::
    :header-rows: 1
@@ -203,27 +203,26 @@ buffer, which the clock reaches 24.8 ps after the edge at SS.
      - TT
      - FF
    * - tile registers through the tiles
-     - 429.0 to 508.1 ps
-     - 338.6 to 398.6 ps
-     - 286.3 to 337.3 ps
+     - 439.2 to 514.0 ps
+     - 347.7 to 408.1 ps
+     - 294.6 to 349.5 ps
    * - the eight tile clock pins
-     - 214.5 to 228.8 ps
-     - 169.3 to 181.8 ps
-     - 143.2 to 154.7 ps
+     - 224.5 to 234.7 ps
+     - 178.4 to 191.4 ps
+     - 151.4 to 167.0 ps
    * - the top's own ``clk`` registers
-     - 379.4 to 478.9 ps
-     - 301.8 to 377.3 ps
-     - 256.1 to 322.5 ps
+     - 375.1 to 467.3 ps
+     - 298.0 to 368.9 ps
+     - 251.9 to 312.9 ps
 
-At SS the tile registers lie 79.0 ps apart and the tile clock pins 14.3 ps
-apart. The check read the final data of top-route-d before the final stage
-renamed the nets that shared a name with an instance, so 61 nets of the
-register tree's padding buffers were timed without their full parasitics.
-Those nets belong to the top's register tree, not to the tree of the tile
-clock pins, so only the last row can differ on the renamed data. The check has
-not run on that data. The ``HCLK`` tree
-reaches its registers at 105.3 to 130.8 ps at SS by the final stage report of
-top-route-d.
+At SS the tile registers lie 74.8 ps apart and the tile clock pins 10.2 ps
+apart (13.0 ps at TT, 15.5 ps at FF). The tree to the tile clock pins is
+routed again by each ECO pass, so the swap stage trims its spread afterwards
+by threshold swaps on the late leg; in top-route-g it swapped
+``tile_clock_7``, ``tile_clock_8`` and ``tile_clock_9`` to SLVT, which
+brought ``u_tile2/clk`` from 247.8 ps to 234.7 ps at SS. The ``HCLK`` tree
+reaches its registers at 106.5 to 133.3 ps at SS by the final stage report
+of top-route-g.
 
 Resets
 ------
@@ -276,9 +275,11 @@ Chain             Clock       Flip-flops
 Chain *c* enters on ``scan_in[c]`` and leaves on ``scan_out[c]``. No chain
 mixes clocks, so none needs a lockup latch, and the two clocks may shift
 independently. Every scan flip-flop is an ``SDFH`` with only an inverted
-output, so every stage inverts the shifted data. The stitching should keep the
-stages of a synchronizer in order on one chain, but in top-route-d chain 4
-ends on the first stage of the ``rst_n`` synchronizer (see Open items).
+output, so every stage inverts the shifted data, and a chain with an odd
+number of flip-flops inverts as a whole. The stitching keeps the stages of a
+synchronizer in order on one chain; top-signoff-d found chain 4 ending on
+the first stage of the ``rst_n`` synchronizer, and from top-signoff-e on the
+crossings check passes.
 
 ``scan_en`` drives the scan enable of every flip-flop and the test enable of
 every tile clock gate, so the shift reaches gated registers. ``scan_mode``
@@ -286,11 +287,23 @@ only bypasses the ``rst_n`` synchronizer, because the top has no clock gates
 of its own. The own scan-shift check holds ``scan_en``, ``scan_mode``,
 ``rst_n`` and ``HRESETn`` high and every other input low while it shifts.
 
-The run records give no chain lengths. ``make tile-global`` and ``make
-top-global`` print ``scan: chain N has M flops`` for the chains they stitch
-(tile chains 0 to 3, top chains 4 and 5). ``make check-scan-shift`` traces
-every chain of the final netlists through the tiles, prints its length and
-whether it inverts, and shifts a random pattern through it.
+The own scan-shift check traced every chain of the final netlists of
+tile-route-e and top-route-g through the tiles and shifted a random pattern
+through each (``make check-scan-shift``):
+
+==============  ===========  ============  ==============
+Level           Chain        Flip-flops    As a whole
+==============  ===========  ============  ==============
+tile            0            2,943         inverts
+tile            1 to 3       2,944 each    does not invert
+top             0            23,544        does not invert
+top             1 to 3       23,552 each   does not invert
+top             4            2,095         inverts
+top             5            152           does not invert
+==============  ===========  ============  ==============
+
+The six top chains hold all 96,447 scan flip-flops, and all six shifted
+correctly.
 
 Supply grid
 -----------
@@ -365,8 +378,8 @@ top's M5 straps are cut over the tiles. Over the tiles the M6 straps stand at
 half the top's pitch, which doubles the vias down to the tile's pins, since
 at the full pitch the top's drop at the tiles' middles was 1.70% on VDD
 (top-signoff-c). The tile abstract of tile-route-e has 17 M5 pin straps for
-each net. The top of top-route-d has 81 M7 straps for each net, from y 2.15
-um to 220.33 um. Its supply pins also include five shorter M7 straps (three
+each net. The top of top-route-g has 81 M7 straps for each net, from y 2.15
+um to 220.33 um, read from its final DEF. Its supply pins also include five shorter M7 straps (three
 VDD, two VSS) in the channels west of ``u_tile3``, ``u_tile4`` and
 ``u_tile7``, which end at y 186.80 um.
 
@@ -385,11 +398,11 @@ supply to the M7 straps within your own budget.
    * - Top static IR drop, VDD
      - 1.5%
      - 1.21%, 8.44 mV at ``u_tile5``
-     - top-signoff-d
+     - top-signoff-g
    * - Top static IR drop, VSS
      - 1.5%
      - 1.18%, 8.25 mV at ``u_tile5``
-     - top-signoff-d
+     - top-signoff-g
    * - Tile static IR drop, VDD
      - 1.5%
      - 0.223%, 1.56 mV at ``clkbuf_0_clk``
@@ -400,8 +413,8 @@ supply to the M7 straps within your own budget.
      - tile-signoff-e
    * - Top power on the workload, TT
      - none
-     - 229.97 mW
-     - top-signoff-d
+     - 229.98 mW
+     - top-signoff-g
    * - Tile power on the workload, TT
      - none
      - 21.76 mW
@@ -484,8 +497,8 @@ maximum.
 Level      Clock     SS        TT        FF        Run
 =========  ========  ========  ========  ========  ==============
 tile       ``clk``   291.1 ps  215.9 ps  175.2 ps  tile-signoff-e
-top        ``clk``   474.5 ps  371.6 ps  313.8 ps  top-signoff-d
-top        ``HCLK``  118.0 ps  87.9 ps   71.1 ps   top-signoff-d
+top        ``clk``   452.3 ps  354.1 ps  298.5 ps  top-signoff-g
+top        ``HCLK``  118.5 ps  88.2 ps   71.4 ps   top-signoff-g
 =========  ========  ========  ========  ========  ==============
 
 Every output table of the tile models is indexed by the load at the pin
@@ -523,14 +536,12 @@ Known limitations
 
 * The own flat-timing check compares the top timed on the tile models with
   the top timed flat through the tile's netlist and SPEF, at every tile pin
-  and corner. With the present models it passed at SS, TT and FF on the data
-  of tile-route-c and top-route-c, with at most 8.1 ps between the two
-  views. On top-route-d it failed, because 288 pin checks at SS lie 10.0 to
-  10.3 ps apart, most of them setup at ``res_data`` and the chain inputs. The
-  largest difference is +10.3 ps at SS (setup at ``u_tile3/res_data[10]``),
-  -7.9 ps at TT and -6.4 ps at FF. The check times path by path only the pin
-  checks whose pin slacks differ, so an error that both views share at a pin
-  would pass.
+  and corner. It passes on top-route-g, with at most +9.8 ps between the two
+  views at SS (setup at ``u_tile3/res_data[62]``), -9.7 ps at TT and -8.9 ps
+  at FF, close to its 10 ps. The check compares pin slacks first and times
+  path by path only the pin checks whose pin slacks differ by more than
+  10 ps, so an error that both views share at a pin would pass; at
+  ``u_tile3/res_data[62]`` the worst path itself reads 2.1 ps apart.
 * The tile models are written from the functional constraints only, so
   ``scan_en`` has no arc and the shift mode times the tiles on the functional
   model. They carry no power, and they list ``VDD`` and ``VSS`` as plain
@@ -543,44 +554,61 @@ Known limitations
   0 and the shift mode holds ``scan_en`` at 1, so a capture with
   ``scan_mode`` at 1 and ``scan_en`` at 0 has not been timed.
 * The kit has no antenna rules, so neither level was checked for antennas
-  (tile-signoff-e, top-signoff-d). It has no LVS deck either, so the LVS of
+  (tile-signoff-e, top-signoff-g). It has no LVS deck either, so the LVS of
   both runs traced the layout's metal to the cells' pins and extracted no
-  device, and top-signoff-d traced each tile only to its pins. The DRC deck ran on 38 of
-  the tile's 190 windows (tile-signoff-e) and on 410 of the top's 2,047
-  windows (top-signoff-d).
+  device, and top-signoff-g traced each tile only to its pins. The DRC deck
+  ran on 38 of the tile's 190 windows (tile-signoff-e) and on 410 of the
+  top's 2,047 windows (top-signoff-g).
 * The ECO stage routes both levels again in full, because the incremental
   route stops on DRT-1231 at pins of cells that the repair did not change.
-* ``make signoff`` has not run from a clean checkout since the ECO stages
-  changed. The two levels were built stage by stage with the committed
+  The clock nets are routed again with the rest, so the tree to the tile
+  clock pins changes from run to run, and the swap stage trims its spread
+  afterwards by threshold swaps.
+* ``make signoff`` has not run to its end from a clean checkout. In a clean
+  checkout of 181fd2f at 8 threads it rebuilt the tile with the same final
+  netlist, DEF and routed database as tile-route-e, and the same abstract
+  and timing models as those committed; the SPEF differs only in its date
+  line. The top of top-route-g was built stage by stage with the committed
   scripts.
 
 Open items
 ----------
 
+No sign-off item is open at either level: the pending list is empty, and
+top-signoff-g and tile-signoff-e ended SIGNOFF PASS. The rows that
+top-signoff-d left open (the ``rst_n`` synchronizer on scan chain 4, 11 pins
+over the slew limit at SS, and the flat-timing miss of 288 pin checks) were
+closed in top-signoff-e and top-signoff-f. The figures nearest their limits:
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 14 22
+   :widths: 34 26 16 24
 
-   * - Item
+   * - Figure
      - Measured
      - Limit
      - Run
-   * - top reset synchronizer on the scan chain
-     - chain 4 ends on the first stage ``u_reset_sync.u_sync.sync_stage[0]``,
-       which also feeds ``scan_out[4]``
-     - a first stage feeds one flip-flop only
-     - top-signoff-d
-   * - top slew
-     - 11 pins over at SS (1 at TT), worst ``_11481_/B`` at 0.3736 ns
-     - 0.32 ns
-     - top-signoff-d
    * - flat timing against the tile models
-     - 288 pin checks at SS 10.0 to 10.3 ps apart, largest +10.3 ps (setup
-       at ``u_tile3/res_data[10]``)
+     - +9.8 ps at SS, -9.7 ps at TT
      - 10 ps
-     - own check on top-route-d
-
-In top-signoff-d the top met setup by +7.8 ps at SS and hold by +0.8 ps at FF,
-and its port registers lay within 34.8 ps of their mean at SS against
-45.2 ps. The stitching fault behind the crossings row has been fixed, but the
-top has not been rebuilt with the fix, and no sign-off run has judged it.
+     - own check on top-route-g
+   * - tile setup slack, SS
+     - +4.4 ps
+     - 0
+     - tile-signoff-e
+   * - tile hold slack, FF
+     - +2.6 ps
+     - 0
+     - tile-signoff-e
+   * - top setup slack, SS
+     - +10.0 ps
+     - 0
+     - top-signoff-g
+   * - top hold slack, FF
+     - +9.7 ps
+     - 0
+     - top-signoff-g
+   * - tile clock pins at FF
+     - 15.5 ps apart
+     - 20 ps
+     - own check on top-route-g

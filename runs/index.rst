@@ -76,6 +76,7 @@ top-route-f   cfb7ea8                      detailed route               +18.5   
 top-route-f   cfb7ea8                      ECO pass 1, routed again     -86.3           -1,591.3        +4.9           \-        0      \-      \-
 top-route-f   cfb7ea8                      ECO pass 2, routed again     -2.9            -2.9            +7.9           \-        0      \-      \-
 top-route-f   76ff8e5                      swap and final               +10.0           0               +7.9           \-        0      15,557  \-
+top-route-g   181fd2f                      swap and final               +10.0           0               +7.9           \-        0      15,557  \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read

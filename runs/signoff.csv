@@ -23,7 +23,7 @@ sqrd_top,exceptions,14
 sqrd_top,hold_slack_ns,0.009693
 sqrd_top,max_delays_ns,10.9042
 sqrd_top,period_ns,0.90422
-sqrd_top,power_mw,229.97
+sqrd_top,power_mw,229.981
 sqrd_top,setup_slack_ns,0.009978
 sqrd_top,synth_cells,7898
 sqrd_top,timed_endpoints,13781

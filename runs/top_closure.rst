@@ -245,4 +245,64 @@ and ``tile_clock_7`` read 5.8 ps and 7.4 ps more at SS (derated, wire to
 their inputs included) than in top-route-e, where the same tree passed with
 13.6 ps: every ECO pass routes the clock nets again with the rest, so the
 tile pin tree's routes change from run to run. Keeping the clock nets' wires
-through the ECO's full reroute is the next step; not done.
+through the ECO's full reroute would be one way; the swap stage took
+another.
+
+Run top-route-g
+---------------
+
+Top-route-g ran the swap stage of 181fd2f and the final stage again on the
+ECO database of top-route-f. The stage now first trims the spread at the
+tile clock pins to ``CLOCK_TRIM_SKEW`` (15 ps at SS, derated): one buffer at
+a time on the latest pin's path and off the earliest pin's path takes a
+faster threshold of the same outline, and a swap that does not narrow the
+spread or costs hold is taken back. No net is routed again::
+
+    swap: clock pins sqrd_tile/clk 24.4 ps apart at ss, derated
+    swap: tile_clock_8 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL on the clock path to u_tile2/clk, 24.4 to 21.6 ps apart
+    swap: tile_clock_9 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL on the clock path to u_tile3/clk, 21.6 to 18.8 ps apart
+    swap: tile_clock_7 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL on the clock path to u_tile2/clk, 18.8 to 10.7 ps apart
+    swap: clock pins 10.7 ps apart at ss, derated
+    swap: place5013 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL on the worst setup path at -2.9 ps
+    swap: worst setup at ss 10.0 ps, worst hold 7.9 ps
+
+The final stage read setup +10.0 ps at SS and hold +7.9 ps at FF, as in
+top-route-f, with no slew, capacitance or fanout miss. The own checks on
+top-route-g::
+
+    clock-tree: pass  ss tile clock pins insertion 234.7 ps is at most 245 ps
+    clock-tree: pass  ss tile clock pins skew 10.2 ps is at most 20 ps
+    clock-tree: pass  ff tile clock pins skew 15.5 ps is at most 20 ps
+    clock-tree: pass  tt tile clock pins skew 13.0 ps is at most 20 ps
+    clock-tree: pass  ss tile registers through the hierarchy skew 74.8 ps is at most 100 ps
+    clock-tree: all passed
+    flat-timing: ss: 6230 pin checks compared, 22 of them on their worst paths, 282 without a path in either view, largest difference +9.8 ps (setup at u_tile3/res_data[62])
+    flat-timing: ff: 6230 pin checks compared, 19 of them on their worst paths, 282 without a path in either view, largest difference -8.9 ps (hold at u_tile6/res_data[15])
+    flat-timing: tt: 6230 pin checks compared, 14 of them on their worst paths, 282 without a path in either view, largest difference -9.7 ps (hold at u_tile0/res_data[15])
+    flat-timing: pass  every tile boundary path agrees within 10 ps
+    scan-shift: all 6 chains of sqrd_top shift correctly
+    slvt-share: pass  sqrd_top SLVT share 4.3% is at most 35%
+
+The flat-timing figure at SS rose from +3.4 ps to +9.8 ps, at one pin check
+of ``u_tile3``, whose clock driver is now SLVT; the next largest at SS is
+2.7 ps. The check compares pin slacks and re-times on the worst paths only
+where they differ by more than its limit. Timed path by path in a probe
+session, the worst setup path through ``u_tile3/res_data[62]`` (to
+``u_merge.result_data[446]``) reads 303.00 ps on the models and 305.11 ps
+flat, 2.1 ps apart; the flat pin slack of 312.9 ps that the check read is
+not the slack of that path. Not followed further.
+
+Sign-off run top-signoff-g
+--------------------------
+
+``signoff run signoff/sqrd_top.toml --record -j 5`` at commit 181fd2f, on
+top-route-g, took 4,604 s (beside a clean tile build) and ended::
+
+    SIGNOFF PASS sqrd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From its report: setup +10.0 ps at SS, hold +9.7 ps at FF, port register
+skew 23.9 ps at SS against 45.2 ps, register clock slew at most 42.3 ps at TT
+against 60 ps, IR drop 1.21% on VDD and 1.18% on VSS at ``u_tile5``, power
+on the workload 229.98 mW (229.97 mW in top-signoff-f), DRC on 410 of 2,047
+windows, LVS and routing clean. With this run and the own checks above, the
+top passes every sign-off check and every own check.

@@ -9,21 +9,23 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top, run top-route-f](runs/sqrd_top_route.png)
+![Routed top, run top-route-f (top-route-g swaps three clock buffers in place)](runs/sqrd_top_route.png)
 
 ## Status
 
 Both levels are signed off. The tile's recorded run tile-signoff-e on the
 layout of tile-route-e ended SIGNOFF PASS with 28 checks passed. The top's
-recorded run top-signoff-f on the layout of top-route-f, built on that tile's
-views as written at d6a5b8f, ended SIGNOFF PASS with 29 checks passed. The
-own clock-tree check fails on top-route-f: the tile clock pins lie 23.2 ps
-apart at SS against 20 ps (see Open items). The layout figures come from the
-runs named beside them, made with the flow of commits 6922772 to 76ff8e5
-(the run table gives each stage's commit); the bench figures come from the
-CI run of da1aa4e. `make signoff` has not run from a clean checkout with
-this flow; both levels were built stage by stage with the committed scripts,
-so release 1.0 is not made.
+recorded run top-signoff-g on the layout of top-route-g, built on that tile's
+views as written at d6a5b8f, ended SIGNOFF PASS with 29 checks passed, and
+every own check passes on it. Top-route-g is top-route-f with the swap stage
+of 181fd2f run again, which trimmed the tile clock pins from 23.2 ps to
+10.2 ps apart at SS. The layout figures come from the runs named beside
+them, made with the flow of commits 6922772 to 181fd2f (the run table gives
+each stage's commit); the bench figures come from the CI run of da1aa4e.
+`make signoff` has not run to its end from a clean checkout, so release 1.0
+is not made. In a clean checkout of 181fd2f at 8 threads it rebuilt the tile
+identical to tile-route-e (netlist, DEF, routed database, abstract and
+timing models).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,20 +46,20 @@ so release 1.0 is not made.
 | Tile power on the workload, TT | none | 21.76 mW | tile-signoff-e |
 | Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-e |
 | Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | own check on the released LEF |
-| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on tile-route-e and top-route-f |
-| SLVT share | at most 35% | tile 12.4%, top 4.3%, whole 12.2% | own check on tile-route-e and top-route-f |
-| Top setup slack, SS | at least 0 | +10.0 ps | top-signoff-f |
-| Top hold slack, FF | at least 0 | +9.7 ps | top-signoff-f |
-| Top port register skew | at most 45.2 ps | 23.9 ps at SS | top-signoff-f |
-| Top register clock slew, TT | at most 60 ps | 42.3 ps | top-signoff-f |
-| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-f |
-| Top power on the workload, TT | none | 229.97 mW, each tile with its own run's 21.76 mW | top-signoff-f |
-| Top routing, DRC, LVS | clean | clean | top-signoff-f |
-| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-f |
-| Top clock-domain crossings | pass | pass | top-signoff-f |
-| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 247.8 ps, 23.2 ps apart (20.0 FF, 21.3 TT): fails | top-route-f |
-| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 527.1 ps, 87.9 ps | top-route-f |
-| Top on the tile models against flat timing | within 10 ps | largest +3.4 ps at SS, -8.9 ps at FF, -9.7 ps at TT | own check on top-route-f |
+| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on tile-route-e and top-route-g |
+| SLVT share | at most 35% | tile 12.4%, top 4.3%, whole 12.2% | own check on tile-route-e and top-route-g |
+| Top setup slack, SS | at least 0 | +10.0 ps | top-signoff-g |
+| Top hold slack, FF | at least 0 | +9.7 ps | top-signoff-g |
+| Top port register skew | at most 45.2 ps | 23.9 ps at SS | top-signoff-g |
+| Top register clock slew, TT | at most 60 ps | 42.3 ps | top-signoff-g |
+| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-g |
+| Top power on the workload, TT | none | 229.98 mW, each tile with its own run's 21.76 mW | top-signoff-g |
+| Top routing, DRC, LVS | clean | clean | top-signoff-g |
+| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-g |
+| Top clock-domain crossings | pass | pass | top-signoff-g |
+| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.7 ps, 10.2 ps apart (15.5 FF, 13.0 TT) | own check on top-route-g |
+| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 514.0 ps, 74.8 ps | own check on top-route-g |
+| Top on the tile models against flat timing | within 10 ps | largest +9.8 ps at SS, -8.9 ps at FF, -9.7 ps at TT | own check on top-route-g |
 
 ## Test command and tools
 
@@ -103,15 +105,14 @@ run table with its records (`runs/index.rst`).
 Every open sign-off item stands in `signoff/pending` with its figure; the
 list is empty. Open beside it:
 
-- Own clock-tree check on top-route-f: the tile clock pins lie 23.2 ps apart
-  at SS (21.3 ps at TT) against 20 ps, and the latest reaches 247.8 ps
-  against 245 ps. The same tree passed in top-route-e (13.6 ps). Each ECO pass
-  routes the clock nets again with the rest, and the leg to `u_tile2` came
-  back 13 ps slower. Keeping the clock nets' wires through the ECO reroute
-  is the next step; not done.
-- The flat-timing check passes on top-route-f with 9.7 ps at TT, close to its
-  10 ps. About 2 ps at SS is the top's clock driver seeing the tile's `clk`
-  pin as one lumped 16.08 fF.
+- The flat-timing check passes on top-route-g with +9.8 ps at SS and 9.7 ps
+  at TT, close to its 10 ps. The SS figure is a pin slack; the worst path
+  through that pin (`u_tile3/res_data[62]`) reads 2.1 ps apart. About 2 ps
+  at SS is the top's clock driver seeing the tile's `clk` pin as one lumped
+  16.08 fF.
+- The ECO's full reroutes route the clock nets again, so the tree to the
+  tile clock pins changes from run to run; the swap stage trims its spread
+  afterwards (design review C12).
 - The ECO routes both levels again in full, because the incremental route
   stops on DRT-1231 at pins of cells that it did not change (tried with the
   touched nets alone and with all nets beside each changed cell dropped).
@@ -120,9 +121,7 @@ list is empty. Open beside it:
   cannot be given to it.
 - The flat-timing check re-times path by path only the pin checks whose pin
   slacks differ, so an error common to both views at a pin would pass.
-- `make signoff` has not run end to end from a clean checkout. A clean build
-  of the tile at 3 threads reached detailed routing after 99 minutes and was
-  killed for memory while the top routed beside it.
+- `make signoff` has not run end to end from a clean checkout.
 
 Known weaknesses of the bench: the surviving mutants (tile: the squarer
 clamp, which no legal input reaches, and a Givens wait on another row's phase
