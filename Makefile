@@ -17,7 +17,7 @@ TOP := $(BUILD)/sqrd_top
 
 .PHONY: all cases model-check cases-check check-xprop bench mutants ci-verify ci-flow tile-units tile-synth tile-floorplan tile-global tile-place tile-views \
 	tile-cts tile-route tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
-	top-synth top-floorplan top-global top-place early check-floorplan check-floorplan-top ci signoff FORCE
+	top-synth top-floorplan top-global top-place early check-floorplan check-floorplan-top ci signoff record FORCE
 all: tile-place
 
 # Kit libraries, unpacked under build/lib. The first Vt gives flops and
@@ -647,18 +647,28 @@ ci:
 	echo "ci: pass"
 
 # The whole flow to GDS at both levels and the tile's hand-off views, then
-# the release sign-off of the tile and of the top, recorded, and the own
-# checks. Each goes ahead whatever the others give, and the target fails if
-# any fails. The top's check of levels reads the tile's run from its default
-# folder.
+# the release sign-off of the tile and of the top, and the own checks. Each
+# goes ahead whatever the others give, and the target fails if any fails. The
+# top's check of levels reads the tile's run from its default folder. A
+# release run compares its figures with runs/signoff.csv and cannot write it
+# (the sign-off command stops with SIGNOFF ERROR on --release --record), so
+# the record is written beforehand by `make record` on a build of the same
+# flow at the same THREADS.
 signoff: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	@status=0
 	echo "signoff: sqrd_tile"
-	$(SIGNOFF) run signoff/sqrd_tile.toml --release --record -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_tile.toml --release -j $(THREADS) || status=1
 	echo "signoff: sqrd_top"
-	$(SIGNOFF) run signoff/sqrd_top.toml --release --record -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_top.toml --release -j $(THREADS) || status=1
 	echo "signoff: own checks"
 	$(MAKE) --no-print-directory own-checks || status=1
+	exit $$status
+
+# the sign-off of both levels with their figures written to runs/signoff.csv
+record: $(TILE)/6_final.gds $(TOP)/6_final.gds
+	@status=0
+	$(SIGNOFF) run signoff/sqrd_tile.toml --record -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_top.toml --record -j $(THREADS) || status=1
 	exit $$status
 
 FORCE:

@@ -40,6 +40,11 @@ if {!$misses && !$electrical} {
     puts "eco: nothing to repair"
     file copy -force $::env(STAGE_INPUT) $results/$eco_name.odb
     file copy -force $::env(STAGE_SPEF) $results/$eco_name.spef
+    # file copy keeps the input's date, which would leave the copies older
+    # than their stamps and run the stage again at every make
+    foreach copy [list $results/$eco_name.odb $results/$eco_name.spef] {
+        file mtime $copy [clock seconds]
+    }
     puts "eco: wrote $results/$eco_name.odb and $eco_name.spef"
     exit
 }
