@@ -77,6 +77,13 @@ top-route-f   cfb7ea8                      ECO pass 1, routed again     -86.3   
 top-route-f   cfb7ea8                      ECO pass 2, routed again     -2.9            -2.9            +7.9           \-        0      \-      \-
 top-route-f   76ff8e5                      swap and final               +10.0           0               +7.9           \-        0      15,557  \-
 top-route-g   181fd2f                      swap and final               +10.0           0               +7.9           \-        0      15,557  \-
+top-route-h   181fd2f, clean rebuild       placed                       +53.2           0               -8.7           \-        \-     \-      \-
+top-route-h   181fd2f, clean rebuild       clock tree                   +0.2            0               +10.0          \-        \-     \-      \-
+top-route-h   181fd2f, clean rebuild       global route, repaired       -19.0           -33.5           +1.7           0         \-     \-      \-
+top-route-h   181fd2f, clean rebuild       detailed route               -7.3            -10.3           -15.6          \-        0      \-      \-
+top-route-h   181fd2f, clean rebuild       ECO pass 1, routed again     -53.6           -388.9          +2.5           \-        0      \-      \-
+top-route-h   181fd2f, clean rebuild       ECO pass 2, routed again     -5.6            -5.6            +0.6           \-        0      \-      \-
+top-route-h   181fd2f, clean rebuild       swap and final               -5.6            -5.6            +0.6           \-        0      14,340  \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read
@@ -108,6 +115,7 @@ Records
 - `Wire RC correlation on the routed tile <rc_correlation.rst>`_
 - `Tile closure <tile_closure.rst>`_
 - `Top closure <top_closure.rst>`_
+- `Clean rebuild of 181fd2f <rebuild.rst>`_
 
 Pictures
 --------
