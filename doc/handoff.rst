@@ -5,19 +5,19 @@ Hand-off notes
 eight hardened tiles ``sqrd_tile`` in a row along its south edge, eight
 ``fakeram_256x128`` SRAMs west of them, and the feeder, merge and AHB-Lite
 register block in the channels and along the north edge. The block routes
-signals on M1 to M7 and takes its supply on M7 straps. In top-route-g the die
+signals on M1 to M7 and takes its supply on M7 straps. In top-route-h the die
 is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 182.52 um.
 
-Both levels are signed off. The tile's run tile-signoff-e on the layout of
-tile-route-e ended SIGNOFF PASS with 28 checks passed. The top's run
-top-signoff-g on the layout of top-route-g ended SIGNOFF PASS with 29 checks
-passed: setup +10.0 ps at SS, hold +9.7 ps at FF, port register skew 23.9 ps,
-IR drop 1.21%, power 229.98 mW. The own checks pass on top-route-g, among
-them the clock-tree check (tile clock pins 10.2 ps apart at SS) and the
-flat-timing check (top closure record). Each figure below names the run
-that made it, and the runs are listed in the run records. Top-route-d to
-top-route-g share the floorplan, the pins and the supply grid.
+Both levels are signed off. Both were rebuilt from a clean checkout of
+181fd2f by ``make signoff THREADS=8`` (run rebuild-h): the tile came out byte
+for byte as in tile-route-e, and its release sign-off tile-signoff-h ended
+SIGNOFF PASS with 28 checks passed; the top, top-route-h, passed its
+sign-off top-signoff-h with 28 checks passed: setup +13.5 ps at SS, hold
++0.6 ps at FF, port register skew 30.1 ps, IR drop 1.21%, power 230.08 mW.
+Every own check passes on rebuild-h. Each figure below names the run that
+made it, and the runs are listed in the run records. Top-route-d to
+top-route-h share the floorplan, the pins and the supply grid.
 
 Pins
 ----
@@ -25,7 +25,8 @@ Pins
 Every port delay counts from the mean clock arrival at the block's registers,
 and the constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and
 10 fF on every output. Places are those of top-route-g, read from its final DEF; top-route-c to
-top-route-g share the floorplan.
+top-route-h share the floorplan (the floorplan database of top-route-h is
+byte for byte that of top-route-g).
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,8 @@ the fabric clock ``hclk``.
 The block's tree is built from the ``clk`` pin, so its insertion delay adds to
 yours. The specification allows 595 ps of insertion and 100 ps of skew from
 the pin to any register through the tiles. The own clock-tree check measured
-the routed tree of top-route-g without the on-chip derates, from its first
-buffer, which the clock reaches 23.6 ps after the edge at SS.
+the routed tree of top-route-h without the on-chip derates, from its first
+buffer, which the clock reaches 24.7 ps after the edge at SS.
 
 .. list-table::
    :header-rows: 1
@@ -203,26 +204,25 @@ buffer, which the clock reaches 23.6 ps after the edge at SS.
      - TT
      - FF
    * - tile registers through the tiles
-     - 439.2 to 514.0 ps
-     - 347.7 to 408.1 ps
-     - 294.6 to 349.5 ps
+     - 437.2 to 514.2 ps
+     - 345.6 to 403.7 ps
+     - 292.6 to 342.9 ps
    * - the eight tile clock pins
-     - 224.5 to 234.7 ps
-     - 178.4 to 191.4 ps
-     - 151.4 to 167.0 ps
+     - 222.5 to 234.8 ps
+     - 176.3 to 186.8 ps
+     - 149.4 to 160.3 ps
    * - the top's own ``clk`` registers
-     - 375.1 to 467.3 ps
-     - 298.0 to 368.9 ps
-     - 251.9 to 312.9 ps
+     - 365.2 to 487.3 ps
+     - 298.8 to 380.8 ps
+     - 259.4 to 323.4 ps
 
-At SS the tile registers lie 74.8 ps apart and the tile clock pins 10.2 ps
-apart (13.0 ps at TT, 15.5 ps at FF). The tree to the tile clock pins is
+At SS the tile registers lie 77.0 ps apart and the tile clock pins 12.2 ps
+apart (10.5 ps at TT, 10.9 ps at FF). The tree to the tile clock pins is
 routed again by each ECO pass, so the swap stage trims its spread afterwards
-by threshold swaps on the late leg; in top-route-g it swapped
-``tile_clock_7``, ``tile_clock_8`` and ``tile_clock_9`` to SLVT, which
-brought ``u_tile2/clk`` from 247.8 ps to 234.7 ps at SS. The ``HCLK`` tree
-reaches its registers at 106.5 to 133.3 ps at SS by the final stage report
-of top-route-g.
+by threshold swaps on the late leg; in top-route-h it swapped
+``tile_clock_13`` and ``tile_clock_14`` to SLVT (15.8 ps to 12.8 ps apart
+at SS, derated). The ``HCLK`` tree reaches its registers at 105.3 to
+130.9 ps at SS by the final stage report of top-route-h.
 
 Resets
 ------
@@ -288,7 +288,7 @@ of its own. The own scan-shift check holds ``scan_en``, ``scan_mode``,
 ``rst_n`` and ``HRESETn`` high and every other input low while it shifts.
 
 The own scan-shift check traced every chain of the final netlists of
-tile-route-e and top-route-g through the tiles and shifted a random pattern
+rebuild-h (the tile of tile-route-e and the top of top-route-h) through the tiles and shifted a random pattern
 through each (``make check-scan-shift``):
 
 ==============  ===========  ============  ==============
@@ -378,7 +378,8 @@ top's M5 straps are cut over the tiles. Over the tiles the M6 straps stand at
 half the top's pitch, which doubles the vias down to the tile's pins, since
 at the full pitch the top's drop at the tiles' middles was 1.70% on VDD
 (top-signoff-c). The tile abstract of tile-route-e has 17 M5 pin straps for
-each net. The top of top-route-g has 81 M7 straps for each net, from y 2.15
+each net. The top of top-route-g, whose grid top-route-h shares, has 81 M7
+straps for each net, from y 2.15
 um to 220.33 um, read from its final DEF. Its supply pins also include five shorter M7 straps (three
 VDD, two VSS) in the channels west of ``u_tile3``, ``u_tile4`` and
 ``u_tile7``, which end at y 186.80 um.
@@ -398,11 +399,11 @@ supply to the M7 straps within your own budget.
    * - Top static IR drop, VDD
      - 1.5%
      - 1.21%, 8.44 mV at ``u_tile5``
-     - top-signoff-g
+     - top-signoff-h
    * - Top static IR drop, VSS
      - 1.5%
      - 1.18%, 8.25 mV at ``u_tile5``
-     - top-signoff-g
+     - top-signoff-h
    * - Tile static IR drop, VDD
      - 1.5%
      - 0.223%, 1.56 mV at ``clkbuf_0_clk``
@@ -413,8 +414,8 @@ supply to the M7 straps within your own budget.
      - tile-signoff-e
    * - Top power on the workload, TT
      - none
-     - 229.98 mW
-     - top-signoff-g
+     - 230.08 mW
+     - top-signoff-h
    * - Tile power on the workload, TT
      - none
      - 21.76 mW
@@ -497,8 +498,8 @@ maximum.
 Level      Clock     SS        TT        FF        Run
 =========  ========  ========  ========  ========  ==============
 tile       ``clk``   291.1 ps  215.9 ps  175.2 ps  tile-signoff-e
-top        ``clk``   452.3 ps  354.1 ps  298.5 ps  top-signoff-g
-top        ``HCLK``  118.5 ps  88.2 ps   71.4 ps   top-signoff-g
+top        ``clk``   469.4 ps  366.8 ps  309.3 ps  top-signoff-h
+top        ``HCLK``  117.3 ps  87.4 ps   70.8 ps   top-signoff-h
 =========  ========  ========  ========  ========  ==============
 
 Every output table of the tile models is indexed by the load at the pin
@@ -536,12 +537,18 @@ Known limitations
 
 * The own flat-timing check compares the top timed on the tile models with
   the top timed flat through the tile's netlist and SPEF, at every tile pin
-  and corner. It passes on top-route-g, with at most +9.8 ps between the two
-  views at SS (setup at ``u_tile3/res_data[62]``), -9.7 ps at TT and -8.9 ps
-  at FF, close to its 10 ps. The check compares pin slacks first and times
+  and corner. It passes on rebuild-h, with at most +6.5 ps between the two
+  views at SS, +10.0 ps at FF (setup at ``u_tile3/res_data[108]``), on its
+  limit, and +3.0 ps at TT. The check compares pin slacks first and times
   path by path only the pin checks whose pin slacks differ by more than
-  10 ps, so an error that both views share at a pin would pass; at
-  ``u_tile3/res_data[62]`` the worst path itself reads 2.1 ps apart.
+  10 ps, so an error that both views share at a pin would pass. On
+  top-route-g its largest figure, +9.8 ps at ``u_tile3/res_data[62]``, was
+  a pin slack whose worst path read 2.1 ps apart.
+* The flow's stage reports read the SDC before the clocks are propagated
+  and the SPEF is read, so the SDC helper picks another reference pin for
+  the port budgets than the sign-off does: top-route-h's final stage read
+  -5.6 ps on the input path from ``est_last`` that top-signoff-h reads at
+  +13.5 ps. The ECO and swap stages read the SDC again after the SPEF.
 * The tile models are written from the functional constraints only, so
   ``scan_en`` has no arc and the shift mode times the tiles on the functional
   model. They carry no power, and they list ``VDD`` and ``VSS`` as plain
@@ -554,28 +561,27 @@ Known limitations
   0 and the shift mode holds ``scan_en`` at 1, so a capture with
   ``scan_mode`` at 1 and ``scan_en`` at 0 has not been timed.
 * The kit has no antenna rules, so neither level was checked for antennas
-  (tile-signoff-e, top-signoff-g). It has no LVS deck either, so the LVS of
+  (tile-signoff-e, top-signoff-h). It has no LVS deck either, so the LVS of
   both runs traced the layout's metal to the cells' pins and extracted no
-  device, and top-signoff-g traced each tile only to its pins. The DRC deck
+  device, and top-signoff-h traced each tile only to its pins. The DRC deck
   ran on 38 of the tile's 190 windows (tile-signoff-e) and on 410 of the
-  top's 2,047 windows (top-signoff-g).
+  top's 2,047 windows (top-signoff-h).
 * The ECO stage routes both levels again in full, because the incremental
   route stops on DRT-1231 at pins of cells that the repair did not change.
   The clock nets are routed again with the rest, so the tree to the tile
   clock pins changes from run to run, and the swap stage trims its spread
   afterwards by threshold swaps.
-* ``make signoff`` has not run to its end from a clean checkout. In a clean
-  checkout of 181fd2f at 8 threads it rebuilt the tile with the same final
-  netlist, DEF and routed database as tile-route-e, and the same abstract
-  and timing models as those committed; the SPEF differs only in its date
-  line. The top of top-route-g was built stage by stage with the committed
-  scripts.
+* Release 1.0 is not made. The clean-checkout ``make signoff THREADS=8`` of
+  181fd2f (rebuild-h) rebuilt both levels and ran the own checks, but its
+  sign-off calls stopped on ``--release --record``; the tile's release
+  sign-off and the top's recorded sign-off were then run by hand on its
+  layouts. The top's release sign-off has not run.
 
 Open items
 ----------
 
 No sign-off item is open at either level: the pending list is empty, and
-top-signoff-g and tile-signoff-e ended SIGNOFF PASS. The rows that
+tile-signoff-h and top-signoff-h ended SIGNOFF PASS. The rows that
 top-signoff-d left open (the ``rst_n`` synchronizer on scan chain 4, 11 pins
 over the slew limit at SS, and the flat-timing miss of 288 pin checks) were
 closed in top-signoff-e and top-signoff-f. The figures nearest their limits:
@@ -589,26 +595,26 @@ closed in top-signoff-e and top-signoff-f. The figures nearest their limits:
      - Limit
      - Run
    * - flat timing against the tile models
-     - +9.8 ps at SS, -9.7 ps at TT
+     - +10.0 ps at FF, +6.5 ps at SS
      - 10 ps
-     - own check on top-route-g
-   * - tile setup slack, SS
-     - +4.4 ps
+     - own check on rebuild-h
+   * - top hold slack, FF
+     - +0.6 ps
      - 0
-     - tile-signoff-e
+     - top-signoff-h
    * - tile hold slack, FF
      - +2.6 ps
      - 0
      - tile-signoff-e
+   * - tile setup slack, SS
+     - +4.4 ps
+     - 0
+     - tile-signoff-e
    * - top setup slack, SS
-     - +10.0 ps
+     - +13.5 ps
      - 0
-     - top-signoff-g
-   * - top hold slack, FF
-     - +9.7 ps
-     - 0
-     - top-signoff-g
-   * - tile clock pins at FF
-     - 15.5 ps apart
+     - top-signoff-h
+   * - tile clock pins at SS
+     - 12.2 ps apart
      - 20 ps
-     - own check on top-route-g
+     - own check on rebuild-h

@@ -123,7 +123,7 @@ Pictures
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
 (``sqrd_tile_route.png``, run tile-route-e), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
-(``sqrd_top_route.png``, run top-route-f) are drawn by ``flow/picture.tcl``
+(``sqrd_top_route.png``, run top-route-h) are drawn by ``flow/picture.tcl``
 without the supply grid and scaled to 900 pixels wide. The unit pictures
 (``sqrd_tile_units.png`` of tile-route-e and ``sqrd_top_units.png`` of
 top-route-d) are drawn by ``flow/picture_units.tcl`` through ``make

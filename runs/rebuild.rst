@@ -126,3 +126,26 @@ The own checks on the rebuild, from ``make own-checks`` inside the run::
     xprop: PASS
 
 The flat-timing check passes with +10.0 ps at FF, on its limit.
+
+Sign-off run top-signoff-h
+--------------------------
+
+``signoff run signoff/sqrd_top.toml --record -j 14`` on top-route-h, in the
+rebuild's checkout after tile-signoff-h, took 2,314 s and ended::
+
+    SIGNOFF PASS sqrd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+A first start at ``-j 7``, beside the rebuild's own checks at 8 jobs and
+tile-signoff-h, was killed by the kernel for memory after 3 minutes.
+
+From its report: setup +13.5 ps at SS on the input path from ``est_last`` to
+``u_feed.in_tone[4]`` (the path that the stage reports read at -5.6 ps), hold
++0.6 ps at FF (``u_merge.waiting[5]`` to the scan input of
+``u_merge.skid_data[66]``), port register skew 30.1 ps at SS against
+45.2 ps, register clock slew at most 46.0 ps at TT, IR drop 1.21% on VDD and
+1.18% on VSS at ``u_tile5``, power on the workload 230.08 mW, DRC on 410 of
+2,047 windows, LVS and routing clean; 14,340 top cells and 2,025.1 um2 of
+cell area. Its figures replace top-signoff-g's in runs/signoff.csv, so that
+a release run of this flow at 8 threads compares with the top it rebuilds;
+the cell area moved 3.4% and the wire length 2.4% from top-signoff-g's,
+beyond the record's 2%.

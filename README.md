@@ -9,23 +9,28 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top, run top-route-f (top-route-g swaps three clock buffers in place)](runs/sqrd_top_route.png)
+![Routed top, run top-route-h](runs/sqrd_top_route.png)
 
 ## Status
 
-Both levels are signed off. The tile's recorded run tile-signoff-e on the
-layout of tile-route-e ended SIGNOFF PASS with 28 checks passed. The top's
-recorded run top-signoff-g on the layout of top-route-g, built on that tile's
-views as written at d6a5b8f, ended SIGNOFF PASS with 29 checks passed, and
-every own check passes on it. Top-route-g is top-route-f with the swap stage
-of 181fd2f run again, which trimmed the tile clock pins from 23.2 ps to
-10.2 ps apart at SS. The layout figures come from the runs named beside
-them, made with the flow of commits 6922772 to 181fd2f (the run table gives
-each stage's commit); the bench figures come from the CI run of da1aa4e.
-`make signoff` has not run to its end from a clean checkout, so release 1.0
-is not made. In a clean checkout of 181fd2f at 8 threads it rebuilt the tile
-identical to tile-route-e (netlist, DEF, routed database, abstract and
-timing models).
+Both levels are signed off, and both were rebuilt from a clean checkout of
+181fd2f by `make signoff THREADS=8` (run rebuild-h, 3 h 28 min; see the
+record of the clean rebuild). The rebuilt tile is byte for byte the tile of
+tile-route-e, and its release sign-off tile-signoff-h (`--release`) ended
+SIGNOFF PASS with 28 checks passed. The rebuilt top, top-route-h, passed its
+recorded sign-off top-signoff-h with 28 checks passed, and every own check
+passes on it. The run's own two sign-off calls stopped with SIGNOFF ERROR,
+because the target asked for `--release` and `--record` together; the
+target now runs `--release` alone (a21a952), and runs/signoff.csv holds the
+figures of tile-signoff-e and top-signoff-h. Release 1.0 is therefore not
+made: it needs one more clean-checkout `make signoff THREADS=8`, whose top
+release sign-off compares with that record.
+
+The layout figures come from the runs named beside them, made with the flow
+of commits 6922772 to 181fd2f (the run table gives each stage's commit); the
+bench figures come from the CI run of da1aa4e. Earlier, top-route-g (the
+layout of top-route-f with the swap stage of 181fd2f) passed top-signoff-g
+with 29 checks.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,21 +50,21 @@ timing models).
 | Tile IR drop | at most 1.5% | 0.223% | tile-signoff-e |
 | Tile power on the workload, TT | none | 21.76 mW | tile-signoff-e |
 | Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-e |
-| Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | own check on the released LEF |
-| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on tile-route-e and top-route-g |
-| SLVT share | at most 35% | tile 12.4%, top 4.3%, whole 12.2% | own check on tile-route-e and top-route-g |
-| Top setup slack, SS | at least 0 | +10.0 ps | top-signoff-g |
-| Top hold slack, FF | at least 0 | +9.7 ps | top-signoff-g |
-| Top port register skew | at most 45.2 ps | 23.9 ps at SS | top-signoff-g |
-| Top register clock slew, TT | at most 60 ps | 42.3 ps | top-signoff-g |
-| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-g |
-| Top power on the workload, TT | none | 229.98 mW, each tile with its own run's 21.76 mW | top-signoff-g |
-| Top routing, DRC, LVS | clean | clean | top-signoff-g |
-| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-g |
-| Top clock-domain crossings | pass | pass | top-signoff-g |
-| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.7 ps, 10.2 ps apart (15.5 FF, 13.0 TT) | own check on top-route-g |
-| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 514.0 ps, 74.8 ps | own check on top-route-g |
-| Top on the tile models against flat timing | within 10 ps | largest +9.8 ps at SS, -8.9 ps at FF, -9.7 ps at TT | own check on top-route-g |
+| Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | own check on rebuild-h |
+| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on rebuild-h |
+| SLVT share | at most 35% | tile 12.4%, top 4.8%, whole 12.2% | own check on rebuild-h |
+| Top setup slack, SS | at least 0 | +13.5 ps | top-signoff-h |
+| Top hold slack, FF | at least 0 | +0.6 ps | top-signoff-h |
+| Top port register skew | at most 45.2 ps | 30.1 ps at SS | top-signoff-h |
+| Top register clock slew, TT | at most 60 ps | 46.0 ps | top-signoff-h |
+| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-h |
+| Top power on the workload, TT | none | 230.08 mW, each tile with its own run's 21.76 mW | top-signoff-h |
+| Top routing, DRC, LVS | clean | clean | top-signoff-h |
+| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-h |
+| Top clock-domain crossings | pass | pass | top-signoff-h |
+| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.8 ps, 12.2 ps apart (10.9 FF, 10.5 TT) | own check on rebuild-h |
+| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 514.2 ps, 77.0 ps | own check on rebuild-h |
+| Top on the tile models against flat timing | within 10 ps | largest +6.5 ps at SS, +10.0 ps at FF, +3.0 ps at TT | own check on rebuild-h |
 
 ## Test command and tools
 
@@ -87,10 +92,16 @@ missing and stops when one of the EDA tools is missing.
 | `make views-commit` | copy the tile's built LEF and Liberty into `views/` |
 | `make own-checks` | the project's own checks of the final design |
 | `make pictures` | both levels with cells coloured by unit and the ten worst paths |
-| `make signoff` | every level to GDS, the views, the release sign-off of both levels with `--record`, and the own checks |
+| `make signoff` | every level to GDS, the views, the release sign-off of both levels (`--release`), and the own checks |
+| `make record` | the sign-off of both levels with `--record`, which writes runs/signoff.csv |
 
 Every stage keeps a digest of its inputs and settings, so that it reruns when
-their content changes. `make signoff` takes several hours.
+their content changes. `make signoff` takes several hours: 2 h 56 min to
+build both levels at 8 threads in rebuild-h, then the sign-off runs (about
+32 min for the tile and 39 min for the top at 14 jobs) and 31 min of own
+checks. A release compares its figures with runs/signoff.csv, so build at
+the `THREADS` that the record was made at (8): rebuild-h gave the tile of
+tile-route-e again at that count, and other counts were not tried.
 
 ## Documents
 
@@ -105,11 +116,17 @@ run table with its records (`runs/index.rst`).
 Every open sign-off item stands in `signoff/pending` with its figure; the
 list is empty. Open beside it:
 
-- The flat-timing check passes on top-route-g with +9.8 ps at SS and 9.7 ps
-  at TT, close to its 10 ps. The SS figure is a pin slack; the worst path
-  through that pin (`u_tile3/res_data[62]`) reads 2.1 ps apart. About 2 ps
-  at SS is the top's clock driver seeing the tile's `clk` pin as one lumped
-  16.08 fF.
+- The flat-timing check passes on top-route-h with +10.0 ps at FF, on its
+  limit (+9.8 ps at SS on top-route-g, a pin slack whose worst path reads
+  2.1 ps apart). About 2 ps at SS is the top's clock driver seeing the
+  tile's `clk` pin as one lumped 16.08 fF.
+- Top hold at FF is +0.6 ps in top-signoff-h.
+- The stage reports of the flow read the SDC before the clocks are
+  propagated and the SPEF is read, so the port budgets' reference pin, which
+  the SDC helper picks at the mean clock arrival, is another pin than in the
+  sign-off: top-route-h's final stage read -5.6 ps on the input path that
+  top-signoff-h reads at +13.5 ps. The ECO and swap stages read the SDC
+  again after the SPEF.
 - The ECO's full reroutes route the clock nets again, so the tree to the
   tile clock pins changes from run to run; the swap stage trims its spread
   afterwards (design review C12).
@@ -121,7 +138,9 @@ list is empty. Open beside it:
   cannot be given to it.
 - The flat-timing check re-times path by path only the pin checks whose pin
   slacks differ, so an error common to both views at a pin would pass.
-- `make signoff` has not run end to end from a clean checkout.
+- Release 1.0 is not made: the release sign-off of the top has not run on a
+  clean-checkout build (see Status). The lock was not compared in rebuild-h,
+  whose checkout lay where the sign-off command finds no locked limits.
 
 Known weaknesses of the bench: the surviving mutants (tile: the squarer
 clamp, which no legal input reaches, and a Givens wait on another row's phase
