@@ -653,13 +653,15 @@ ci:
 # release run compares its figures with runs/signoff.csv and cannot write it
 # (the sign-off command stops with SIGNOFF ERROR on --release --record), so
 # the record is written beforehand by `make record` on a build of the same
-# flow at the same THREADS.
+# flow at the same THREADS. SIGNOFF_JOBS sets the sign-off runs' jobs apart
+# from the flow's threads, since the jobs do not change the layouts.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	@status=0
 	echo "signoff: sqrd_tile"
-	$(SIGNOFF) run signoff/sqrd_tile.toml --release -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_tile.toml --release -j $(SIGNOFF_JOBS) || status=1
 	echo "signoff: sqrd_top"
-	$(SIGNOFF) run signoff/sqrd_top.toml --release -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_top.toml --release -j $(SIGNOFF_JOBS) || status=1
 	echo "signoff: own checks"
 	$(MAKE) --no-print-directory own-checks || status=1
 	exit $$status
@@ -667,8 +669,8 @@ signoff: $(TILE)/6_final.gds $(TOP)/6_final.gds
 # the sign-off of both levels with their figures written to runs/signoff.csv
 record: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	@status=0
-	$(SIGNOFF) run signoff/sqrd_tile.toml --record -j $(THREADS) || status=1
-	$(SIGNOFF) run signoff/sqrd_top.toml --record -j $(THREADS) || status=1
+	$(SIGNOFF) run signoff/sqrd_tile.toml --record -j $(SIGNOFF_JOBS) || status=1
+	$(SIGNOFF) run signoff/sqrd_top.toml --record -j $(SIGNOFF_JOBS) || status=1
 	exit $$status
 
 FORCE:

@@ -102,6 +102,8 @@ build both levels at 8 threads in rebuild-h, then the sign-off runs (about
 checks. A release compares its figures with runs/signoff.csv, so build at
 the `THREADS` that the record was made at (8): rebuild-h gave the tile of
 tile-route-e again at that count, and other counts were not tried.
+`SIGNOFF_JOBS` (default `THREADS`) sets the jobs of the sign-off runs, which
+do not change the layouts: `make signoff THREADS=8 SIGNOFF_JOBS=14`.
 
 ## Documents
 
