@@ -84,7 +84,12 @@ top-route-h   181fd2f, clean rebuild       detailed route               -7.3    
 top-route-h   181fd2f, clean rebuild       ECO pass 1, routed again     -53.6           -388.9          +2.5           \-        0      \-      \-
 top-route-h   181fd2f, clean rebuild       ECO pass 2, routed again     -5.6            -5.6            +0.6           \-        0      \-      \-
 top-route-h   181fd2f, clean rebuild       swap and final               -5.6            -5.6            +0.6           \-        0      14,340  \-
+release-1.0   6c0d181, clean checkout      tile final, sign-off         +4.4            0               +2.6           \-        0      64,940  10,249.7
+release-1.0   6c0d181, clean checkout      top final, sign-off          +13.5           0               +0.6           \-        0      14,340  2,025.1
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
+
+The release-1.0 rows give the figures of the two release sign-off runs, with
+the placed cells as the sign-off counts them and the standard-cell area.
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read
 back. The detailed route and ECO rows of top-route-a and top-route-b below
@@ -116,6 +121,7 @@ Records
 - `Tile closure <tile_closure.rst>`_
 - `Top closure <top_closure.rst>`_
 - `Clean rebuild of 181fd2f <rebuild.rst>`_
+- `Release run of 6c0d181 <release.rst>`_
 
 Pictures
 --------
@@ -125,10 +131,13 @@ The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
 (``sqrd_top_place.png``, run top-place-e) and the routed top
 (``sqrd_top_route.png``, run top-route-h) are drawn by ``flow/picture.tcl``
 without the supply grid and scaled to 900 pixels wide. The unit pictures
-(``sqrd_tile_units.png`` of tile-route-e and ``sqrd_top_units.png`` of
-top-route-d) are drawn by ``flow/picture_units.tcl`` through ``make
+(``sqrd_tile_units.png`` and ``sqrd_top_units.png``, both of release-1.0)
+are drawn by ``flow/picture_units.tcl`` through ``make
 pictures``: cells coloured by unit (at the tile wrf green, rot yellow, bnd
 magenta, npv red, ofmt blue, seq dark magenta, the rest dark green; cells
 without a unit in their names take the unit of most of their loads) and the
 ten worst setup paths at SS drawn in cyan from cell to cell, numbered at
 their endpoints.
+Their path slacks come from the picture script's own timing, which reads the
+constraints before the clocks are propagated, so the top's worst path reads
+-5.6 ps where the sign-off reads +13.5 ps (design review C14).
