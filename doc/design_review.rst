@@ -5,7 +5,8 @@ Each row is a case in which the plan, worked through step by step, failed a
 requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
-rows C1 to C12 in the layout and sign-off runs that closed the levels.
+rows C1 to C14 in the layout and sign-off runs that closed the levels and
+made the release.
 
 .. list-table::
    :header-rows: 1
@@ -243,4 +244,23 @@ rows C1 to C12 in the layout and sign-off runs that closed the levels.
        (``CLOCK_TRIM_SKEW``), with no routing.
      - Own clock-tree check at SS, TT and FF (run top-route-g: 10.2 ps at
        SS).
-
+   * - C13
+     - ``make signoff`` asked the sign-off command for ``--release`` and
+       ``--record`` in one run. The command refuses that pair, so the clean
+       rebuild rebuilt both levels and ran the own checks with no release
+       sign-off.
+     - serious
+     - ``make signoff`` runs ``--release`` alone, and ``make record``
+       writes the figures in a run of its own.
+     - Run release-1.0.
+   * - C14
+     - The flow's stage reports read the constraints when the database is
+       opened, before the clocks are propagated and the parasitics read. The
+       port budgets then count from another register clock pin than in the
+       sign-off, so the final stage of top-route-h read -5.6 ps on the input
+       path from ``est_last`` that top-signoff-h read at +13.5 ps.
+     - minor
+     - None in release 1.0. The ECO and swap stages read the constraints
+       again after the parasitics, so their repair counts from the sign-off's
+       pin. The limitation is listed in the hand-off notes.
+     - Top sign-off of run release-1.0.

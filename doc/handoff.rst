@@ -9,15 +9,17 @@ signals on M1 to M7 and takes its supply on M7 straps. In top-route-h the die
 is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 182.52 um.
 
-Both levels are signed off. Both were rebuilt from a clean checkout of
-181fd2f by ``make signoff THREADS=8`` (run rebuild-h): the tile came out byte
-for byte as in tile-route-e, and its release sign-off tile-signoff-h ended
-SIGNOFF PASS with 28 checks passed; the top, top-route-h, passed its
-sign-off top-signoff-h with 28 checks passed: setup +13.5 ps at SS, hold
-+0.6 ps at FF, port register skew 30.1 ps, IR drop 1.21%, power 230.08 mW.
-Every own check passes on rebuild-h. Each figure below names the run that
-made it, and the runs are listed in the run records. Top-route-d to
-top-route-h share the floorplan, the pins and the supply grid.
+Both levels are signed off in release 1.0 (commit 6c0d181). A clean
+checkout of that commit ran ``make signoff THREADS=8 SIGNOFF_JOBS=14`` (run
+release-1.0). ``signoff run --release`` ended SIGNOFF PASS on the tile with
+29 checks passed and on the top with 30 checks passed: setup +13.5 ps at SS,
+hold +0.6 ps at FF, port register skew 30.1 ps, IR drop 1.21%, power
+230.08 mW. Every own check passed. The release run rebuilt the tile of
+tile-route-e and the top of top-route-h, with the same final netlists and
+DEF files, so figures measured on those runs hold for the release. Each
+figure below names the run that made it, and the runs are listed in the run
+records. Top-route-d to top-route-h share the floorplan, the pins and the
+supply grid.
 
 Pins
 ----
@@ -421,8 +423,11 @@ supply to the M7 straps within your own budget.
      - 21.76 mW
      - tile-signoff-e
 
-The top's power counts each tile with its own run's 21.76 mW and each SRAM at
-the specification's 3 mW. In both runs the activity came from a simulation
+The top's power counts each tile with its own run's 21.76 mW. In
+release-1.0, whose figures equal top-signoff-h's, the SRAMs take 25.0 mW on
+their typical Liberty view and the top's own cells 7.0 mW, by the sign-off's
+instance table. The total holds a further 24.0 mW outside that table, which
+equals the specification's 3 mW for each SRAM. In both runs the activity came from a simulation
 without cell delays, so glitch power is left out.
 
 Views
@@ -555,8 +560,7 @@ Known limitations
   inputs.
 * Neither an abstract nor a timing model of ``sqrd_top`` itself is built.
 * The kit has no layout for ``fakeram_256x128``, so the SRAMs are empty in the
-  top's GDS. Their timing comes from a typical view only, and their power is
-  the specification's 3 mW each.
+  top's GDS. Their timing and power come from a typical view only.
 * No capture mode is constrained. The functional mode holds ``scan_mode`` at
   0 and the shift mode holds ``scan_en`` at 1, so a capture with
   ``scan_mode`` at 1 and ``scan_en`` at 0 has not been timed.
@@ -571,17 +575,12 @@ Known limitations
   The clock nets are routed again with the rest, so the tree to the tile
   clock pins changes from run to run, and the swap stage trims its spread
   afterwards by threshold swaps.
-* Release 1.0 is not made. The clean-checkout ``make signoff THREADS=8`` of
-  181fd2f (rebuild-h) rebuilt both levels and ran the own checks, but its
-  sign-off calls stopped on ``--release --record``; the tile's release
-  sign-off and the top's recorded sign-off were then run by hand on its
-  layouts. The top's release sign-off has not run.
 
 Open items
 ----------
 
 No sign-off item is open at either level: the pending list is empty, and
-tile-signoff-h and top-signoff-h ended SIGNOFF PASS. The rows that
+both release sign-off runs of release-1.0 ended SIGNOFF PASS. The rows that
 top-signoff-d left open (the ``rst_n`` synchronizer on scan chain 4, 11 pins
 over the slew limit at SS, and the flat-timing miss of 288 pin checks) were
 closed in top-signoff-e and top-signoff-f. The figures nearest their limits:
@@ -597,24 +596,24 @@ closed in top-signoff-e and top-signoff-f. The figures nearest their limits:
    * - flat timing against the tile models
      - +10.0 ps at FF, +6.5 ps at SS
      - 10 ps
-     - own check on rebuild-h
+     - release-1.0, own check
    * - top hold slack, FF
      - +0.6 ps
      - 0
-     - top-signoff-h
+     - release-1.0
    * - tile hold slack, FF
      - +2.6 ps
      - 0
-     - tile-signoff-e
+     - release-1.0
    * - tile setup slack, SS
      - +4.4 ps
      - 0
-     - tile-signoff-e
+     - release-1.0
    * - top setup slack, SS
      - +13.5 ps
      - 0
-     - top-signoff-h
+     - release-1.0
    * - tile clock pins at SS
      - 12.2 ps apart
      - 20 ps
-     - own check on rebuild-h
+     - release-1.0, own check

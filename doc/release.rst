@@ -1,0 +1,174 @@
+Release 1.0
+===========
+
+Release 1.0 of Roselite-SQRD is the sorted QR decomposition preprocessor
+hardened on ASAP7 for a compute clock of 1,105.92 MHz, as the tile
+``sqrd_tile`` and the top ``sqrd_top`` with eight tiles in one row. It is
+commit 6c0d181. A clean checkout of that commit ran ``make signoff THREADS=8
+SIGNOFF_JOBS=14`` (run release-1.0, 3 h 33 min on the 15-core machine). Both
+levels ended SIGNOFF PASS in ``signoff run --release`` with the locked limits
+compared, and every own check passed::
+
+    SIGNOFF PASS sqrd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The commits after 6c0d181 change only documents and run records.
+
+Contents
+--------
+
+The release holds the sources from which every result is rebuilt:
+
+* the RTL of the tile and the top, the Python reference model, the test
+  cases and both testbenches;
+* the constraints of the functional and shift modes at both levels, the flow
+  scripts and the Makefile;
+* the sign-off configuration of both levels (``signoff/``) and the record of
+  figures that a release is compared with (``runs/signoff.csv``);
+* the tile's LEF and its Liberty views at SS, TT and FF, late and early
+  (``views/``), which the release run rebuilt equal to the committed ones;
+* the specification, the interface, the top's micro-architecture, the design
+  review, and the integration and hand-off notes (``doc/``);
+* the run table and the run records (``runs/``).
+
+The GDS, netlists and SPEF are not in the repository. ``make signoff``
+rebuilds them under ``build/``, and ``make views`` collects the hand-off
+views under ``build/views``: the tile's GDS, LEF, Liberty at SS, TT and FF,
+netlist and SPEF, the top's GDS, netlist and SPEF, and the SDC of each mode
+at each level. Build at ``THREADS=8``, because runs/signoff.csv was written
+from layouts built at that count.
+
+Figures
+-------
+
+Every figure comes from run release-1.0: the sign-off figures from its two
+sign-off runs, and the others from its own checks. Setup is at SS and hold
+at FF, with 5% OCV, 27 ps of setup uncertainty and 8 ps of hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 26 36
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup slack at 1,105.92 MHz, SS
+     - at least 0
+     - tile +4.4 ps, top +13.5 ps
+   * - Hold slack, FF
+     - at least 0
+     - tile +2.6 ps, top +0.6 ps
+   * - Setup slack in the shift mode, SS
+     - at least 0
+     - tile +3,199 ps, top +4,431 ps
+   * - Port register skew, SS
+     - 45.2 ps
+     - tile 36.6 ps, top 30.1 ps
+   * - Tile clock from its clock pin, SS
+     - 350 ps insertion, 80 ps skew
+     - 276.2 ps, 65.2 ps
+   * - Tile registers through the hierarchy, SS
+     - 595 ps insertion, 100 ps skew
+     - 514.2 ps, 77.0 ps
+   * - Tile clock pins at the top, SS
+     - 245 ps insertion, 20 ps apart
+     - 234.8 ps, 12.2 ps (10.9 ps at FF, 10.5 ps at TT)
+   * - Worst slew and capacitance
+     - 320 ps and the library's limits
+     - tile 312.4 ps at FF, top 292.9 ps at SS, no pin over
+   * - Static IR drop, each level
+     - 1.5% of the 3% budget
+     - tile 0.223%, top 1.21% on VDD and 1.18% on VSS at ``u_tile5``
+   * - SLVT share
+     - 35%
+     - tile 12.4%, top 4.8%, whole design 12.2%
+   * - Tile outline
+     - 16,700 um2, twice as tall as wide
+     - 91.26 um by 182.52 um, 16,657 um2
+   * - Tile starting utilization
+     - 58%
+     - 58.0%
+   * - Tile pins, west against east
+     - same offsets and layer
+     - 133 pairs on M4
+   * - Top on the tile models against flat timing
+     - 10 ps
+     - +6.5 ps at SS, +10.0 ps at FF, +3.0 ps at TT
+   * - Cycles per tone, block and tile
+     - 40 and 320
+     - 27.62 and 220.93
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - tile 96.7% and 95%, top 93.3% and 100%
+   * - Line and branch coverage
+     - 90%
+     - tile 99.8% and 98.8%, top 99.9% and 99.1%
+   * - Scan shift
+     - every chain shifts
+     - 4 tile chains, 6 top chains
+   * - Routing, DRC, LVS, equivalence
+     - clean
+     - clean at both levels
+
+The top's power on the workload at TT is 230.08 mW, and it is an estimate.
+Summed from the sign-off's instance table, the top's own cells take 7.0 mW
+and the SRAMs 25.0 mW on their typical Liberty view, and each tile counts
+with the 21.76 mW of its own run (174.0 mW). The remaining 24.0 mW is not in
+the instance table and equals the specification's 3 mW for each of the
+eight SRAMs. The tile has 57,312 cells after synthesis and 64,940 placed.
+The top's own logic has 7,898 cells after synthesis and 14,340 placed.
+
+GDS digests
+-----------
+
+The SHA-256 digests of the two GDS files of run release-1.0:
+
+=================================  ================================================================
+File                               SHA-256
+=================================  ================================================================
+``build/sqrd_tile/6_final.gds``    9d5f5a008a446245768d30dea651e69d6f03b244efeadfb6c9e9eb1bf9ad8ef2
+``build/sqrd_top/6_final.gds``     46aa95aaad2edfadd8caec7636992edc09c425a103be467ef9e3a260e2d921ee
+=================================  ================================================================
+
+A GDS file carries the date it was written, so a rebuild gives other
+digests. To check a rebuild, compare its final netlists and DEF files, which
+were equal byte for byte in release-1.0 and in the earlier clean rebuild
+rebuild-h.
+
+Open items
+----------
+
+No sign-off item is open, and the pending list is empty. These limitations
+stand in release 1.0:
+
+* The flat-timing check passes at +10.0 ps at FF, on its limit. About 2 ps
+  at SS comes from the top's clock driver seeing the tile's ``clk`` pin as
+  one lumped load of 16.08 fF.
+* The top's hold slack at FF is +0.6 ps.
+* The flat-timing check times paths only at pin checks whose pin slacks
+  differ between the two views, so an error common to both views at a pin
+  would pass.
+* The sign-off command times the top on the tile's late Liberty views only.
+  The early views, which the flow and the flat-timing check read with
+  ``-min``, cannot be given to it.
+* The flow's stage reports and the pictures read the constraints before the
+  clocks are propagated, so they count the port budgets from another
+  register than the sign-off does (design review C14). The top's final
+  stage reads -5.6 ps on the ``est_last`` input path that the sign-off reads
+  at +13.5 ps.
+* The ECO routes both levels again in full, because the incremental route
+  stops on DRT-1231 at pins of cells that it did not change. The clock nets
+  are routed again too, and the swap stage trims the spread at the tile
+  clock pins afterwards.
+* The kit has no antenna rules and no LVS deck. Neither level was checked for
+  antennas, and the LVS traced metal to the cells' pins without extracting
+  devices. The DRC deck ran on 38 of the tile's 190 windows and on 410 of the
+  top's 2,047 windows.
+* No scan capture mode is constrained.
+* The SRAM timing and power views are typical only, so every figure on a
+  path or supply that touches an SRAM is an estimate.
+* Four mutants survive the testbenches. In the tile they are the squarer
+  clamp, which no legal input reaches, and a Givens wait on another row's
+  phase, which only adds latency. In the top they are two extra SRAM write
+  enables, which only hit a word that is read in the same cycle.

@@ -9,62 +9,58 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top, run top-route-h](runs/sqrd_top_route.png)
+![Routed top, run top-route-h, whose final DEF release-1.0 rebuilt byte for byte](runs/sqrd_top_route.png)
 
 ## Status
 
-Both levels are signed off, and both were rebuilt from a clean checkout of
-181fd2f by `make signoff THREADS=8` (run rebuild-h, 3 h 28 min; see the
-record of the clean rebuild). The rebuilt tile is byte for byte the tile of
-tile-route-e, and its release sign-off tile-signoff-h (`--release`) ended
-SIGNOFF PASS with 28 checks passed. The rebuilt top, top-route-h, passed its
-recorded sign-off top-signoff-h with 28 checks passed, and every own check
-passes on it. The run's own two sign-off calls stopped with SIGNOFF ERROR,
-because the target asked for `--release` and `--record` together; the
-target now runs `--release` alone (a21a952), and runs/signoff.csv holds the
-figures of tile-signoff-e and top-signoff-h. Release 1.0 is therefore not
-made: it needs one more clean-checkout `make signoff THREADS=8`, whose top
-release sign-off compares with that record.
+Release 1.0 is commit 6c0d181, and both levels are signed off. A clean
+checkout of 6c0d181 ran `make signoff THREADS=8 SIGNOFF_JOBS=14` (run
+release-1.0, 3 h 33 min: 2 h 34 min of build, 11 and 30 min of sign-off,
+18 min of own checks). `signoff run --release` ended SIGNOFF PASS on
+`sqrd_tile` (29 checks passed) and on `sqrd_top` (30 checks passed), with the
+locked limits and the record compared, and every own check passed. The
+release notes (`doc/release.rst`) give the GDS digests, and the record of
+the release run (`runs/release.rst`) gives its figures.
 
-The layout figures come from the runs named beside them, made with the flow
-of commits 6922772 to 181fd2f (the run table gives each stage's commit); the
-bench figures come from the CI run of da1aa4e. Earlier, top-route-g (the
-layout of top-route-f with the swap stage of 181fd2f) passed top-signoff-g
-with 29 checks.
+Every figure in the table comes from release-1.0, that is from the flow and
+RTL of 6c0d181. The rebuilt layouts equal those of the earlier clean
+rebuild rebuild-h (tile-route-e for the tile, top-route-h for the top) in
+their final netlists and DEF files. The commits after 6c0d181 change only
+documents, run records and pictures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Cycles per tone, block | at most 40 | 27.62 | CI run of da1aa4e |
-| Cycles per tone, tile | at most 320 | 220.93 | CI run of da1aa4e |
-| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | CI run of da1aa4e |
-| Mutants caught, top | 85% of all, 70% of control | 93.3%, 100% | CI run of da1aa4e |
-| Line and branch coverage, tile | 90% | 99.8%, 98.8% | CI run of da1aa4e |
-| Line and branch coverage, top | 90% | 99.9%, 99.1% | CI run of da1aa4e |
-| Tile size | planned 52,000 cells, at most 78,000 | 57,312 cells at `TONES` = 2 | tile-signoff-e |
-| Tile outline | at most 16,700 um2, twice as tall as wide | 91.26 um by 182.52 um, 16,657 um2 | tile-signoff-e |
-| Tile starting utilization | 58% | 58.0% | tile-route-e |
-| Tile setup slack, routed, SS | at least 0 | +4.4 ps | tile-signoff-e |
-| Tile hold slack, routed, FF | at least 0 | +2.6 ps | tile-signoff-e |
-| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over | tile-signoff-e |
-| Tile clock, from the first clock buffer, SS | 350 ps insertion, 80 ps skew | 211.1 to 276.2 ps, 65.1 ps | tile-route-e, own query |
-| Tile IR drop | at most 1.5% | 0.223% | tile-signoff-e |
-| Tile power on the workload, TT | none | 21.76 mW | tile-signoff-e |
-| Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-e |
-| Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | own check on rebuild-h |
-| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | own check on rebuild-h |
-| SLVT share | at most 35% | tile 12.4%, top 4.8%, whole 12.2% | own check on rebuild-h |
-| Top setup slack, SS | at least 0 | +13.5 ps | top-signoff-h |
-| Top hold slack, FF | at least 0 | +0.6 ps | top-signoff-h |
-| Top port register skew | at most 45.2 ps | 30.1 ps at SS | top-signoff-h |
-| Top register clock slew, TT | at most 60 ps | 46.0 ps | top-signoff-h |
-| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | top-signoff-h |
-| Top power on the workload, TT | none | 230.08 mW, each tile with its own run's 21.76 mW | top-signoff-h |
-| Top routing, DRC, LVS | clean | clean | top-signoff-h |
-| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-h |
-| Top clock-domain crossings | pass | pass | top-signoff-h |
-| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.8 ps, 12.2 ps apart (10.9 FF, 10.5 TT) | own check on rebuild-h |
-| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 514.2 ps, 77.0 ps | own check on rebuild-h |
-| Top on the tile models against flat timing | within 10 ps | largest +6.5 ps at SS, +10.0 ps at FF, +3.0 ps at TT | own check on rebuild-h |
+| Cycles per tone, block | at most 40 | 27.62 | release-1.0 |
+| Cycles per tone, tile | at most 320 | 220.93 | release-1.0 |
+| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | release-1.0 |
+| Mutants caught, top | 85% of all, 70% of control | 93.3%, 100% | release-1.0 |
+| Line and branch coverage, tile | 90% | 99.8%, 98.8% | release-1.0 |
+| Line and branch coverage, top | 90% | 99.9%, 99.1% | release-1.0 |
+| Tile size | planned 52,000 cells, at most 78,000 | 57,312 cells at `TONES` = 2 | release-1.0 |
+| Tile outline | at most 16,700 um2, twice as tall as wide | 91.26 um by 182.52 um, 16,657 um2 | release-1.0 |
+| Tile starting utilization | 58% | 58.0% | release-1.0, own check |
+| Tile setup slack, routed, SS | at least 0 | +4.4 ps | release-1.0 |
+| Tile hold slack, routed, FF | at least 0 | +2.6 ps | release-1.0 |
+| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over | release-1.0 |
+| Tile clock from the tile's clock pin, own check, SS | 350 ps insertion, 80 ps skew | 276.2 ps, 65.2 ps | release-1.0, own check |
+| Tile IR drop | at most 1.5% | 0.223% | release-1.0 |
+| Tile power on the workload, TT | none | 21.76 mW | release-1.0 |
+| Tile routing, DRC, LVS, equivalence | clean | clean, all pass | release-1.0 |
+| Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | release-1.0, own check |
+| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | release-1.0, own check |
+| SLVT share | at most 35% | tile 12.4%, top 4.8%, whole 12.2% | release-1.0, own check |
+| Top setup slack, SS | at least 0 | +13.5 ps | release-1.0 |
+| Top hold slack, FF | at least 0 | +0.6 ps | release-1.0 |
+| Top port register skew | at most 45.2 ps | 30.1 ps at SS | release-1.0 |
+| Top register clock slew, TT | at most 60 ps | 46.0 ps | release-1.0 |
+| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | release-1.0 |
+| Top power on the workload, TT | none | 230.08 mW, each tile with its own run's 21.76 mW | release-1.0 |
+| Top routing, DRC, LVS | clean | clean | release-1.0 |
+| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | release-1.0 |
+| Top clock-domain crossings | pass | pass | release-1.0 |
+| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.8 ps, 12.2 ps apart (10.9 FF, 10.5 TT) | release-1.0, own check |
+| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 514.2 ps, 77.0 ps | release-1.0, own check |
+| Top on the tile models against flat timing | within 10 ps | largest +6.5 ps at SS, +10.0 ps at FF, +3.0 ps at TT | release-1.0, own check |
 
 ## Test command and tools
 
@@ -96,39 +92,40 @@ missing and stops when one of the EDA tools is missing.
 | `make record` | the sign-off of both levels with `--record`, which writes runs/signoff.csv |
 
 Every stage keeps a digest of its inputs and settings, so that it reruns when
-their content changes. `make signoff` takes several hours: 2 h 56 min to
-build both levels at 8 threads in rebuild-h, then the sign-off runs (about
-32 min for the tile and 39 min for the top at 14 jobs) and 31 min of own
-checks. A release compares its figures with runs/signoff.csv, so build at
-the `THREADS` that the record was made at (8): rebuild-h gave the tile of
-tile-route-e again at that count, and other counts were not tried.
-`SIGNOFF_JOBS` (default `THREADS`) sets the jobs of the sign-off runs, which
-do not change the layouts: `make signoff THREADS=8 SIGNOFF_JOBS=14`.
+their content changes. `make signoff` takes several hours: in release-1.0,
+2 h 34 min to build both levels at 8 threads, then the sign-off runs at 14
+jobs (11 min for the tile and 30 min for the top) and 18 min of own checks.
+A release compares its figures with runs/signoff.csv, so build at the
+`THREADS` that the record was made at (8). At that count release-1.0 and
+rebuild-h gave the same final netlists and DEF files; other counts were not
+tried. `SIGNOFF_JOBS` (default `THREADS`) sets the jobs of the sign-off
+runs, which do not change the layouts: `make signoff THREADS=8
+SIGNOFF_JOBS=14`.
 
 ## Documents
 
 The specification with its floorplan and clocking (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the top's micro-architecture
 (`doc/top.rst`), the design review (`doc/design_review.rst`), the integration
-notes (`doc/integration.rst`), the hand-off notes (`doc/handoff.rst`) and the
-run table with its records (`runs/index.rst`).
+notes (`doc/integration.rst`), the hand-off notes (`doc/handoff.rst`), the
+release notes (`doc/release.rst`) and the run table with its records
+(`runs/index.rst`).
 
 ## Open items
 
 Every open sign-off item stands in `signoff/pending` with its figure; the
 list is empty. Open beside it:
 
-- The flat-timing check passes on top-route-h with +10.0 ps at FF, on its
-  limit (+9.8 ps at SS on top-route-g, a pin slack whose worst path reads
-  2.1 ps apart). About 2 ps at SS is the top's clock driver seeing the
-  tile's `clk` pin as one lumped 16.08 fF.
-- Top hold at FF is +0.6 ps in top-signoff-h.
-- The stage reports of the flow read the SDC before the clocks are
-  propagated and the SPEF is read, so the port budgets' reference pin, which
-  the SDC helper picks at the mean clock arrival, is another pin than in the
-  sign-off: top-route-h's final stage read -5.6 ps on the input path that
-  top-signoff-h reads at +13.5 ps. The ECO and swap stages read the SDC
-  again after the SPEF.
+- The flat-timing check passes with +10.0 ps at FF in release-1.0, on its
+  limit. About 2 ps at SS is the top's clock driver seeing the tile's `clk`
+  pin as one lumped 16.08 fF.
+- Top hold at FF is +0.6 ps in release-1.0.
+- The stage reports of the flow and the unit pictures read the SDC before
+  the clocks are propagated and the SPEF is read, so the port budgets'
+  reference pin, which the SDC helper picks at the mean clock arrival, is
+  another pin than in the sign-off. The top's final stage reads -5.6 ps on
+  the input path that the release sign-off reads at +13.5 ps (design review
+  C14). The ECO and swap stages read the SDC again after the SPEF.
 - The ECO's full reroutes route the clock nets again, so the tree to the
   tile clock pins changes from run to run; the swap stage trims its spread
   afterwards (design review C12).
@@ -140,9 +137,9 @@ list is empty. Open beside it:
   cannot be given to it.
 - The flat-timing check re-times path by path only the pin checks whose pin
   slacks differ, so an error common to both views at a pin would pass.
-- Release 1.0 is not made: the release sign-off of the top has not run on a
-  clean-checkout build (see Status). The lock was not compared in rebuild-h,
-  whose checkout lay where the sign-off command finds no locked limits.
+- The kit has no antenna rules and no LVS deck, so neither level was checked
+  for antennas and the LVS extracted no device. The DRC deck ran on 38 of the
+  tile's 190 windows and 410 of the top's 2,047 windows.
 
 Known weaknesses of the bench: the surviving mutants (tile: the squarer
 clamp, which no legal input reaches, and a Givens wait on another row's phase
