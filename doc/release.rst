@@ -12,7 +12,7 @@ compared, and every own check passed::
     SIGNOFF PASS sqrd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits after 6c0d181 change only documents and run records.
+The commits after 6c0d181 change only documents, run records and pictures.
 
 Contents
 --------

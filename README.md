@@ -23,9 +23,9 @@ release notes (`doc/release.rst`) give the GDS digests, and the record of
 the release run (`runs/release.rst`) gives its figures.
 
 Every figure in the table comes from release-1.0, that is from the flow and
-RTL of 6c0d181. The rebuilt layouts equal those of the earlier clean
-rebuild rebuild-h (tile-route-e for the tile, top-route-h for the top) in
-their final netlists and DEF files. The commits after 6c0d181 change only
+RTL of 6c0d181. The rebuilt layouts have the same final netlists and DEF
+files as the earlier clean rebuild rebuild-h, whose tile equals tile-route-e
+and whose top is top-route-h. The commits after 6c0d181 change only
 documents, run records and pictures.
 
 | Target | Limit | Measured | Run |
