@@ -44,4 +44,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_2_route.spef
 # time on the parasitics read back, as the ECO stage explains
 read_spef $results/5_2_route.spef
+# Read the constraints again on the parasitics, since the port budgets'
+# reference pin is picked from the clock arrivals when the SDC is read.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_stage 5_2_route "route"

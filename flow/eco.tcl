@@ -21,10 +21,13 @@ if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) ne ""} {
 }
 
 
-# time the routed wires from the route stage's extraction
+# Time the routed wires from the route stage's extraction. The constraints
+# are read again on them, since the SDC picks the port budgets' reference pin
+# from the clock arrivals as it is read.
 set eco_name $::env(ECO_NAME)
 file delete -force $results/${eco_name}_placed.odb
 read_spef $::env(STAGE_SPEF)
+restore_constraints
 report_stage ${eco_name}_in "routed"
 
 set misses 0

@@ -41,5 +41,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$eco_name.spef
 read_spef $results/$eco_name.spef
+restore_constraints
 report_stage $eco_name "eco"
 puts "eco: [shift_electrical_misses] slew or capacitance misses left with the scan enables free"

@@ -57,5 +57,8 @@ write_spef $results/6_final.spef
 puts "final: wrote $results/6_final.spef"
 # time on the parasitics read back, as the ECO stage explains
 read_spef $results/6_final.spef
-
+# Read the constraints again on the parasitics, since the port budgets'
+# reference pin is picked from the clock arrivals when the SDC is read.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_stage 6_final "final"

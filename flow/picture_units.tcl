@@ -18,6 +18,10 @@ if {[llength $corners] != 1} {
     error "picture: time one corner (CORNERS=ss), not $corners"
 }
 read_spef $::env(PICTURE_SPEF)
+# Read the constraints again on the parasitics, since the port budgets'
+# reference pin is picked from the clock arrivals when the SDC is read.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # units by the first part of the instance name, in highlight groups
