@@ -258,10 +258,18 @@ gui::show {
     dict for {key segment} $segments {
         gui::add_ruler {*}$segment "" "hop[incr index]" 1
     }
+    # Move a number inward where it would run over the die's edge, taking
+    # a character as about 0.6 of the text size wide.
+    set die [$block getDieArea]
+    set left [ord::dbu_to_microns [$die xMin]]
+    set right [ord::dbu_to_microns [$die xMax]]
     set index 0
     foreach tag $tags {
         lassign $tag point text
-        gui::add_label {*}$point $text "center" "white" $text_size "rank[incr index]"
+        lassign $point x y
+        set half [expr {0.3 * [string length $text] * $text_size * $resolution}]
+        set x [expr {min(max($x, $left + $half), $right - $half)}]
+        gui::add_label $x $y $text "center" "white" $text_size "rank[incr index]"
     }
 
     save_image -resolution $resolution $image

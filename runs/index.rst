@@ -138,6 +138,7 @@ magenta, npv red, ofmt blue, seq dark magenta, the rest dark green; cells
 without a unit in their names take the unit of most of their loads) and the
 ten worst setup paths at SS drawn in cyan from cell to cell, numbered at
 their endpoints.
-Their path slacks come from the picture script's own timing, which reads the
-constraints before the clocks are propagated, so the top's worst path reads
--5.6 ps where the sign-off reads +13.5 ps (design review C14).
+Their path slacks come from the picture script's own timing on the flow's
+SPEF, with the constraints read again after it. The worst paths read +4.4 ps
+at the tile and +13.5 ps at the top, as in the release sign-off. Drawn before
+that re-read, the top's worst path had read -5.6 ps (design review C14).
