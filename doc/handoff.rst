@@ -426,9 +426,12 @@ supply to the M7 straps within your own budget.
 The top's power counts each tile with its own run's 21.76 mW. In
 release-1.0, whose figures equal top-signoff-h's, the SRAMs take 25.0 mW on
 their typical Liberty view and the top's own cells 7.0 mW, by the sign-off's
-instance table. The total holds a further 24.0 mW outside that table, which
-equals the specification's 3 mW for each SRAM. In both runs the activity came from a simulation
-without cell delays, so glitch power is left out.
+instance table. The total holds a further 24.0 mW outside that table. This
+is the specification's 3 mW for each SRAM, which the sign-off command adds to
+each SRAM instance on top of its Liberty power, as its power settings
+describe. Each SRAM therefore counts with about 6.1 mW, and the IR drop
+near the SRAMs is read pessimistically. In both runs the activity came from
+a simulation without cell delays, so glitch power is left out.
 
 Views
 -----

@@ -115,8 +115,9 @@ The top's power on the workload at TT is 230.08 mW, and it is an estimate.
 Summed from the sign-off's instance table, the top's own cells take 7.0 mW
 and the SRAMs 25.0 mW on their typical Liberty view, and each tile counts
 with the 21.76 mW of its own run (174.0 mW). The remaining 24.0 mW is not in
-the instance table and equals the specification's 3 mW for each of the
-eight SRAMs. The tile has 57,312 cells after synthesis and 64,940 placed.
+the instance table. It is the specification's 3 mW for each of the eight
+SRAMs, which the sign-off command adds to each SRAM instance on top of its
+Liberty power, so each SRAM counts with about 6.1 mW. The tile has 57,312 cells after synthesis and 64,940 placed.
 The top's own logic has 7,898 cells after synthesis and 14,340 placed.
 
 GDS digests
