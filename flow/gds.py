@@ -73,7 +73,11 @@ def main():
     if errors:
         return 1
 
-    result.write(args.out)
+    # Leave the dates out of the library and cell headers, so that the same
+    # layout always gives the same file and digest.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"gds: wrote {args.out}, {result.cells()} cells")
     return 0
 
