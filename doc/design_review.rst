@@ -5,7 +5,7 @@ Each row is a case in which the plan, worked through step by step, failed a
 requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
-rows C1 to C14 in the layout and sign-off runs that closed the levels and
+rows C1 to C15 in the layout and sign-off runs that closed the levels and
 made the release.
 
 .. list-table::
@@ -260,7 +260,19 @@ made the release.
        sign-off, so the final stage of top-route-h read -5.6 ps on the input
        path from ``est_last`` that top-signoff-h read at +13.5 ps.
      - minor
-     - None in release 1.0. The ECO and swap stages read the constraints
-       again after the parasitics, so their repair counts from the sign-off's
-       pin. The limitation is listed in the hand-off notes.
-     - Top sign-off of run release-1.0.
+     - After release 1.0 (4a90615), the route, ECO and final stages and the
+       unit pictures read the constraints again after the parasitics, and
+       the ECO decides on that reading. The top's final stage then reads
+       +16.2 ps against the sign-off's +13.5 ps, the rest being the two
+       extractions.
+     - Run rebuild-i: the same final netlists and DEF as release-1.0, and
+       SIGNOFF PASS at both levels with equal figures.
+   * - C15
+     - The GDS files of rebuild-i had other SHA-256 digests than those of
+       release-1.0, with equal layouts, because the writer stamps the date
+       into the library and cell headers. A rebuild could not be checked
+       against the published digests.
+     - minor
+     - The GDS is written without dates (a0eb96e).
+     - Two writes of the same tile DEF with equal digests, and run
+       rebuild-j.

@@ -552,11 +552,6 @@ Known limitations
   10 ps, so an error that both views share at a pin would pass. On
   top-route-g its largest figure, +9.8 ps at ``u_tile3/res_data[62]``, was
   a pin slack whose worst path read 2.1 ps apart.
-* The flow's stage reports read the SDC before the clocks are propagated
-  and the SPEF is read, so the SDC helper picks another reference pin for
-  the port budgets than the sign-off does: top-route-h's final stage read
-  -5.6 ps on the input path from ``est_last`` that top-signoff-h reads at
-  +13.5 ps. The ECO and swap stages read the SDC again after the SPEF.
 * The tile models are written from the functional constraints only, so
   ``scan_en`` has no arc and the shift mode times the tiles on the functional
   model. They carry no power, and they list ``VDD`` and ``VSS`` as plain

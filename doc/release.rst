@@ -157,7 +157,7 @@ stand in release 1.0:
   clocks are propagated, so they count the port budgets from another
   register than the sign-off does (design review C14). The top's final
   stage reads -5.6 ps on the ``est_last`` input path that the sign-off reads
-  at +13.5 ps.
+  at +13.5 ps. This is fixed after the release, as below.
 * The ECO routes both levels again in full, because the incremental route
   stops on DRT-1231 at pins of cells that it did not change. The clock nets
   are routed again too, and the swap stage trims the spread at the tile
@@ -173,3 +173,29 @@ stand in release 1.0:
   clamp, which no legal input reaches, and a Givens wait on another row's
   phase, which only adds latency. In the top they are two extra SRAM write
   enables, which only hit a word that is read in the same cycle.
+
+After release 1.0
+-----------------
+
+Two commits after the release change the flow without changing the layouts
+(record: Rebuilds after release 1.0, in the run records):
+
+* 4a90615 reads the constraints again after the SPEF in the route, ECO and
+  final stages and in the unit pictures (design review C14). The top's final
+  stage now reads +16.2 ps at SS, against +13.5 ps in the sign-off. A clean
+  checkout of it (run rebuild-i) rebuilt the final netlists and DEF files of
+  release-1.0 byte for byte, and both levels passed the release sign-off
+  with the same figures.
+* a0eb96e writes the GDS without dates (design review C15), so that the same
+  layout gives the same digest. Run rebuild-j wrote both GDS files from
+  rebuild-i's databases and passed the release sign-off at both levels.
+
+The SHA-256 digests of the GDS files of run rebuild-j, which a rebuild from
+a0eb96e or later reproduces while the layouts stay the same:
+
+=================================  ================================================================
+File                               SHA-256
+=================================  ================================================================
+``build/sqrd_tile/6_final.gds``    0ab3d2d306d53d5a03bcefc0b6fabeaf35f0fdf8ba206a6925a20c50afabdcec
+``build/sqrd_top/6_final.gds``     b50ffdffb5cfd7a2b76980fb69df50fe84fe703854c7744e52ae289e0b152fc0
+=================================  ================================================================

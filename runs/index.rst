@@ -86,10 +86,21 @@ top-route-h   181fd2f, clean rebuild       ECO pass 2, routed again     -5.6    
 top-route-h   181fd2f, clean rebuild       swap and final               -5.6            -5.6            +0.6           \-        0      14,340  \-
 release-1.0   6c0d181, clean checkout      tile final, sign-off         +4.4            0               +2.6           \-        0      64,940  10,249.7
 release-1.0   6c0d181, clean checkout      top final, sign-off          +13.5           0               +0.6           \-        0      14,340  2,025.1
+rebuild-i     4a90615, clean checkout      top detailed route           -3.0            -3.0            -15.6          \-        0      \-      \-
+rebuild-i     4a90615, clean checkout      top ECO pass 1, rerouted     -53.6           -370.4          +2.5           \-        0      \-      \-
+rebuild-i     4a90615, clean checkout      top ECO pass 2, rerouted     +16.2           0               +0.6           \-        0      \-      \-
+rebuild-i     4a90615, clean checkout      top swap and final           +16.2           0               +0.6           \-        0      14,340  \-
+rebuild-i     4a90615, clean checkout      tile final, sign-off         +4.4            0               +2.6           \-        0      64,940  10,249.7
+rebuild-i     4a90615, clean checkout      top final, sign-off          +13.5           0               +0.6           \-        0      14,340  2,025.1
+rebuild-j     a0eb96e, rebuild-i's build   tile final, sign-off         +4.4            0               +2.6           \-        0      64,940  10,249.7
+rebuild-j     a0eb96e, rebuild-i's build   top final, sign-off          +13.5           0               +0.6           \-        0      14,340  2,025.1
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
-The release-1.0 rows give the figures of the two release sign-off runs, with
-the placed cells as the sign-off counts them and the standard-cell area.
+The sign-off rows of release-1.0, rebuild-i and rebuild-j give the figures of the
+sign-off runs, with the placed cells as the sign-off counts them and the
+standard-cell area. The other rebuild-i rows are the top's stage reports,
+which from 4a90615 on read the constraints again after the SPEF; its tile
+stages read as in release-1.0.
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read
 back. The detailed route and ECO rows of top-route-a and top-route-b below
@@ -122,6 +133,7 @@ Records
 - `Top closure <top_closure.rst>`_
 - `Clean rebuild of 181fd2f <rebuild.rst>`_
 - `Release run of 6c0d181 <release.rst>`_
+- `Rebuilds after release 1.0 <rebuild_after_release.rst>`_
 
 Pictures
 --------

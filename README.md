@@ -25,8 +25,15 @@ the release run (`runs/release.rst`) gives its figures.
 Every figure in the table comes from release-1.0, that is from the flow and
 RTL of 6c0d181. The rebuilt layouts have the same final netlists and DEF
 files as the earlier clean rebuild rebuild-h, whose tile equals tile-route-e
-and whose top is top-route-h. The commits after 6c0d181 change only
-documents, run records and pictures.
+and whose top is top-route-h. Two later commits change the flow without
+changing the layouts. With 4a90615 the stage reports read the constraints
+again after the SPEF, and with a0eb96e the GDS is written without dates. A
+clean checkout of 4a90615 (run rebuild-i) rebuilt the same final netlists
+and DEF files and signed off both levels with the same figures, and run
+rebuild-j signed off the GDS of a0eb96e (run record "Rebuilds after release
+1.0").
+The other commits after 6c0d181 change only documents, run records and
+pictures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -120,12 +127,6 @@ list is empty. Open beside it:
   limit. About 2 ps at SS is the top's clock driver seeing the tile's `clk`
   pin as one lumped 16.08 fF.
 - Top hold at FF is +0.6 ps in release-1.0.
-- The stage reports of the flow and the unit pictures read the SDC before
-  the clocks are propagated and the SPEF is read, so the port budgets'
-  reference pin, which the SDC helper picks at the mean clock arrival, is
-  another pin than in the sign-off. The top's final stage reads -5.6 ps on
-  the input path that the release sign-off reads at +13.5 ps (design review
-  C14). The ECO and swap stages read the SDC again after the SPEF.
 - The ECO's full reroutes route the clock nets again, so the tree to the
   tile clock pins changes from run to run; the swap stage trims its spread
   afterwards (design review C12).
