@@ -100,6 +100,11 @@ bench:
 	echo "bench: sqrd_top"
 	$(SIGNOFF) run signoff/sqrd_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-top-bench
 
+# busy cycles of each datapath unit in the workload, release 1.0 against the work tree
+.PHONY: busy
+busy:
+	@BUSY_BUILD=$(BUILD)/busy tests/busy/run_busy.sh
+
 # benches with their coverage and mutants
 mutants:
 	@echo "mutants: sqrd_tile"

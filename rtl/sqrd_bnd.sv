@@ -7,11 +7,13 @@ module sqrd_bnd #(
   input  logic                        clk,
   input  logic                        reset,
   input  logic [TONES-1:0]            slot_clear,
+  output logic                        phase_ready,
   input  logic                        phase_valid,
   input  logic [SLOT_BITS-1:0]        phase_slot,
   input  logic [1:0]                  phase_row,
   input  logic [1:0]                  phase_step,
   input  logic [3:0][39:0]            read_b_data,
+  output logic                        givens_ready,
   input  logic                        givens_valid,
   input  logic [SLOT_BITS-1:0]        givens_slot,
   input  logic [1:0]                  givens_row,
@@ -36,9 +38,6 @@ module sqrd_bnd #(
   output logic [TONES-1:0]            diagonal_saturated
 );
 
-  localparam int PHASE_LATENCY  = 19;
-  localparam int GIVENS_LATENCY = 18;
-
   // Per-slot results
   logic signed [19:0] magnitude [0:TONES-1][0:3];
   logic               phase_quadrant [0:TONES-1][0:3];
@@ -54,40 +53,30 @@ module sqrd_bnd #(
 
   assign phase_word = read_b_data[phase_row];
 
-  sqrd_cordic_vec #(.QUADRANT(1'b1)) phase (
-    .clk       (clk),
-    .x_in      (phase_word[19:0]),
-    .y_in      (phase_word[39:20]),
-    .magnitude (phase_magnitude),
-    .quadrant  (phase_quadrant_out),
-    .direction (phase_direction_out)
-  );
-
-  logic [PHASE_LATENCY-1:0] phase_pipe_valid;
-  logic [SLOT_BITS+3:0]     phase_pipe_tag [0:PHASE_LATENCY-1];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase_pipe_valid <= '0;
-    end else begin
-      phase_pipe_valid <= {phase_pipe_valid[PHASE_LATENCY-2:0], phase_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    phase_pipe_tag[0] <= {phase_slot, phase_row, phase_step};
-    for (int stage = 1; stage < PHASE_LATENCY; stage++) begin
-      phase_pipe_tag[stage] <= phase_pipe_tag[stage - 1];
-    end
-  end
-
   logic                 phase_out_valid;
   logic [SLOT_BITS-1:0] phase_out_slot;
   logic [1:0]           phase_out_row;
   logic [1:0]           phase_out_step;
 
-  assign phase_out_valid = phase_pipe_valid[PHASE_LATENCY-1];
-  assign {phase_out_slot, phase_out_row, phase_out_step} = phase_pipe_tag[PHASE_LATENCY-1];
+  // The sequencer grants a phase read two cycles before the word arrives
+  sqrd_cordic_vec #(
+    .QUADRANT (1'b1),
+    .TAG_BITS (SLOT_BITS + 4),
+    .LEAD     (2)
+  ) phase (
+    .clk       (clk),
+    .reset     (reset),
+    .ready     (phase_ready),
+    .start     (phase_valid),
+    .x_in      (phase_word[19:0]),
+    .y_in      (phase_word[39:20]),
+    .tag_in    ({phase_slot, phase_row, phase_step}),
+    .done      (phase_out_valid),
+    .tag_out   ({phase_out_slot, phase_out_row, phase_out_step}),
+    .magnitude (phase_magnitude),
+    .quadrant  (phase_quadrant_out),
+    .direction (phase_direction_out)
+  );
 
   // Real Givens vectoring of two magnitudes
   logic signed [19:0] givens_x;
@@ -99,40 +88,31 @@ module sqrd_bnd #(
   assign givens_x = givens_first ? magnitude[givens_slot][givens_step] : top[givens_slot];
   assign givens_y = magnitude[givens_slot][givens_row];
 
-  sqrd_cordic_vec #(.QUADRANT(1'b0)) givens (
-    .clk       (clk),
-    .x_in      (givens_x),
-    .y_in      (givens_y),
-    .magnitude (givens_magnitude),
-    .quadrant  (givens_quadrant_out),
-    .direction (givens_direction_out)
-  );
-
-  logic [GIVENS_LATENCY-1:0] givens_pipe_valid;
-  logic [SLOT_BITS+3:0]      givens_pipe_tag [0:GIVENS_LATENCY-1];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      givens_pipe_valid <= '0;
-    end else begin
-      givens_pipe_valid <= {givens_pipe_valid[GIVENS_LATENCY-2:0], givens_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    givens_pipe_tag[0] <= {givens_slot, givens_row, givens_step};
-    for (int stage = 1; stage < GIVENS_LATENCY; stage++) begin
-      givens_pipe_tag[stage] <= givens_pipe_tag[stage - 1];
-    end
-  end
-
   logic                 givens_out_valid;
   logic [SLOT_BITS-1:0] givens_out_slot;
   logic [1:0]           givens_out_row;
   logic [1:0]           givens_out_step;
 
-  assign givens_out_valid = givens_pipe_valid[GIVENS_LATENCY-1];
-  assign {givens_out_slot, givens_out_row, givens_out_step} = givens_pipe_tag[GIVENS_LATENCY-1];
+  // The sequencer grants a Givens operation one cycle before it starts. Each
+  // tone has at most one in flight, since each needs the last one's result.
+  sqrd_cordic_vec #(
+    .QUADRANT (1'b0),
+    .TAG_BITS (SLOT_BITS + 4),
+    .LEAD     (1)
+  ) givens (
+    .clk       (clk),
+    .reset     (reset),
+    .ready     (givens_ready),
+    .start     (givens_valid),
+    .x_in      (givens_x),
+    .y_in      (givens_y),
+    .tag_in    ({givens_slot, givens_row, givens_step}),
+    .done      (givens_out_valid),
+    .tag_out   ({givens_out_slot, givens_out_row, givens_out_step}),
+    .magnitude (givens_magnitude),
+    .quadrant  (givens_quadrant_out),
+    .direction (givens_direction_out)
+  );
 
   // Round the diagonal values
   logic signed [15:0] phase_rounded;

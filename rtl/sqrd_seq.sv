@@ -27,10 +27,12 @@ module sqrd_seq #(
   output logic [3:0]                  read_a_column,
   output logic [SLOT_BITS-1:0]        read_b_slot,
   output logic [3:0][3:0]             read_b_column,
+  input  logic                        phase_ready,
   output logic                        phase_valid,
   output logic [SLOT_BITS-1:0]        phase_slot,
   output logic [1:0]                  phase_row,
   output logic [1:0]                  phase_step,
+  input  logic                        givens_ready,
   output logic                        givens_valid,
   output logic [SLOT_BITS-1:0]        givens_slot,
   output logic [1:0]                  givens_row,
@@ -218,7 +220,8 @@ module sqrd_seq #(
     );
   end
 
-  // Grant port B: phase reads first, then the drain, then initial norm reads
+  // Grant port B: phase reads first, then the drain, then initial norm reads.
+  // A phase read waits while the boundary unit's entry will be taken.
   logic                 phase_any;
   logic [SLOT_BITS-1:0] phase_pick;
   logic                 initial_any;
@@ -234,7 +237,7 @@ module sqrd_seq #(
     initial_any  = 1'b0;
     initial_pick = '0;
     for (int s = TONES - 1; s >= 0; s--) begin
-      if (phase_request[s]) begin
+      if (phase_request[s] && phase_ready) begin
         phase_any  = 1'b1;
         phase_pick = SLOT_BITS'(s);
       end
@@ -312,7 +315,7 @@ module sqrd_seq #(
     givens_any  = 1'b0;
     givens_pick = '0;
     for (int s = TONES - 1; s >= 0; s--) begin
-      if (givens_request[s]) begin
+      if (givens_request[s] && givens_ready) begin
         givens_any  = 1'b1;
         givens_pick = SLOT_BITS'(s);
       end
