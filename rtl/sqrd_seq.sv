@@ -27,12 +27,10 @@ module sqrd_seq #(
   output logic [3:0]                  read_a_column,
   output logic [SLOT_BITS-1:0]        read_b_slot,
   output logic [3:0][3:0]             read_b_column,
-  input  logic                        phase_ready,
   output logic                        phase_valid,
   output logic [SLOT_BITS-1:0]        phase_slot,
   output logic [1:0]                  phase_row,
   output logic [1:0]                  phase_step,
-  input  logic                        givens_ready,
   output logic                        givens_valid,
   output logic [SLOT_BITS-1:0]        givens_slot,
   output logic [1:0]                  givens_row,
@@ -220,8 +218,7 @@ module sqrd_seq #(
     );
   end
 
-  // Grant port B: phase reads first, then the drain, then initial norm reads.
-  // A phase read waits while the boundary unit's entry will be taken.
+  // Grant port B: phase reads first, then the drain, then initial norm reads
   logic                 phase_any;
   logic [SLOT_BITS-1:0] phase_pick;
   logic                 initial_any;
@@ -237,7 +234,7 @@ module sqrd_seq #(
     initial_any  = 1'b0;
     initial_pick = '0;
     for (int s = TONES - 1; s >= 0; s--) begin
-      if (phase_request[s] && phase_ready) begin
+      if (phase_request[s]) begin
         phase_any  = 1'b1;
         phase_pick = SLOT_BITS'(s);
       end
@@ -307,7 +304,9 @@ module sqrd_seq #(
     initial_last   <= initial_issue_last;
   end
 
-  // Grant the Givens vectoring pipeline
+  // Grant the shared vectoring pipeline to a Givens operation. A phase word
+  // starting now leaves the quadrant stage just as this grant would enter, so
+  // the Givens operation waits a cycle and the pivot loop never does.
   logic                 givens_any;
   logic [SLOT_BITS-1:0] givens_pick;
 
@@ -315,7 +314,7 @@ module sqrd_seq #(
     givens_any  = 1'b0;
     givens_pick = '0;
     for (int s = TONES - 1; s >= 0; s--) begin
-      if (givens_request[s] && givens_ready) begin
+      if (givens_request[s] && !phase_valid) begin
         givens_any  = 1'b1;
         givens_pick = SLOT_BITS'(s);
       end

@@ -81,12 +81,10 @@ module sqrd_tile #(
   logic [SLOT_BITS-1:0]        read_b_slot;
   logic [3:0][3:0]             read_b_column;
   logic [3:0][39:0]            read_b_data;
-  logic                        phase_ready;
   logic                        phase_valid;
   logic [SLOT_BITS-1:0]        phase_slot;
   logic [1:0]                  phase_row;
   logic [1:0]                  phase_step;
-  logic                        givens_ready;
   logic                        givens_valid;
   logic [SLOT_BITS-1:0]        givens_slot;
   logic [1:0]                  givens_row;
@@ -167,12 +165,10 @@ module sqrd_tile #(
     .read_a_column      (read_a_column),
     .read_b_slot        (read_b_slot),
     .read_b_column      (read_b_column),
-    .phase_ready        (phase_ready),
     .phase_valid        (phase_valid),
     .phase_slot         (phase_slot),
     .phase_row          (phase_row),
     .phase_step         (phase_step),
-    .givens_ready       (givens_ready),
     .givens_valid       (givens_valid),
     .givens_slot        (givens_slot),
     .givens_row         (givens_row),
@@ -288,13 +284,11 @@ module sqrd_tile #(
     .clk                (clk),
     .reset              (reset),
     .slot_clear         (slot_clear),
-    .phase_ready        (phase_ready),
     .phase_valid        (phase_valid),
     .phase_slot         (phase_slot),
     .phase_row          (phase_row),
     .phase_step         (phase_step),
     .read_b_data        (read_b_data),
-    .givens_ready       (givens_ready),
     .givens_valid       (givens_valid),
     .givens_slot        (givens_slot),
     .givens_row         (givens_row),
