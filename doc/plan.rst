@@ -152,8 +152,9 @@ Unit            Function
 ``sqrd_wrf``    working register file: 4 rows x ``TONES`` slots of banks, each
                 16 complex words of 20-bit I and Q, with per-word clock gates
 ``sqrd_rot``    rotation unit: two rotation CORDIC pipelines side by side
-``sqrd_bnd``    boundary unit: a phase vectoring CORDIC and a vectoring CORDIC
-                of two magnitudes
+``sqrd_bnd``    boundary unit: one vectoring CORDIC pipeline shared by the
+                phase of complex elements and the Givens vectoring of two
+                magnitudes
 ``sqrd_npv``    norm and pivot unit: 34-bit norms, updates and compares
 ``sqrd_ofmt``   output formatter: rounding, saturation, packing, two-entry
                 output buffer
@@ -164,6 +165,17 @@ control         chain register, packet capture, slot sequencer, dependency
 Each CORDIC stage holds exactly one sign-dependent 20-bit add or subtract for
 each of x and y. A CORDIC is one quadrant stage, 16 micro-rotation stages and
 2 gain-compensation stages.
+
+A tone needs only 10 phase and 6 Givens vectorings in about 221 cycles, so the
+boundary unit has one pipeline for both. A phase word enters through the
+quadrant stage and is done 19 cycles after it starts. A Givens operation
+skips the quadrant stage, since both its inputs are magnitudes, enters the
+first micro-rotation directly and is done after 18 cycles. The two would meet
+at the first micro-rotation when a Givens operation starts in the cycle after
+a phase word, so the sequencer holds a Givens grant for one cycle whenever a
+phase word starts in the grant cycle. Phase reads never wait for the
+pipeline, which keeps the pivot loop below at 4 cycles. Each result carries
+its tone slot, row, step and kind, and one result leaves per cycle.
 
 From the cycle in which a column's last squared magnitude is registered to the
 first read of the next pivot column, the pivot loop takes at most 4 cycles:
@@ -194,16 +206,16 @@ estimate, as an allowance for synthesis settings.
 =========  ======  ===================  ==========  ===============
 ``TONES``  Cells   Area (um\ :sup:`2`)  Flip-flops  Cycles per tone
 =========  ======  ===================  ==========  ===============
-1          45,217  6,514                8,526       399.0
-2          57,397  8,428                11,767      225.3
-3          67,077  10,102               15,009      178.7
+1          40,150  5,783                7,605       399.0
+2          51,510  7,622                10,832      225.8
+3          61,872  9,385                14,060      178.8
 =========  ======  ===================  ==========  ===============
 
 Cells and area are of the synthesized netlist before the scan swap, and cycles
 per tone are the steady state of the tile unit bench. One tone in flight
 misses the limit of 320 cycles per tone, so ``TONES`` is 2, the smallest value
-that meets it and the one nearest the estimate. The run records give the
-commands.
+that meets it and so the nearest to the estimate among those that do. The run
+records give the commands.
 
 Top
 ---
@@ -309,8 +321,9 @@ Floorplan
 The tile is a rectangle twice as tall as wide at 58% starting utilization of
 the synthesized scan netlist. For a cell area A the core is A / 0.58, its width
 is the square root of A / 1.16 and its height twice that, plus the core
-margin. The scan netlist has 9,286 um\ :sup:`2` of cells, which gives a die of
-91.26 um by 182.52 um. The chain enters at mid-height on
+margin. The scan netlist has 8,412 um\ :sup:`2` of cells, which gives a die of
+86.94 um by 173.88 um (release 1.0's tile, with two vectoring pipelines, had
+9,286 um\ :sup:`2` and 91.26 um by 182.52 um). The chain enters at mid-height on
 the west edge on M4 and leaves at the same offsets on the east edge. The
 register file sits in the middle, the rotation and boundary units below it,
 and the formatter with the result registers along the north edge beside the
