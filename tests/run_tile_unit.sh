@@ -46,43 +46,50 @@ if ! python3 "$root/tests/tile_unit_vectors.py" --out "$build/vectors" --count 4
     record fail "cordic vectors"
 fi
 
-# Pipelined CORDIC bench
-# Count a failure here as an expected miss: the bench is locked and drives the
-# vectoring CORDIC as the earlier pipeline without start, ready or done. It
-# stays because it also holds the only check of sqrd_cordic_rot.
-cordic_miss="cordic (locked bench for the earlier pipelined vectoring CORDIC)"
-if [ "$vectors" = yes ] \
-    && verilator --binary --timing -j 4 $lint --top-module sqrd_cordic_unit_tb \
-        -DVECTOR_DIR="\"$build/vectors\"" \
-        "$root/tb/sqrd_cordic_unit_tb.sv" "$root/rtl/sqrd_cordic_vec.sv" \
-        "$root/rtl/sqrd_cordic_rot.sv" "$root/rtl/sqrd_gain.sv" \
-        -Mdir cordic_obj > cordic_build.log 2>&1 \
-    && timeout 300 ./cordic_obj/Vsqrd_cordic_unit_tb > cordic.log 2>&1; then
-    cat cordic.log | grep -v "^-"
-    check_log cordic.log cordic && record pass cordic || record miss "$cordic_miss"
-elif [ "$vectors" = yes ]; then
-    grep -m 1 -E "^%(Error|Warning)" cordic_build.log
-    record miss "$cordic_miss"
+# Release 1.0 CORDIC pipelines
+# The locked bench drives the two separate vectoring pipelines of release 1.0,
+# so it builds against that form of sqrd_cordic_vec taken from the history,
+# beside the present rotation CORDIC. It holds the only check of sqrd_cordic_rot.
+if [ "$vectors" = yes ]; then
+    mkdir -p release_1.0
+    if git -C "$root" show 932651b:rtl/sqrd_cordic_vec.sv > release_1.0/sqrd_cordic_vec.sv 2> cordic_history.log; then
+        echo "run_tile_unit: building the CORDIC bench with release 1.0's vectoring pipelines"
+        if verilator --binary --timing -j 4 $lint --top-module sqrd_cordic_unit_tb \
+            -DVECTOR_DIR="\"$build/vectors\"" \
+            "$root/tb/sqrd_cordic_unit_tb.sv" "$build/release_1.0/sqrd_cordic_vec.sv" \
+            "$root/rtl/sqrd_cordic_rot.sv" "$root/rtl/sqrd_gain.sv" \
+            -Mdir cordic_obj > cordic_build.log 2>&1; then
+            timeout 300 ./cordic_obj/Vsqrd_cordic_unit_tb > cordic.log 2>&1
+            grep -v "^-" cordic.log
+            check_log cordic.log cordic && record pass cordic || record fail cordic
+        else
+            tail -20 cordic_build.log
+            record fail "cordic (build)"
+        fi
+    else
+        rm -f release_1.0/sqrd_cordic_vec.sv
+        record miss "cordic (release 1.0 vectoring CORDIC not in the checkout's history)"
+    fi
 fi
 
-# Folded vectoring CORDIC, phase and real lanes
+# Shared vectoring CORDIC, both entries
 if [ "$vectors" = yes ]; then
-    echo "run_tile_unit: building the folded CORDIC bench"
+    echo "run_tile_unit: building the shared vectoring CORDIC bench"
     if verilator --binary --timing --assert --x-initial unique -j 4 $lint \
-        --top-module sqrd_cordic_fold_unit_tb -DVECTOR_DIR="\"$build/vectors\"" \
-        "$root/tb/sqrd_cordic_fold_unit_tb.sv" "$root/rtl/sqrd_cordic_vec.sv" "$root/rtl/sqrd_gain.sv" \
-        -Mdir cordic_fold_obj > cordic_fold_build.log 2>&1; then
+        --top-module sqrd_cordic_vec_unit_tb -DVECTOR_DIR="\"$build/vectors\"" \
+        "$root/tb/sqrd_cordic_vec_unit_tb.sv" "$root/rtl/sqrd_cordic_vec.sv" "$root/rtl/sqrd_gain.sv" \
+        -Mdir cordic_vec_obj > cordic_vec_build.log 2>&1; then
         for seed in 1 2; do
-            log="cordic_fold_seed_$seed.log"
-            timeout 60 ./cordic_fold_obj/Vsqrd_cordic_fold_unit_tb +seed=$seed \
+            log="cordic_vec_seed_$seed.log"
+            timeout 60 ./cordic_vec_obj/Vsqrd_cordic_vec_unit_tb +seed=$seed \
                 +verilator+seed+$seed +verilator+rand+reset+2 > "$log" 2>&1
             grep -v "^-" "$log"
-            check_log "$log" single bursts random reset extremes \
-                && record pass "cordic fold seed $seed" || record fail "cordic fold seed $seed"
+            check_log "$log" single dense offsets reset extremes \
+                && record pass "cordic vec seed $seed" || record fail "cordic vec seed $seed"
         done
     else
-        tail -20 cordic_fold_build.log
-        record fail "cordic fold (build)"
+        tail -20 cordic_vec_build.log
+        record fail "cordic vec (build)"
     fi
 fi
 

@@ -70,6 +70,15 @@ def main():
             word |= (x_out & MASK) << 57 | (y_out & MASK) << 77
             out.write("%032x\n" % word)
 
+    # Write signed vectoring cases without the quadrant stage
+    with open(os.path.join(args.out, "cordic_direct.hex"), "w") as out:
+        for _ in range(args.count):
+            x, y = sample(rng), sample(rng)
+            magnitude, quadrant, directions = m.vector(x, y, False)
+            word = (x & MASK) | (y & MASK) << 20 | (magnitude & MASK) << 40
+            word |= quadrant << 60 | pack_directions(directions) << 61
+            out.write("%032x\n" % word)
+
     print("tile_unit_vectors: %d cases per pipeline written to %s" % (args.count, args.out))
 
 
