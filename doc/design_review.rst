@@ -6,7 +6,8 @@ requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
 rows C1 to C15 in the layout and sign-off runs that closed the levels and
-made the release.
+made the release. Rows F1 to F5 were found in the reviews of the boundary
+unit's area recovery for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +277,59 @@ made the release.
      - The GDS is written without dates (a0eb96e).
      - Two writes of the same tile DEF with equal digests, and run
        rebuild-j.
+   * - F1
+     - With both vectoring CORDICs folded into rings of four stages, a phase
+       read waited while another tone's operations went round the ring. In
+       the tile unit bench (stalls run, seed 1) slot 0's last squared
+       magnitude was registered while slot 1's four phase words were in the
+       ring, and its next pivot column was first read 15 cycles later, with
+       the read port free, against a loop of 4 cycles.
+     - serious
+     - One vectoring pipeline is shared by the phase and Givens operations
+       in place of the rings (b29fcce). Phase reads never wait for it, and a
+       Givens grant waits one cycle where it would meet a phase word at the
+       first micro-rotation.
+     - All ten top bench runs with release 1.0's cycles per tone and packet
+       latencies, and the unit bench of the shared pipeline.
+   * - F2
+     - The locked unit bench of the CORDIC pipelines drives the vectoring
+       CORDIC of release 1.0 and no longer builds against the new one, which
+       left the rotation CORDIC with no unit check of its own.
+     - minor
+     - The tile unit script builds the locked bench against release 1.0's
+       vectoring CORDIC, taken from the history at run time, beside the
+       present rotation CORDIC.
+     - ``tests/run_tile_unit.sh``: the locked CORDIC bench passes its 4,000
+       cases a pipeline.
+   * - F3
+     - The rings' stages each select the shift of their pass with a 4:1
+       multiplexer ahead of the add or subtract. Timed after synthesis, a
+       Givens ring stage was the tile's worst register-to-register path with
+       83.1 ps of slack, against 91.1 ps for the worst path of release 1.0.
+     - minor
+     - Gone with the rings. The shared pipeline has one fixed shift in each
+       stage, as in release 1.0, and a 2:1 select ahead of the first
+       micro-rotation.
+     - Placed and routed timing of the tile (runs tile-place-f and
+       tile-route-f).
+   * - F4
+     - The specification said that a Givens grant is held for one cycle
+       behind a phase word. Phase words come in runs, and a Givens operation
+       waits a cycle for each: in the tile unit bench (seed 1) a Givens
+       request of slot 0 waited 4 cycles behind slot 1's four phase reads of
+       step 0. The specification gave no bound on the wait.
+     - minor
+     - The specification states the bound, 4 x (``TONES`` - 1) cycles.
+     - Measured worst waits in the tile unit bench of 4, 6 and 9 cycles at
+       ``TONES`` = 2, 3 and 4, and 4 in the top bench.
+   * - F5
+     - The pivot loop's 4 cycles hold only when the read port is free. Phase
+       reads go to the lowest tone slot first, so when slot 0 compares one
+       cycle before slot 1 and reads three words, slot 1's first read comes 6
+       cycles after its last squared magnitude. Release 1.0 does the same.
+     - minor
+     - None in the RTL, since the wait is a lost arbitration and costs no
+       throughput. The specification states it, with the measured worst
+       extra wait of 2 cycles at ``TONES`` = 2 and 3 at 3 and 4.
+     - Tile unit and top benches with a monitor of the compare-to-read wait,
+       on release 1.0 and on b29fcce, with equal maxima.

@@ -172,16 +172,20 @@ quadrant stage and is done 19 cycles after it starts. A Givens operation
 skips the quadrant stage, since both its inputs are magnitudes, enters the
 first micro-rotation directly and is done after 18 cycles. The two would meet
 at the first micro-rotation when a Givens operation starts in the cycle after
-a phase word, so the sequencer holds a Givens grant for one cycle whenever a
-phase word starts in the grant cycle. Phase reads never wait for the
-pipeline, which keeps the pivot loop below at 4 cycles. Each result carries
-its tone slot, row, step and kind, and one result leaves per cycle.
+a phase word, so the sequencer holds a Givens grant in every cycle in which a
+phase word starts. Other tones' phase words come in runs of at most four,
+so a Givens operation waits at most 4 x (``TONES`` - 1) cycles. Phase reads
+never wait for the pipeline. Each result carries its tone slot, row, step and
+kind, and one result leaves per cycle.
 
 From the cycle in which a column's last squared magnitude is registered to the
 first read of the next pivot column, the pivot loop takes at most 4 cycles:
 subtract and clamp, the three-way 34-bit compare, the column order lookup with
-the read address, and the read. A permutation changes only the column order
-table, so no data moves.
+the read address, and the read. The read port gives phase reads to the lowest
+tone slot first, so when two tones compare within a cycle or two of each
+other, the later one's first read waits for the earlier one's phase reads, by
+at most 2 cycles at ``TONES`` = 2 and 3 cycles at 3 and 4 in the benches. A
+permutation changes only the column order table, so no data moves.
 
 Throughput
 ~~~~~~~~~~
