@@ -226,13 +226,23 @@ $(TILE)/5_4_eco.odb: $(TILE)/5_3_eco.odb $(TILE)/5_3_eco.spef $(TILE)/5_4_eco.ha
 
 tile-eco: $(TILE)/5_4_eco.odb
 
+$(TILE)/5_4_eco.spef: $(TILE)/5_4_eco.odb
+
+# last setup and hold misses by threshold swap, with no routing
+TILE_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2
+$(TILE)/5_5_swap.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_SWAP_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_5_swap.odb: $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE)/5_5_swap.hash
+	$(call openroad_stage,$(TILE),5_5_swap,eco_swap.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_SWAP_SETTINGS) STAGE_SPEF=$(TILE)/5_4_eco.spef)
+
 # Fill, final database, DEF, netlist and SPEF. Each threshold voltage has
 # its own implant, so each gets its own fillers.
 FILL_SETTINGS := FILL_CELLS="$(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))"
 $(TILE)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_tile_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/6_final.odb: $(TILE)/5_4_eco.odb $(TILE)/6_final.hash
+$(TILE)/6_final.odb: $(TILE)/5_5_swap.odb $(TILE)/6_final.hash
 	$(call openroad_stage,$(TILE),6_final,final.tcl,$<,$(TILE_ENV) $(FILL_SETTINGS))
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
@@ -356,10 +366,11 @@ top-picture: $(TOP)/3_place.png
 # their own CTS_SRAM_LEAD ps ahead of the registers, then setup and hold
 # repair at both corners. TILE_INNER_LATENCY is the middle of the tile's
 # register arrivals from its clock pin at SS, from the tile's routed tree
-# (tile-route-e: 211.1 to 276.2 ps from the first clock buffer, middle 243.6).
+# (tile-route-f: 196.4 to 271.0 ps from the first clock buffer, middle 233.7,
+# read by scripts/clock_tree.tcl on the tile view).
 # The GDS rules name the final database as well as the DEF, since make does
 # not see the DEF that the final stage rewrites as new.
-TILE_INNER_LATENCY ?= 244
+TILE_INNER_LATENCY ?= 234
 TILE_TREE_SPAN ?= 95
 TILE_TREE_BUFFERS ?= BUFx16f_ASAP7_75t_L
 TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M4 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \

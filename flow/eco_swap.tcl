@@ -33,6 +33,16 @@ proc violators {} {
     return [lsort -unique $pins]
 }
 
+# an instance by the name that the timer prints, whose brackets the
+# database keeps escaped
+proc find_instance {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
 # the faster threshold of a master with the same outline, if any
 proc faster {master} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt]} {
@@ -272,7 +282,7 @@ for {set step 0} {$step < 40} {incr step} {
         if {[regexp {^(SDF|DFF|ICG)} $master] || $name in $refused} {
             continue
         }
-        set inst [$block findInst $name]
+        set inst [find_instance $name]
         if {$inst eq "NULL"} {
             continue
         }
@@ -282,7 +292,7 @@ for {set step 0} {$step < 40} {incr step} {
         }
         set next [faster [$inst getMaster]]
         if {$next ne ""} {
-            set best [list $inst $next]
+            set best [list $inst $next $name]
             break
         }
     }
@@ -290,19 +300,109 @@ for {set step 0} {$step < 40} {incr step} {
         puts [format "swap: worst setup path at %.1f ps has no cell left to swap" $slack]
         break
     }
-    lassign $best inst next
+    lassign $best inst next name
     set old [[$inst getMaster] getName]
     set hold [worst_hold]
     replace_cell [$inst getName] [$next getName]
     if {[worst_hold] < 0 && [worst_hold] < $hold} {
         replace_cell [$inst getName] $old
-        lappend refused [$inst getName]
+        lappend refused $name
         puts "swap: [$inst getName] $old kept, since the swap cost hold"
         continue
     }
     puts [format "swap: %s %s to %s on the worst setup path at %.1f ps" [$inst getName] $old [$next getName] $slack]
     incr swapped
 }
+
+# Then hold, where SWAP_HOLD_MARGIN is set: while the worst hold path at the
+# fast corner misses it, the cell on that path nearest its start that has a
+# slower threshold of the same outline takes it, the launching flop included,
+# and the swap is taken back if it lowers the worst setup at the slow corner
+# below SWAP_SETUP_MARGIN. In tile-route-f the second ECO pass left -0.2 ps at FF
+# on a scan path whose only gate, a hold buffer, was already at R.
+proc slower {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt]} {
+        return ""
+    }
+    foreach next [dict get {SL {L R} L {R} R {}} $vt] {
+        set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+        if {$candidate ne "NULL" && [$candidate getWidth] == [$master getWidth]
+                && [$candidate getHeight] == [$master getHeight]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+proc worst_hold_path {} {
+    set fast [lindex $::corners end]
+    set text [sta::redirect_string_begin
+        report_checks -path_delay min -scenes $fast -sort_by_slack -group_path_count 1 -digits 3
+        sta::redirect_string_end]
+    set cells {}
+    set slack ""
+    set arrived 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            break
+        } elseif {[string match "*data arrival time*" $line]} {
+            set arrived 1
+        } elseif {!$arrived && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> delay inst pin master]} {
+            lappend cells [list $delay $inst $pin $master]
+        }
+    }
+    if {$slack eq ""} {
+        puts "swap: FAIL  no slack in the worst hold path report"
+        exit 1
+    }
+    return [list $slack $cells]
+}
+if {[info exists ::env(SWAP_HOLD_MARGIN)]} {
+    set refused {}
+    for {set step 0} {$step < 40} {incr step} {
+        lassign [worst_hold_path] slack cells
+        if {$slack >= $::env(SWAP_HOLD_MARGIN)} {
+            break
+        }
+        set best ""
+        foreach entry $cells {
+            lassign $entry delay name pin master
+            if {[regexp {^ICG} $master] || $name in $refused} {
+                continue
+            }
+            set inst [find_instance $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set mterm [[$inst getMaster] findMTerm $pin]
+            if {$mterm eq "NULL" || [$mterm getIoType] ne "OUTPUT"} {
+                continue
+            }
+            set next [slower [$inst getMaster]]
+            if {$next ne ""} {
+                set best [list $inst $next $name]
+                break
+            }
+        }
+        if {$best eq ""} {
+            puts [format "swap: worst hold path at %.1f ps has no cell left to swap" $slack]
+            break
+        }
+        lassign $best inst next name
+        set old [[$inst getMaster] getName]
+        lassign [worst_path] setup_before setup_cells
+        replace_cell [$inst getName] [$next getName]
+        lassign [worst_path] setup_slack setup_cells
+        if {$setup_slack < $margin && $setup_slack < $setup_before} {
+            replace_cell [$inst getName] $old
+            lappend refused $name
+            puts [format "swap: %s %s kept, since the swap took setup to %.1f ps" [$inst getName] $old $setup_slack]
+            continue
+        }
+        puts [format "swap: %s %s to %s on the worst hold path at %.1f ps" [$inst getName] $old [$next getName] $slack]
+        incr swapped
+    }
+}
+
 lassign [worst_path] slack cells
 puts [format "swap: worst setup at %s %.1f ps, worst hold %.1f ps" $slow $slack [expr {1e12 * [worst_hold]}]]
 

@@ -94,6 +94,14 @@ rebuild-i     4a90615, clean checkout      tile final, sign-off         +4.4    
 rebuild-i     4a90615, clean checkout      top final, sign-off          +13.5           0               +0.6           \-        0      14,340  2,025.1
 rebuild-j     a0eb96e, rebuild-i's build   tile final, sign-off         +4.4            0               +2.6           \-        0      64,940  10,249.7
 rebuild-j     a0eb96e, rebuild-i's build   top final, sign-off          +13.5           0               +0.6           \-        0      14,340  2,025.1
+
+tile-route-f  b29fcce                      placed                       +18.2           0               -1.7           \-        \-     52,516  8,608.8
+tile-route-f  b29fcce                      clock tree                   -0.2            -0.3            +9.9           \-        \-     \-      \-
+tile-route-f  b29fcce                      global route, repaired       +3.5            0               +8.5           0         \-     \-      \-
+tile-route-f  b29fcce                      detailed route               -3.7            -4.2            +4.2           \-        0      \-      \-
+tile-route-f  b29fcce                      ECO pass 1, routed again     -35.5           -69.4           +0.9           \-        0      \-      \-
+tile-route-f  b29fcce                      ECO pass 2, routed again     -17.2           -21.3           -0.2           \-        0      \-      \-
+tile-route-f  b29fcce, swap stage          swap and final               +2.0            0               +2.7           \-        0      \-      \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, rebuild-i and rebuild-j give the figures of the
@@ -134,6 +142,8 @@ Records
 - `Clean rebuild of 181fd2f <rebuild.rst>`_
 - `Release run of 6c0d181 <release.rst>`_
 - `Rebuilds after release 1.0 <rebuild_after_release.rst>`_
+- `Datapath busy cycles <busy_cycles.rst>`_
+- `Tile area recovery <tile_area.rst>`_
 
 Pictures
 --------
