@@ -403,6 +403,160 @@ if {[info exists ::env(SWAP_HOLD_MARGIN)]} {
     }
 }
 
+# Then the port registers' clock, where PORT_SKEW_TARGET (ps) is set: while
+# a register on a port path is clocked more than that before the mean of all
+# registers at the slow corner, derated, the highest cell of its clock path
+# that clocks port registers alone takes a slower threshold of the same
+# outline. A swap that does not make the earliest port register later, or
+# that takes setup below SWAP_SETUP_MARGIN or hold below zero where they were
+# above, is taken back. In tile-route-f the result port's output buffer was
+# clocked 246.7 to 261.4 ps at SS against a mean of 295.2 ps, where the
+# sign-off allows 45.2 ps.
+proc clock_loads {inst} {
+    set loads {}
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$term getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                lappend loads [$load getInst]
+            }
+        }
+    }
+    return $loads
+}
+proc clocked_registers {inst} {
+    set registers {}
+    foreach load [clock_loads $inst] {
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [[$load getMaster] getName]]} {
+            lappend registers {*}[clocked_registers $load]
+        } else {
+            lappend registers [$load getName]
+        }
+    }
+    return $registers
+}
+proc clock_driver {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getMTerm] getName] in {CLK A}} {
+            foreach other [[$term getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    return [$other getInst]
+                }
+            }
+        }
+    }
+    return ""
+}
+if {[info exists ::env(PORT_SKEW_TARGET)]} {
+    set register_pins [all_registers -edge_triggered -clock_pins]
+    set registers [dict create]
+    foreach cell [all_registers -edge_triggered] {
+        dict set registers [get_full_name $cell] 1
+    }
+    # scan ports only shift, so they make no port registers
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set port_names {}
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to $outputs -flat -startpoints_only]] {
+        set cells [get_cells -quiet -of_objects $pin]
+        if {[llength $cells] && [dict exists $registers [get_full_name $cells]]} {
+            lappend port_names [get_full_name $cells]
+        }
+    }
+    set port_names [lsort -unique $port_names]
+    set port_set [dict create]
+    foreach name $port_names {
+        dict set port_set [string map {[ \\[ ] \\]} $name] 1
+        dict set port_set $name 1
+    }
+    proc port_arrivals {} {
+        set all {}
+        set ports {}
+        foreach pin $::register_pins {
+            set time [get_property $pin arrival_max_rise]
+            if {![string is double -strict $time] || abs($time) > 1e6} {
+                continue
+            }
+            lappend all $time
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $::port_set $cell]} {
+                lappend ports [list $cell $time]
+            }
+        }
+        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$all]] / [llength $all]}]
+        return [list $mean [lsort -real -index 1 $ports]]
+    }
+    lassign [port_arrivals] mean ports
+    puts [format "swap: %d port registers, earliest %.1f ps at %s, mean of all registers %.1f ps at %s" \
+        [llength $ports] [lindex $ports 0 1] [lindex $ports 0 0] $mean $slow]
+    set refused {}
+    for {set step 0} {$step < 12} {incr step} {
+        lassign [port_arrivals] mean ports
+        lassign [lindex $ports 0] earliest_name earliest
+        if {$mean - $earliest <= $::env(PORT_SKEW_TARGET)} {
+            break
+        }
+        # the highest clock cell above the earliest port register that clocks port registers alone
+        set inst [find_instance $earliest_name]
+        set best ""
+        set cell [clock_driver $inst]
+        while {$cell ne "" && [regexp {^(BUF|INV|CKINV|ICG)} [[$cell getMaster] getName]]} {
+            set alone 1
+            foreach name [clocked_registers $cell] {
+                if {![dict exists $port_set $name]} {
+                    set alone 0
+                    break
+                }
+            }
+            if {!$alone} {
+                break
+            }
+            if {[slower [$cell getMaster]] ne "" && [$cell getName] ni $refused} {
+                set best $cell
+            }
+            set cell [clock_driver $cell]
+        }
+        if {$best eq ""} {
+            puts [format "swap: port register %s at %.1f ps has no clock cell left to swap" $earliest_name $earliest]
+            break
+        }
+        set old [[$best getMaster] getName]
+        set next [[slower [$best getMaster]] getName]
+        lassign [worst_path] setup_before setup_cells
+        set hold_before [worst_hold]
+        replace_cell [$best getName] $next
+        lassign [port_arrivals] new_mean new_ports
+        lassign [worst_path] setup_after setup_cells
+        set hold_after [worst_hold]
+        if {[lindex $new_ports 0 1] <= $earliest + 0.1
+                || ($setup_after < $margin && $setup_after < $setup_before)
+                || ($hold_after < 0 && $hold_after < $hold_before)} {
+            replace_cell [$best getName] $old
+            lappend refused [$best getName]
+            puts [format "swap: %s %s kept, since the swap gave the earliest port register %.1f ps, setup %.1f ps, hold %.1f ps" \
+                [$best getName] $old [lindex $new_ports 0 1] $setup_after [expr {1e12 * $hold_after}]]
+            continue
+        }
+        puts [format "swap: %s %s to %s on the clock of %d port registers, earliest from %.1f to %.1f ps against a mean of %.1f ps" \
+            [$best getName] $old $next [llength [clocked_registers $best]] $earliest [lindex $new_ports 0 1] $new_mean]
+        incr swapped
+    }
+    lassign [port_arrivals] mean ports
+    puts [format "swap: earliest port register %.1f ps, %.1f ps before the mean" [lindex $ports 0 1] [expr {$mean - [lindex $ports 0 1]}]]
+}
+
 lassign [worst_path] slack cells
 puts [format "swap: worst setup at %s %.1f ps, worst hold %.1f ps" $slow $slack [expr {1e12 * [worst_hold]}]]
 

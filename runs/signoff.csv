@@ -1,18 +1,18 @@
 name,figure,value
 sqrd_tile,bench_cycles_per_tone,27.62
 sqrd_tile,bench_tile_cycles_per_tone,220.93
-sqrd_tile,cell_area_um2,10249.7
-sqrd_tile,core_area_um2,16070.1
-sqrd_tile,die_area_um2,16656.8
+sqrd_tile,cell_area_um2,9545.13
+sqrd_tile,core_area_um2,14558.4
+sqrd_tile,die_area_um2,15117.1
 sqrd_tile,excepted_endpoints,0
 sqrd_tile,exceptions,2
-sqrd_tile,hold_slack_ns,0.002608
+sqrd_tile,hold_slack_ns,0.003497
 sqrd_tile,period_ns,0.90422
-sqrd_tile,power_mw,21.7557
-sqrd_tile,setup_slack_ns,0.0044
-sqrd_tile,synth_cells,57312
-sqrd_tile,timed_endpoints,47964
-sqrd_tile,wire_length_um,390736
+sqrd_tile,power_mw,19.928
+sqrd_tile,setup_slack_ns,0.002029
+sqrd_tile,synth_cells,51510
+sqrd_tile,timed_endpoints,44192
+sqrd_tile,wire_length_um,372657
 sqrd_top,bench_cycles_per_tone,27.62
 sqrd_top,bench_tile_cycles_per_tone,220.93
 sqrd_top,cell_area_um2,2025.12
