@@ -82,3 +82,38 @@ Read by ``scripts/clock_tree.tcl`` on the tile view at SS, without derates,
 the tile's registers are clocked 196.4 to 271.0 ps after its first clock
 buffer: 271.0 ps of insertion and 74.6 ps of skew, against 350 ps and 80 ps.
 The middle of that window, 234 ps, is the top's ``TILE_INNER_LATENCY``.
+
+Port register skew
+------------------
+
+The sign-off run of tile-route-f with ``--record`` passed 27 checks and
+failed one item of ``clocks``::
+
+    fail port_skew/func/SS/clk: 0.048516 ns (at most 0.045211), ofmt.entry_data[0][113]$_DFF_P_/CLK at 0.2467, mean 0.2952; 67 of 401 port registers over
+
+The 258 registers of the result port's two-entry output buffer were clocked
+246.7 to 261.4 ps after the edge at SS, against a mean of 295.2 ps over all
+registers and 294.7 to 305.6 ps for the chain register. Both entries hang on
+one clock gate buffer, ``gate_clock_31``, below the trunk buffer
+``gate_trunk_6``, and the tree builder had balanced them against the other
+gates only coarsely. Release 1.0's tile had 36.6 ps here.
+
+The swap stage now takes a third step for the tile (``PORT_SKEW_TARGET`` of
+38 ps at SS, derated): while a port register is clocked more than that
+before the mean, the highest clock cell above it that clocks port registers
+alone takes a slower threshold. Run tile-route-g is tile-route-f with that
+step, from its second ECO database::
+
+    swap: 397 port registers, earliest 265.7 ps at ofmt.entry_data[0][113]$_DFF_P_, mean of all registers 318.1 ps at ss
+    swap: gate_trunk_6 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R on the clock of 258 port registers, earliest from 265.7 to 274.7 ps against a mean of 318.2 ps
+    swap: gate_clock_31 BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R on the clock of 258 port registers, earliest from 274.7 to 282.1 ps against a mean of 318.4 ps
+    swap: earliest port register 282.1 ps, 36.3 ps before the mean
+    final: ss setup WNS 2.0 ps, TNS 0.0 ps, hold WNS 26.2 ps, TNS 0.0 ps
+    final: ff setup WNS 138.0 ps, TNS 0.0 ps, hold WNS 2.7 ps, TNS 0.0 ps
+
+The result outputs leave through the output buffer's read multiplexer, whose
+select comes from a register outside the slowed branch, so the Liberty arcs
+of ``res_data`` and ``res_valid`` moved by less than 0.03 ps at SS. Of the
+SS view's arcs, only the clock pin's insertion (190.5 to 205.1 ps, rising)
+and the shift arcs of scan chain 2, which starts and ends in the output
+buffer, moved by more than 0.5 ps. The TT and FF views did not change.
