@@ -1,5 +1,37 @@
+Release notes
+=============
+
+Release 1.1, in progress
+------------------------
+
+Release 1.1 recovers tile area at the same clock, throughput and results. It
+is not signed off yet, and release 1.0 below stays the signed-off release.
+
+What changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The boundary unit's two vectoring CORDIC pipelines, busy on 4.5% and 2.7%
+  of cycles, are replaced by one pipeline that the phase and Givens
+  vectorings share (b29fcce). Every result stays bit-exact to the model, and
+  the throughput and packet latencies equal release 1.0's in every bench run.
+  The specification describes the entry rule, and design review rows F1 to F5
+  give the faults found in the reviews of the change.
+* The tile synthesizes to 51,510 cells against 57,312 at ``TONES`` = 2, and
+  its outline is 86.94 um by 173.88 um (15,117 um2) against 91.26 um by
+  182.52 um (16,657 um2). The top's die is 845.86 um by 213.84 um
+  (180,879 um2) against 880.42 um by 222.48 um (195,876 um2). The target of
+  at most 48,000 tile cells is missed, as the run record "Tile area
+  recovery" explains.
+* The tile takes the swap stage on its routed database, with two new steps:
+  hold by slower thresholds on the worst hold path, and the port registers'
+  clock brought within 38 ps of the mean (runs tile-route-f and
+  tile-route-g).
+* The tile's LEF and Liberty views in ``views/`` are those of tile-route-g.
+
+@@STATUS@@
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Roselite-SQRD is the sorted QR decomposition preprocessor
 hardened on ASAP7 for a compute clock of 1,105.92 MHz, as the tile
@@ -12,10 +44,13 @@ compared, and every own check passed::
     SIGNOFF PASS sqrd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits after 6c0d181 change only documents, run records and pictures.
+To rebuild release 1.0, check out 6c0d181 (or 932651b, whose layouts are the
+same) and run ``make signoff THREADS=8 SIGNOFF_JOBS=14`` with an empty
+``build/``. The commits from 6c0d181 to 932651b change only documents, run
+records and pictures, apart from the two in section After release 1.0.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the sources from which every result is rebuilt:
 
@@ -39,7 +74,7 @@ at each level. Build at ``THREADS=8``, because runs/signoff.csv was written
 from layouts built at that count.
 
 Figures
--------
+~~~~~~~
 
 Every figure comes from run release-1.0: the sign-off figures from its two
 sign-off runs, and the others from its own checks. Setup is at SS and hold
@@ -121,7 +156,7 @@ Liberty power, so each SRAM counts with about 6.1 mW. The tile has 57,312 cells 
 The top's own logic has 7,898 cells after synthesis and 14,340 placed.
 
 GDS digests
------------
+~~~~~~~~~~~
 
 The SHA-256 digests of the two GDS files of run release-1.0:
 
@@ -138,7 +173,7 @@ were equal byte for byte in release-1.0 and in the earlier clean rebuild
 rebuild-h.
 
 Open items
-----------
+~~~~~~~~~~
 
 No sign-off item is open, and the pending list is empty. These limitations
 stand in release 1.0:
@@ -175,7 +210,7 @@ stand in release 1.0:
   enables, which only hit a word that is read in the same cycle.
 
 After release 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 Two commits after the release change the flow without changing the layouts
 (record: Rebuilds after release 1.0, in the run records):

@@ -102,6 +102,9 @@ tile-route-f  b29fcce                      detailed route               -3.7    
 tile-route-f  b29fcce                      ECO pass 1, routed again     -35.5           -69.4           +0.9           \-        0      \-      \-
 tile-route-f  b29fcce                      ECO pass 2, routed again     -17.2           -21.3           -0.2           \-        0      \-      \-
 tile-route-f  b29fcce, swap stage          swap and final               +2.0            0               +2.7           \-        0      \-      \-
+tile-route-f  6943451                      final, sign-off              +2.0            0               +3.5           \-        0      61,789  9,545.1
+tile-route-g  1b8634e                      swap and final               +2.0            0               +2.7           \-        0      \-      \-
+tile-route-g  1b8634e                      final, sign-off              +2.0            0               +3.5           \-        0      61,789  9,545.1
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, rebuild-i and rebuild-j give the figures of the
@@ -144,6 +147,7 @@ Records
 - `Rebuilds after release 1.0 <rebuild_after_release.rst>`_
 - `Datapath busy cycles <busy_cycles.rst>`_
 - `Tile area recovery <tile_area.rst>`_
+- `Tile closure with the shared vectoring pipeline <tile_route_f.rst>`_
 
 Pictures
 --------

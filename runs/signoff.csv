@@ -8,7 +8,7 @@ sqrd_tile,excepted_endpoints,0
 sqrd_tile,exceptions,2
 sqrd_tile,hold_slack_ns,0.003497
 sqrd_tile,period_ns,0.90422
-sqrd_tile,power_mw,19.928
+sqrd_tile,power_mw,19.9254
 sqrd_tile,setup_slack_ns,0.002029
 sqrd_tile,synth_cells,51510
 sqrd_tile,timed_endpoints,44192

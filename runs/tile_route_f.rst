@@ -112,8 +112,10 @@ step, from its second ECO database::
     final: ff setup WNS 138.0 ps, TNS 0.0 ps, hold WNS 2.7 ps, TNS 0.0 ps
 
 The result outputs leave through the output buffer's read multiplexer, whose
-select comes from a register outside the slowed branch, so the Liberty arcs
-of ``res_data`` and ``res_valid`` moved by less than 0.03 ps at SS. Of the
-SS view's arcs, only the clock pin's insertion (190.5 to 205.1 ps, rising)
-and the shift arcs of scan chain 2, which starts and ends in the output
-buffer, moved by more than 0.5 ps. The TT and FF views did not change.
+select comes from a register outside the slowed branch, so the late views'
+arcs of ``res_data`` and ``res_valid`` moved by less than 0.03 ps at every
+corner. The early views' ``res_data`` and ``res_last`` arcs came 14.7, 9.7
+and 5.9 ps later at SS, TT and FF, which only adds hold slack at the top. The
+clock pin's insertion (at SS 190.5 to 205.1 ps, rising) and the shift arcs
+of scan chains 1 and 2, whose flops in the output buffer sit behind the
+slowed branch, moved with it.
