@@ -28,7 +28,15 @@ What changes from release 1.0
   tile-route-g).
 * The tile's LEF and Liberty views in ``views/`` are those of tile-route-g.
 
-@@STATUS@@
+State
+~~~~~
+
+The tile of tile-route-g is signed off: ``signoff run`` ended SIGNOFF PASS
+on ``sqrd_tile`` with 28 checks passed (setup +2.0 ps at SS, hold +3.5 ps at
+FF, port register skew 33.5 ps at SS, IR drop 0.29%, 19.93 mW on the
+workload at TT). That run wrote the tile's rows of runs/signoff.csv. The top
+has not yet been signed off on it, no run with ``--release`` has been made,
+and no clean checkout has been rebuilt.
 
 Release 1.0
 -----------
