@@ -443,7 +443,7 @@ $(TOP)/5_4_eco.spef: $(TOP)/5_4_eco.odb
 # CLOCK_TRIM_SKEW (ps, SS, derated) is the spread that the swap stage leaves
 # at the tile clock pins, against the 20 ps that the clock budget allows
 # them at nominal delay.
-TOP_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 CLOCK_TRIM_PINS=sqrd_tile/clk CLOCK_TRIM_SKEW=15
+TOP_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2 CLOCK_TRIM_PINS=sqrd_tile/clk CLOCK_TRIM_SKEW=15
 $(TOP)/5_5_swap.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_ECO_SETTINGS) $(TOP_SWAP_SETTINGS) $(COMMON_SETTINGS))
 
