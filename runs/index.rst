@@ -105,6 +105,14 @@ tile-route-f  b29fcce, swap stage          swap and final               +2.0    
 tile-route-f  6943451                      final, sign-off              +2.0            0               +3.5           \-        0      61,789  9,545.1
 tile-route-g  1b8634e                      swap and final               +2.0            0               +2.7           \-        0      \-      \-
 tile-route-g  1b8634e                      final, sign-off              +2.0            0               +3.5           \-        0      61,789  9,545.1
+
+top-route-i   6943451, tile-route-f views  placed                       +50.3           0               -3.0           \-        \-     11,554  133,985.0
+top-route-i   6943451, tile-route-f views  clock tree                   +4.6            0               -22.5          \-        \-     \-      \-
+top-route-i   6943451, tile-route-f views  global route, repaired       +0.4            0               +10.1          0         \-     \-      \-
+top-route-i   6943451, tile-route-f views  detailed route               -12.3           -15.5           -11.3          \-        0      \-      \-
+top-route-i   6943451, tile-route-f views  ECO pass 1, routed again     -144.3          -6,807.4        -9.6           \-        0      \-      \-
+top-route-i   6943451, tile-route-g files  ECO pass 2, routed again     -34.8           -51.0           -8.1           \-        0      \-      \-
+top-route-i   4f55c4b, tile-route-g views  swap with hold, and final    +4.6            0               +2.5           \-        0      \-      \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, rebuild-i and rebuild-j give the figures of the
@@ -148,6 +156,7 @@ Records
 - `Datapath busy cycles <busy_cycles.rst>`_
 - `Tile area recovery <tile_area.rst>`_
 - `Tile closure with the shared vectoring pipeline <tile_route_f.rst>`_
+- `Top on the smaller tile <top_route_i.rst>`_
 
 Pictures
 --------
