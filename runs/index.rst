@@ -157,16 +157,18 @@ Records
 - `Tile area recovery <tile_area.rst>`_
 - `Tile closure with the shared vectoring pipeline <tile_route_f.rst>`_
 - `Top on the smaller tile <top_route_i.rst>`_
+- `Flat timing against the tile models, term by term <flat_timing_terms.rst>`_
 
 Pictures
 --------
 
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
-(``sqrd_tile_route.png``, run tile-route-e), the placed top
+(``sqrd_tile_route.png``, run tile-route-g), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
-(``sqrd_top_route.png``, run top-route-h) are drawn by ``flow/picture.tcl``
-without the supply grid and scaled to 900 pixels wide. The unit pictures
-(``sqrd_tile_units.png`` and ``sqrd_top_units.png``, both of release-1.0)
+(``sqrd_top_route.png``, run top-route-i) are drawn by ``flow/picture.tcl``
+without the supply grid, the routed tile scaled to 450 pixels wide and the
+others to 900. The unit pictures (``sqrd_tile_units.png`` and
+``sqrd_top_units.png``, of tile-route-g and top-route-i)
 are drawn by ``flow/picture_units.tcl`` through ``make
 pictures``: cells coloured by unit (at the tile wrf green, rot yellow, bnd
 magenta, npv red, ofmt blue, seq dark magenta, the rest dark green; cells
@@ -174,6 +176,6 @@ without a unit in their names take the unit of most of their loads) and the
 ten worst setup paths at SS drawn in cyan from cell to cell, numbered at
 their endpoints.
 Their path slacks come from the picture script's own timing on the flow's
-SPEF, with the constraints read again after it. The worst paths read +4.4 ps
-at the tile and +13.5 ps at the top, as in the release sign-off. Drawn before
-that re-read, the top's worst path had read -5.6 ps (design review C14).
+SPEF, with the constraints read again after it. The worst paths read +2.0 ps
+at the tile and +3.6 ps at the top (from `det_ready`). Release 1.0's pictures read
++4.4 ps and +13.5 ps.
