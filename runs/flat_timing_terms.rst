@@ -177,3 +177,15 @@ paths agree to 0.01 ps.
 The other large FF figures of top-route-i, +8.7 ps at
 ``u_tile4/res_data[29]`` and +8.3 ps at ``u_tile4/res_data[109]``, were not
 taken apart.
+
+Own check on the final databases
+--------------------------------
+
+``make own-checks`` on the final databases of tile-route-g and top-route-i,
+after the top's swap stage had taken its hold step, gave the same largest
+differences::
+
+    flat-timing: ss: 6230 pin checks compared, 9 of them on their worst paths, 282 without a path in either view, largest difference -2.3 ps (hold at u_tile4/res_data[118])
+    flat-timing: ff: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference +8.8 ps (setup at u_tile4/res_data[43])
+    flat-timing: tt: 6230 pin checks compared, 10 of them on their worst paths, 282 without a path in either view, largest difference -1.7 ps (hold at u_tile4/res_data[118])
+    flat-timing: pass  every tile boundary path agrees within 10 ps
