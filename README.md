@@ -9,72 +9,87 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top, run top-route-h, whose final DEF release-1.0 rebuilt byte for byte](runs/sqrd_top_route.png)
+![Routed top of run top-route-i: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
 
 ## Status
 
-Release 1.0 is commit 6c0d181, and both levels are signed off. A clean
-checkout of 6c0d181 ran `make signoff THREADS=8 SIGNOFF_JOBS=14` (run
-release-1.0, 3 h 33 min: 2 h 34 min of build, 11 and 30 min of sign-off,
-18 min of own checks). `signoff run --release` ended SIGNOFF PASS on
-`sqrd_tile` (29 checks passed) and on `sqrd_top` (30 checks passed), with the
-locked limits and the record compared, and every own check passed. The
-release notes (`doc/release.rst`) give the GDS digests, and the record of
-the release run (`runs/release.rst`) gives its figures.
+Release 1.0 is commit 6c0d181, and both levels are signed off there. A clean
+checkout of it ran `make signoff THREADS=8 SIGNOFF_JOBS=14` (run release-1.0,
+3 h 33 min) and `signoff run --release` ended SIGNOFF PASS on both levels,
+with every own check passing. To rebuild it, check out 6c0d181 and run the
+same command. Its figures and GDS digests are in the release notes
+(`doc/release.rst`, section Release 1.0).
 
-Every figure in the table comes from release-1.0, that is from the flow and
-RTL of 6c0d181. The rebuilt layouts have the same final netlists and DEF
-files as the earlier clean rebuild rebuild-h, whose tile equals tile-route-e
-and whose top is top-route-h. Two later commits change the flow without
-changing the layouts. With 4a90615 the stage reports read the constraints
-again after the SPEF, and with a0eb96e the GDS is written without dates. A
-clean checkout of 4a90615 (run rebuild-i) rebuilt the same final netlists
-and DEF files and signed off both levels with the same figures, and run
-rebuild-j signed off the GDS of a0eb96e (run record "Rebuilds after release
-1.0").
-The other commits after 6c0d181 change only documents, run records and
-pictures.
+Release 1.1 recovers tile area at the same clock, throughput and results. It
+is work in progress and is not signed off. The boundary unit's two vectoring
+CORDIC pipelines, each idle on more than 95% of cycles, are replaced by one
+pipeline that the phase and Givens vectorings share (design review F1 to F5,
+run record "Tile area recovery"). The tile synthesizes to 51,510 cells
+against 57,312, short of the 48,000 that release 1.1 aims for, and its
+outline shrinks to 86.94 um by 173.88 um.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Cycles per tone, block | at most 40 | 27.62 | release-1.0 |
-| Cycles per tone, tile | at most 320 | 220.93 | release-1.0 |
-| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | release-1.0 |
-| Mutants caught, top | 85% of all, 70% of control | 93.3%, 100% | release-1.0 |
-| Line and branch coverage, tile | 90% | 99.8%, 98.8% | release-1.0 |
-| Line and branch coverage, top | 90% | 99.9%, 99.1% | release-1.0 |
-| Tile size | planned 52,000 cells, at most 78,000 | 57,312 cells at `TONES` = 2 | release-1.0 |
-| Tile outline | at most 16,700 um2, twice as tall as wide | 91.26 um by 182.52 um, 16,657 um2 | release-1.0 |
-| Tile starting utilization | 58% | 58.0% | release-1.0, own check |
-| Tile setup slack, routed, SS | at least 0 | +4.4 ps | release-1.0 |
-| Tile hold slack, routed, FF | at least 0 | +2.6 ps | release-1.0 |
-| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over | release-1.0 |
-| Tile clock from the tile's clock pin, own check, SS | 350 ps insertion, 80 ps skew | 276.2 ps, 65.2 ps | release-1.0, own check |
-| Tile IR drop | at most 1.5% | 0.223% | release-1.0 |
-| Tile power on the workload, TT | none | 21.76 mW | release-1.0 |
-| Tile routing, DRC, LVS, equivalence | clean | clean, all pass | release-1.0 |
-| Tile pin match, west against east | same offsets and layer | 133 pairs on M4 | release-1.0, own check |
-| Scan shift, own check | every chain shifts | all 4 tile chains at gate level and all 6 top chains | release-1.0, own check |
-| SLVT share | at most 35% | tile 12.4%, top 4.8%, whole 12.2% | release-1.0, own check |
-| Top setup slack, SS | at least 0 | +13.5 ps | release-1.0 |
-| Top hold slack, FF | at least 0 | +0.6 ps | release-1.0 |
-| Top port register skew | at most 45.2 ps | 30.1 ps at SS | release-1.0 |
-| Top register clock slew, TT | at most 60 ps | 46.0 ps | release-1.0 |
-| Top IR drop | at most 1.5% | 1.21% VDD, 1.18% VSS, at u_tile5 | release-1.0 |
-| Top power on the workload, TT | none | 230.08 mW, each tile with its own run's 21.76 mW | release-1.0 |
-| Top routing, DRC, LVS | clean | clean | release-1.0 |
-| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | release-1.0 |
-| Top clock-domain crossings | pass | pass | release-1.0 |
-| Tile clock pins at the top, own check, SS | within 245 ps and 20 ps | 234.8 ps, 12.2 ps apart (10.9 FF, 10.5 TT) | release-1.0, own check |
-| Clock through the hierarchy, own check, SS | 595 ps, 100 ps skew | 514.2 ps, 77.0 ps | release-1.0, own check |
-| Top on the tile models against flat timing | within 10 ps | largest +6.5 ps at SS, +10.0 ps at FF, +3.0 ps at TT | release-1.0, own check |
+Every release 1.1 figure below comes from the flow and RTL of commit
+4f55c4b, built stage by stage in one build folder at 8 threads: the tile of
+run tile-route-g and the top of run top-route-i. The tile is signed off there
+(run tile-signoff-g, SIGNOFF PASS with 28 checks passed). The top's sign-off run on top-route-i (run top-signoff-i, `--record`) passed 28 checks and failed gatesim. The gate-level simulations of the top simulate the tiles as RTL, and the shared vectoring pipeline's assertion on its entry rule fired from random starts before the reset had cleared the valid bits. The last commit removes that assertion, which synthesis ignores, and a run of the same check on it passed 20 of 20 (run gatesim-fix), so release 1.1's top is not signed off until a whole run passes. No
+run with `--release` and no rebuild from a clean checkout has been made for
+release 1.1, and the top was placed on the views of tile-route-f, which
+tile-route-g replaced while its first ECO pass ran (run record "Top on the
+smaller tile"). The later commits change documents and run records, and one
+removes an RTL assertion that synthesis ignores (see below).
+
+## Targets
+
+The first column of figures is release 1.1's work so far, with the run that
+made each figure. The second is release 1.0 (run release-1.0, commit 6c0d181).
+
+| Target | Limit | Release 1.1 so far | Run | Release 1.0 |
+| --- | --- | --- | --- | --- |
+| Cycles per tone, block | at most 40 | 27.62 | tile-signoff-g | 27.62 |
+| Cycles per tone, tile | at most 320 | 220.93 | tile-signoff-g | 220.93 |
+| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | tile-signoff-g | 96.7%, 95% |
+| Line and branch coverage, tile | 90% | 99.8%, 98.9% | tile-signoff-g | 99.8%, 98.8% |
+| Tile size, release 1.1 target | at most 48,000 cells | 51,510 cells at `TONES` = 2, missed | tile-signoff-g | 57,312 |
+| Tile size, sign-off limit | planned 52,000 cells, at most 78,000 | 51,510 cells | tile-signoff-g | 57,312 |
+| Tile outline | at most 16,700 um2, twice as tall as wide | 86.94 um by 173.88 um, 15,117 um2 | tile-signoff-g | 91.26 um by 182.52 um, 16,657 um2 |
+| Tile starting utilization | 58% | 57.8% | tile-route-f floorplan | 58.0% |
+| Tile setup slack, routed, SS | at least 0 | +2.0 ps | tile-signoff-g | +4.4 ps |
+| Tile hold slack, routed, FF | at least 0 | +3.5 ps | tile-signoff-g | +2.6 ps |
+| Tile port register skew, SS | at most 45.2 ps | 33.5 ps | tile-signoff-g | 36.6 ps |
+| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over (worst 313.8 ps at SS) | tile-signoff-g | no pin over |
+| Tile clock from the tile's clock pin, SS, own script | 350 ps insertion, 80 ps skew | 270.9 ps, 58.9 ps | own-checks-i | 276.2 ps, 65.2 ps |
+| Tile IR drop | at most 1.5% | 0.29% | tile-signoff-g | 0.223% |
+| Tile power on the workload, TT | none | 19.93 mW | tile-signoff-g | 21.76 mW |
+| Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-g | clean |
+| Tile clock pins at the top, own script, SS | within 245 ps and 20 ps | 212.8 ps, 13.4 ps apart (14.4 FF, 12.7 TT) | own-checks-i | 234.8 ps, 12.2 ps apart |
+| Clock through the hierarchy, own script, SS | 595 ps, 100 ps skew | 487.5 ps, 72.6 ps | own-checks-i | 514.2 ps, 77.0 ps |
+| Top on the tile models against flat timing, own script | within 10 ps | largest +8.8 ps at FF, -2.3 ps at SS, -1.7 ps at TT | own-checks-i | +10.0 ps at FF |
+| SLVT share, own script | at most 35% | tile 12.4%, top 5.2%, whole 12.2% | own-checks-i | 12.4%, 4.8%, 12.2% |
+| Tile pin match, west against east, own script | same offsets and layer | 133 pairs on M4 | own-checks-i | 133 pairs on M4 |
+| Scan shift, own script | every chain shifts | all 4 tile chains and all 6 top chains | own-checks-i | all |
+| Four-state simulation, own script | no unknown control output after reset | pass | own-checks-i | pass |
+| Top die | none | 845.86 um by 213.84 um, 180,879 um2 | top-route-i | 880.42 um by 222.48 um, 195,876 um2 |
+| Top setup slack, SS | at least 0 | +3.6 ps | top-signoff-i | +13.5 ps |
+| Top hold slack, FF | at least 0 | +3.0 ps | top-signoff-i | +0.6 ps |
+| Top port register skew, SS | at most 45.2 ps | 39.5 ps | top-signoff-i | 30.1 ps |
+| Top register clock slew, TT | at most 60 ps | 46.6 ps | top-signoff-i | 46.0 ps |
+| Top IR drop | at most 1.5% | 0.97% | top-signoff-i | 1.21% VDD, 1.18% VSS |
+| Top power on the workload, TT | none | 216.29 mW, each tile with its own run's 19.93 mW | top-signoff-i | 230.08 mW |
+| Mutants caught, top | 85% of all, 70% of control | 93.3%, 100% | top-signoff-i | 93.3%, 100% |
+| Line and branch coverage, top | 90% | 99.9%, 99.1% | top-signoff-i | 99.9%, 99.1% |
+| Top routing, DRC, LVS | clean | routing pass, DRC pass (0 violations), LVS pass | top-signoff-i | clean |
+| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-i | no pin over |
+| Top clock-domain crossings | pass | pass | top-signoff-i | pass |
+| Top gate-level simulation | every run passes | fail, see Open items | top-signoff-i | pass |
 
 ## Test command and tools
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the model and case checks, the four-state simulation, both
 benches with coverage and mutants, the tile through detailed placement, the
-early sign-off checks at both levels and the floorplan check.
+early sign-off checks at both levels and the floorplan check. The unit
+benches of the CORDIC units and of the tile at `TONES` = 1, 2 and 3 run with
+`tests/run_tile_unit.sh`, outside CI.
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS means signed off), Yosys with `read_slang`, OpenROAD
@@ -90,6 +105,8 @@ missing and stops when one of the EDA tools is missing.
 | --- | --- |
 | `make ci` | the CI checks above |
 | `make bench`, `make mutants` | the benches at both levels, with coverage and mutants for the second |
+| `make busy` | the busy cycles of each tile datapath unit in the workload, release 1.0 against the work tree |
+| `make tile-units` | the tile's cells per unit, from a synthesis that keeps the modules apart |
 | `make tile-place` ... `make tile-gds`, `make top-place` ... `make top-gds` | the flow of a level stage by stage, each stage saved under `build/` |
 | `make tile-views`, `make views` | the tile's LEF and Liberty views; all hand-off views under `build/views` |
 | `make views-commit` | copy the tile's built LEF and Liberty into `views/` |
@@ -103,48 +120,56 @@ their content changes. `make signoff` takes several hours: in release-1.0,
 2 h 34 min to build both levels at 8 threads, then the sign-off runs at 14
 jobs (11 min for the tile and 30 min for the top) and 18 min of own checks.
 A release compares its figures with runs/signoff.csv, so build at the
-`THREADS` that the record was made at (8). At that count release-1.0 and
-rebuild-h gave the same final netlists and DEF files; other counts were not
-tried. `SIGNOFF_JOBS` (default `THREADS`) sets the jobs of the sign-off
-runs, which do not change the layouts: `make signoff THREADS=8
-SIGNOFF_JOBS=14`.
+`THREADS` that the record was made at (8). `SIGNOFF_JOBS` (default
+`THREADS`) sets the jobs of the sign-off runs, which do not change the
+layouts: `make signoff THREADS=8 SIGNOFF_JOBS=14`.
 
 ## Documents
 
 The specification with its floorplan and clocking (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the top's micro-architecture
 (`doc/top.rst`), the design review (`doc/design_review.rst`), the integration
-notes (`doc/integration.rst`), the hand-off notes (`doc/handoff.rst`), the
-release notes (`doc/release.rst`) and the run table with its records
-(`runs/index.rst`).
+notes (`doc/integration.rst`), the hand-off notes of release 1.0
+(`doc/handoff.rst`), the release notes (`doc/release.rst`) and the run table
+with its records (`runs/index.rst`).
 
 ## Open items
 
-Every open sign-off item stands in `signoff/pending` with its figure; the
-list is empty. Open beside it:
+Every open sign-off item stands in `signoff/pending` with its figure and
+cause. Open in release 1.1:
 
-- The flat-timing check passes with +10.0 ps at FF in release-1.0, on its
-  limit. About 2 ps at SS is the top's clock driver seeing the tile's `clk`
-  pin as one lumped 16.08 fF.
-- Top hold at FF is +0.6 ps in release-1.0.
-- The ECO's full reroutes route the clock nets again, so the tree to the
-  tile clock pins changes from run to run; the swap stage trims its spread
-  afterwards (design review C12).
-- The ECO routes both levels again in full, because the incremental route
-  stops on DRT-1231 at pins of cells that it did not change (tried with the
-  touched nets alone and with all nets beside each changed cell dropped).
-- The sign-off command times the top on the tile's main Liberty views only;
-  the early views that the flow and the flat-timing check read with `-min`
-  cannot be given to it.
-- The flat-timing check re-times path by path only the pin checks whose pin
-  slacks differ, so an error common to both views at a pin would pass.
+- The tile misses the release 1.1 target of at most 48,000 synthesized cells
+  at 51,510 (pending row `tile-cells`). The four attempts and why the rest of
+  the tile stays are in the run record "Tile area recovery": the rotation
+  pipelines and the register file are busy or hold both tones, and the
+  squarer sits in the pivot loop, whose latency the locked mask run holds to
+  release 1.0's.
+- The top's sign-off run top-signoff-i failed gatesim (pending row `sqrd_top:gatesim`): the RTL assertion on the vectoring pipeline's entry rule fired before reset in the random-start runs. The last commit removes it, where a gatesim run passes, but no whole run of either level has been made on that commit. The assertion's rule stays checked by the unit bench of the shared pipeline.
+- No run with `--release` and no clean-checkout rebuild has been made for
+  release 1.1. The top was placed and routed on tile-route-f's views and
+  finished on tile-route-g's.
+- The tile's setup slack is +2.0 ps at SS. The swap stage stopped 1 ps short
+  of its 3 ps margin, on a squarer path whose cells were all at SL.
+- The first ECO pass, which routes everything again, made setup worse at
+  both levels (-35.5 ps in the tile, -144.3 ps at the top), and the second
+  pass and the swap stage closed it. The ECO routes in full because the
+  incremental route stops on DRT-1231 at pins of cells that it did not
+  change.
+- The sign-off command times the top on the tile's late Liberty views only.
+  The flat-timing check re-times path by path only the pin checks whose
+  slacks differ between the views, so an error common to both would pass.
 - The kit has no antenna rules and no LVS deck, so neither level was checked
-  for antennas and the LVS extracted no device. The DRC deck ran on 38 of the
-  tile's 190 windows and 410 of the top's 2,047 windows.
+  for antennas and the LVS extracted no device. The DRC deck runs on a
+  sample of windows.
+- The unit benches (`tests/run_tile_unit.sh`) and the busy-cycle probe
+  (`make busy`) run outside CI. The locked unit bench of the CORDIC
+  pipelines is built against release 1.0's vectoring CORDIC, taken from the
+  history, since it does not fit the shared one.
 
 Known weaknesses of the bench: the surviving mutants (tile: the squarer
 clamp, which no legal input reaches, and a Givens wait on another row's phase
 that only adds latency; top: two extra SRAM write enables that only hit a
 word being read in the same cycle). The mask run bounds the packet latency
-with figures measured on the present RTL. The tile's `res_last` and
-`res_data` are unknown until the first packet, guarded only by `res_valid`.
+with release 1.0's figures, which the shared pipeline keeps. The tile's
+`res_last` and `res_data` are unknown until the first packet, guarded only by
+`res_valid`.
