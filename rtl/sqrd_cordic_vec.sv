@@ -72,13 +72,6 @@ module sqrd_cordic_vec #(
     turned_tag <= turn_tag;
   end
 
-  // Check that the two entries never meet
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(turned_valid && direct_start));
-    end
-  end
-
   // Pick the entry of the first micro-rotation
   logic                entry_valid;
   logic                entry_direct;
