@@ -113,10 +113,11 @@ top-route-i   6943451, tile-route-f views  detailed route               -12.3   
 top-route-i   6943451, tile-route-f views  ECO pass 1, routed again     -144.3          -6,807.4        -9.6           \-        0      \-      \-
 top-route-i   6943451, tile-route-g files  ECO pass 2, routed again     -34.8           -51.0           -8.1           \-        0      \-      \-
 top-route-i   4f55c4b, tile-route-g views  swap with hold, and final    +4.6            0               +2.5           \-        0      \-      \-
+top-route-i   4f55c4b, tile-route-g views  top final, sign-off          +3.6            0               +3.0           \-        0      15,392  2,180.9
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
-The sign-off rows of release-1.0, rebuild-i and rebuild-j give the figures of the
-sign-off runs, with the placed cells as the sign-off counts them and the
+The sign-off rows of release-1.0, rebuild-i, rebuild-j, tile-route-f,
+tile-route-g and top-route-i give the figures of the sign-off runs, with the placed cells as the sign-off counts them and the
 standard-cell area. The other rebuild-i rows are the top's stage reports,
 which from 4a90615 on read the constraints again after the SPEF; its tile
 stages read as in release-1.0.

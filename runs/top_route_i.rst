@@ -59,3 +59,22 @@ early views by the result port's clock-to-output, later by up to 14.7 ps
 (run record "Tile closure with the shared vectoring pipeline"). A build
 from the committed files places the top on tile-route-g's views from the
 start, which this run does not show.
+
+Sign-off
+--------
+
+The sign-off run on the final databases with ``--record`` (run
+top-signoff-i) ended::
+
+    SIGNOFF FAIL sqrd_top (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup was +3.6 ps at SS and hold +3.0 ps at FF, port register skew 39.5 ps
+at SS, register clock slew 46.6 ps at TT, IR drop 0.97%, and 216.29 mW on
+the workload at TT with each tile at its own run's 19.93 mW. DRC found no
+violation, and the routing, LVS, crossings, mutant and coverage checks
+passed. Every gate-level simulation failed in its first cycles on the
+shared vectoring pipeline's assertion on its entry rule, because the top
+runs the tiles as RTL from random starts and the assertion fired before the
+tile's reset had cleared the valid bits (design review C17). With the
+assertion removed, the same check passed 20 of 20 (run gatesim-fix). No
+whole run has been made on that RTL.
