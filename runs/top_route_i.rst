@@ -58,7 +58,11 @@ insertion attribute and the shift arcs of two scan chains, and in the
 early views by the result port's clock-to-output, later by up to 14.7 ps
 (run record "Tile closure with the shared vectoring pipeline"). A build
 from the committed files places the top on tile-route-g's views from the
-start, which this run does not show.
+start, which this run does not show. Because the flow's make rules date the
+top's floorplan against the tile views, the newer tile files would have
+started the top again from its floorplan. Before the swap stage ran a second
+time, with its hold step, the top's stage files were given new dates, so
+that only the swap, final and GDS stages ran again.
 
 Sign-off
 --------
