@@ -38,7 +38,7 @@ workload at TT). The top of top-route-i ended SIGNOFF FAIL with 28 checks
 passed and one failed, gatesim (setup +3.6 ps at SS, hold +3.0 ps at FF, IR
 drop 0.97%, 216.29 mW). Its gate-level simulations run the tiles as RTL, and
 the vectoring pipeline's assertion on its entry rule fired before reset in
-the random-start runs. The assertion is removed in the last commit, where
+the random-start runs. The assertion is removed in commit d857ee4, where
 that check passes (run gatesim-fix). Both runs wrote their figures to
 runs/signoff.csv. No run with ``--release`` has been made, no clean checkout
 has been rebuilt, and the top was placed on tile-route-f's views, so release

@@ -31,7 +31,7 @@ outline shrinks to 86.94 um by 173.88 um.
 Every release 1.1 figure below comes from the flow and RTL of commit
 4f55c4b, built stage by stage in one build folder at 8 threads: the tile of
 run tile-route-g and the top of run top-route-i. The tile is signed off there
-(run tile-signoff-g, SIGNOFF PASS with 28 checks passed). The top's sign-off run on top-route-i (run top-signoff-i, `--record`) passed 28 checks and failed gatesim. The gate-level simulations of the top simulate the tiles as RTL, and the shared vectoring pipeline's assertion on its entry rule fired from random starts before the reset had cleared the valid bits. The last commit removes that assertion, which synthesis ignores, and a run of the same check on it passed 20 of 20 (run gatesim-fix), so release 1.1's top is not signed off until a whole run passes. No
+(run tile-signoff-g, SIGNOFF PASS with 28 checks passed). The top's sign-off run on top-route-i (run top-signoff-i, `--record`) passed 28 checks and failed gatesim. The gate-level simulations of the top simulate the tiles as RTL, and the shared vectoring pipeline's assertion on its entry rule fired from random starts before the reset had cleared the valid bits. Commit d857ee4 removes that assertion, which synthesis ignores, and a run of the same check on it passed 20 of 20 (run gatesim-fix), so release 1.1's top is not signed off until a whole run passes. No
 run with `--release` and no rebuild from a clean checkout has been made for
 release 1.1, and the top was placed on the views of tile-route-f, which
 tile-route-g replaced while its first ECO pass ran (run record "Top on the
@@ -144,7 +144,7 @@ cause. Open in release 1.1:
   pipelines and the register file are busy or hold both tones, and the
   squarer sits in the pivot loop, whose latency the locked mask run holds to
   release 1.0's.
-- The top's sign-off run top-signoff-i failed gatesim (pending row `sqrd_top:gatesim`): the RTL assertion on the vectoring pipeline's entry rule fired before reset in the random-start runs. The last commit removes it, where a gatesim run passes, but no whole run of either level has been made on that commit. The assertion's rule stays checked by the unit bench of the shared pipeline.
+- The top's sign-off run top-signoff-i failed gatesim (pending row `sqrd_top:gatesim`): the RTL assertion on the vectoring pipeline's entry rule fired before reset in the random-start runs. Commit d857ee4 removes it, where a gatesim run passes, but no whole run of either level has been made on that commit. The assertion's rule stays checked by the unit bench of the shared pipeline.
 - No run with `--release` and no clean-checkout rebuild has been made for
   release 1.1. The top was placed and routed on tile-route-f's views and
   finished on tile-route-g's.
