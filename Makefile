@@ -231,7 +231,7 @@ $(TILE)/5_4_eco.spef: $(TILE)/5_4_eco.odb
 # Last setup and hold misses by threshold swap, with no routing, and the port
 # registers' clock brought within PORT_SKEW_TARGET ps of the mean at SS,
 # derated, against the 45.2 ps that sign-off allows at nominal extraction.
-TILE_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2 PORT_SKEW_TARGET=38
+TILE_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2 PORT_SKEW_TARGET=38 SWAP_SKEW_STEPS=30
 $(TILE)/5_5_swap.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_SWAP_SETTINGS) $(COMMON_SETTINGS))
 

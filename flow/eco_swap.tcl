@@ -557,6 +557,150 @@ if {[info exists ::env(PORT_SKEW_TARGET)]} {
     puts [format "swap: earliest port register %.1f ps, %.1f ps before the mean" [lindex $ports 0 1] [expr {$mean - [lindex $ports 0 1]}]]
 }
 
+# Last, useful skew, where SWAP_SKEW_STEPS is set: while the worst setup
+# path at the slow corner misses SWAP_SETUP_MARGIN, each of these moves is
+# tried on its own and the one that raises the worst setup most is kept: a
+# clock cell that only the capturing register's clock passes takes a slower
+# threshold, one that only the launching register's clock passes takes a
+# faster one, and a cell of the data path takes a faster one. Once no such
+# move raises it, the launching register may take a faster one as well.
+# A move that takes hold at any corner below SWAP_HOLD_MARGIN where it was
+# above, or that spreads the port registers' clock past PORT_SKEW_TARGET
+# where it was within, is not kept. In tile-route-h the second ECO pass left
+# -42.6 ps at SS on 260 paths from npv.ready_select to npv.norm, which every
+# cell at SL already: the capture was clocked through a clock gate at
+# 271.3 ps and the launch on the free tree at 321.9 ps.
+proc clock_chain {inst} {
+    set chain {}
+    set cell [clock_driver $inst]
+    while {$cell ne "" && [regexp {^(BUF|INV|CKINV|ICG)} [[$cell getMaster] getName]]} {
+        lappend chain $cell
+        set cell [clock_driver $cell]
+    }
+    return $chain
+}
+# the port registers' clock before and after the mean of all registers
+proc port_offsets {} {
+    if {![info exists ::port_set]} {
+        return {0 0}
+    }
+    lassign [port_arrivals] mean ports
+    return [list [expr {$mean - [lindex $ports 0 1]}] [expr {[lindex $ports end 1] - $mean}]]
+}
+proc worst_ends {} {
+    set path [lindex [find_timing_paths -path_delay max -scenes $::slow -sort_by_slack -group_path_count 1] 0]
+    set ends {}
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cells [get_cells -quiet -of_objects $pin]
+        lappend ends [expr {[llength $cells] ? [find_instance [get_full_name $cells]] : "NULL"}]
+    }
+    return $ends
+}
+if {[info exists ::env(SWAP_SKEW_STEPS)]} {
+    restore_constraints
+    set hold_margin [expr {[info exists ::env(SWAP_HOLD_MARGIN)] ? 1e-12 * $::env(SWAP_HOLD_MARGIN) : 0}]
+    set port_limit [expr {[info exists ::env(PORT_SKEW_TARGET)] ? $::env(PORT_SKEW_TARGET) : 1e9}]
+    set refused {}
+    set registers 0
+    for {set step 0} {$step < $::env(SWAP_SKEW_STEPS)} {incr step} {
+        lassign [worst_path] slack cells
+        if {$slack >= $margin} {
+            break
+        }
+        lassign [worst_ends] launch capture
+        set launch_chain [expr {$launch eq "NULL" ? {} : [clock_chain $launch]}]
+        set capture_chain [expr {$capture eq "NULL" ? {} : [clock_chain $capture]}]
+        set moves {}
+        foreach cell $capture_chain {
+            if {$cell ni $launch_chain && [slower [$cell getMaster]] ne ""} {
+                lappend moves [list $cell [slower [$cell getMaster]] "capture clock"]
+            }
+        }
+        foreach cell $launch_chain {
+            if {$cell ni $capture_chain && [faster [$cell getMaster]] ne ""} {
+                lappend moves [list $cell [faster [$cell getMaster]] "launch clock"]
+            }
+        }
+        if {$registers && $launch ne "NULL" && [regexp {^(SDF|DFF)} [[$launch getMaster] getName]] && [faster [$launch getMaster]] ne ""} {
+            lappend moves [list $launch [faster [$launch getMaster]] "launch register"]
+        }
+        foreach entry [lsort -real -decreasing -index 0 $cells] {
+            lassign $entry delay name pin master
+            if {[regexp {^(SDF|DFF|ICG)} $master]} {
+                continue
+            }
+            set inst [find_instance $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set mterm [[$inst getMaster] findMTerm $pin]
+            if {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT" && [faster [$inst getMaster]] ne ""} {
+                lappend moves [list $inst [faster [$inst getMaster]] "data"]
+            }
+        }
+        set hold_before [worst_hold]
+        lassign [port_offsets] early_before late_before
+        set ranked {}
+        foreach move $moves {
+            lassign $move inst next kind
+            if {[$inst getName] in $refused} {
+                continue
+            }
+            set old [[$inst getMaster] getName]
+            replace_cell [$inst getName] [$next getName]
+            lassign [worst_path] after after_cells
+            set hold_after [worst_hold]
+            lassign [port_offsets] early_after late_after
+            replace_cell [$inst getName] $old
+            if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+                continue
+            }
+            if {($early_after > $port_limit && $early_after > $early_before + 0.05)
+                    || ($late_after > $port_limit && $late_after > $late_before + 0.05)} {
+                continue
+            }
+            if {$after > $slack + 0.05} {
+                lappend ranked [list $after $move]
+            }
+        }
+        # The port budgets count from the mean clock arrival, which the SDC
+        # takes when it is read, so the best move is judged again with the
+        # constraints read anew.
+        set best ""
+        foreach entry [lsort -real -decreasing -index 0 $ranked] {
+            lassign $entry estimate move
+            lassign $move inst next kind
+            set old [[$inst getMaster] getName]
+            replace_cell [$inst getName] [$next getName]
+            restore_constraints
+            lassign [worst_path] after after_cells
+            if {$after > $slack + 0.05 && ([worst_hold] >= $hold_margin || [worst_hold] >= $hold_before)} {
+                set best $move
+                set best_slack $after
+                break
+            }
+            replace_cell [$inst getName] $old
+            restore_constraints
+            lappend refused [$inst getName]
+            puts [format "swap: %s %s kept, since with the constraints read anew the worst setup is %.1f ps" [$inst getName] $old $after]
+        }
+        if {$best eq "" && !$registers} {
+            puts [format "swap: worst setup path at %.1f ps has no skew or data move left that raises it; launching registers join the moves" $slack]
+            set registers 1
+            continue
+        }
+        if {$best eq ""} {
+            puts [format "swap: worst setup path at %.1f ps has no move left that raises it" $slack]
+            break
+        }
+        lassign $best inst next kind
+        lappend refused [$inst getName]
+        puts [format "swap: %s to %s on the %s of the worst setup path, from %.1f to %.1f ps" \
+            [$inst getName] [$next getName] $kind $slack $best_slack]
+        incr swapped
+    }
+}
+
 lassign [worst_path] slack cells
 puts [format "swap: worst setup at %s %.1f ps, worst hold %.1f ps" $slow $slack [expr {1e12 * [worst_hold]}]]
 
