@@ -238,13 +238,25 @@ $(TILE)/5_5_swap.hash: FORCE
 $(TILE)/5_5_swap.odb: $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE)/5_5_swap.hash
 	$(call openroad_stage,$(TILE),5_5_swap,eco_swap.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_SWAP_SETTINGS) STAGE_SPEF=$(TILE)/5_4_eco.spef)
 
+# Last slew misses by buffering, with only the touched nets routed again.
+# ECO_MAX_SLEW is 20 ps under the 320 ps limit, since the flow's corners read
+# a long net's far pins lower than the sign-off's fast corner (run record
+# "Tile rebuild for release 1.1").
+TILE_SLEW_SETTINGS := ECO_MAX_SLEW=300
+$(TILE)/5_6_slew.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_6_slew.odb: $(TILE)/5_5_swap.odb $(TILE)/5_4_eco.spef $(TILE)/5_6_slew.hash
+	$(call openroad_stage,$(TILE),5_6_slew,eco_slew.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) ECO_NAME=5_6_slew STAGE_SPEF=$(TILE)/5_4_eco.spef)
+	$(call openroad_stage,$(TILE),5_6_slew_route,eco_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) ECO_NAME=5_6_slew)
+
 # Fill, final database, DEF, netlist and SPEF. Each threshold voltage has
 # its own implant, so each gets its own fillers.
 FILL_SETTINGS := FILL_CELLS="$(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))"
 $(TILE)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_tile_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/6_final.odb: $(TILE)/5_5_swap.odb $(TILE)/6_final.hash
+$(TILE)/6_final.odb: $(TILE)/5_6_slew.odb $(TILE)/6_final.hash
 	$(call openroad_stage,$(TILE),6_final,final.tcl,$<,$(TILE_ENV) $(FILL_SETTINGS))
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
@@ -328,7 +340,12 @@ $(TOP)/2_floorplan.hash: FORCE
 	$(call stamp,flow/open.tcl flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/pin_rows.tcl flow/top_pdn.tcl \
 		constraints/sqrd_top_func.sdc,$(TOP_FLOORPLAN_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/2_floorplan.hash $(TILE_VIEWS) | $(SS_LIBS) $(FF_LIBS)
+# The tile's views as the top reads them, stamped by content, so that a tile
+# stage run again with the same views starts no top stage again.
+$(TOP)/tile_views.hash: $(TILE_VIEWS) FORCE
+	$(call stamp,$(TILE_VIEWS),)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/2_floorplan.hash $(TOP)/tile_views.hash | $(SS_LIBS) $(FF_LIBS)
 	$(call openroad_stage,$(TOP),2_floorplan,top_floorplan.tcl,$<,$(TOP_ENV) $(TOP_FLOORPLAN_SETTINGS))
 
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -383,7 +400,7 @@ TOP_CTS_SETTINGS := CLOCK_WIRE_LAYER=M4 CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASA
 $(TOP)/4_cts.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/cts.tcl flow/top_clock.tcl constraints/sqrd_top_func.sdc,$(TOP_CTS_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.hash $(TILE_VIEWS)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.hash $(TOP)/tile_views.hash
 	$(call openroad_stage,$(TOP),4_cts,cts.tcl,$<,$(TOP_ENV) $(TOP_CTS_SETTINGS))
 
 top-cts: $(TOP)/4_cts.odb

@@ -1,0 +1,138 @@
+# Last slew misses on the routed database, by buffering, with the touched
+# nets routed again incrementally (then eco_route.tcl in a session of its own)
+#
+# Each pin whose slew exceeds ECO_MAX_SLEW ps at a corner, in either mode,
+# gets the resizer's repair of its net. The flow's corners read the slew of
+# a long net's far pins lower than the sign-off's fast corner does: in
+# tile-route-h net5651, a BUFx10 with 28 loads, read 319.1 ps at most in the
+# flow and 330.1 ps at FF in the sign-off, where the limit is 320 ps.
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/eco_common.tcl
+keep_port_holds
+if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) ne ""} {
+    source $::env(WIRE_RC)
+}
+
+set eco_name $::env(ECO_NAME)
+file delete -force $results/${eco_name}_placed.odb
+read_spef $::env(STAGE_SPEF)
+restore_constraints
+report_stage ${eco_name}_in "routed"
+
+if {![info exists ::env(ECO_MAX_SLEW)] || ![string is double -strict $::env(ECO_MAX_SLEW)]} {
+    puts "slew: FAIL  ECO_MAX_SLEW is not set"
+    exit 1
+}
+set limit $::env(ECO_MAX_SLEW)
+
+# the pins over the limit, with the scan enables free so that shift counts
+proc over_limit {} {
+    lift_scan_cases
+    set_max_transition $::limit [current_design]
+    set text [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+    restore_constraints
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match "*VIOLATED*" $line]} {
+            puts "slew: FAIL  line not understood: $line"
+            exit 1
+        }
+    }
+    return [lsort -unique $pins]
+}
+set pins [over_limit]
+puts "slew: [llength $pins] pins over $limit ps: [lrange $pins 0 9]"
+if {![llength $pins]} {
+    puts "slew: nothing to repair"
+    file copy -force $::env(STAGE_INPUT) $results/$eco_name.odb
+    file copy -force $::env(STAGE_SPEF) $results/$eco_name.spef
+    foreach copy [list $results/$eco_name.odb $results/$eco_name.spef] {
+        file mtime $copy [clock seconds]
+    }
+    puts "slew: wrote $results/$eco_name.odb and $eco_name.spef"
+    exit
+}
+
+# note every cell's master and every net's pins before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach pin [$net getITerms] {
+        lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set connections {}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+}
+
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+lift_scan_cases
+set_max_transition $limit [current_design]
+repair_design -slew_margin 0
+restore_constraints
+
+# only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "slew: [llength $changed] cells added or resized"
+if {![llength $changed]} {
+    puts "slew: FAIL  the repair changed no cell, and [llength $pins] pins stay over $limit ps"
+    exit 1
+}
+
+# drop the wires of every net on a changed cell and of every net whose pins changed
+set touched {}
+foreach inst $changed {
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+            dict set touched [[$pin getNet] getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+global_route -end_incremental
+puts "slew: $rerouted nets to route again: [dict keys $touched]"
+global_connect
+write_db $results/${eco_name}_placed.odb
+puts "slew: wrote $results/${eco_name}_placed.odb"
