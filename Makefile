@@ -242,7 +242,7 @@ $(TILE)/5_5_swap.odb: $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE)/5_5_swap.
 # ECO_MAX_SLEW is 20 ps under the 320 ps limit, since the flow's corners read
 # a long net's far pins lower than the sign-off's fast corner (run record
 # "Tile rebuild for release 1.1").
-TILE_SLEW_SETTINGS := ECO_MAX_SLEW=300
+TILE_SLEW_SETTINGS := ECO_MAX_SLEW=300 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
 $(TILE)/5_6_slew.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) $(COMMON_SETTINGS))
 

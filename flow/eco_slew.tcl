@@ -1,8 +1,8 @@
 # Last slew misses on the routed database, by buffering, with the touched
 # nets routed again incrementally (then eco_route.tcl in a session of its own)
 #
-# Each pin whose slew exceeds ECO_MAX_SLEW ps at a corner, in either mode,
-# gets the resizer's repair of its net. The flow's corners read the slew of
+# The pins whose slew exceeds ECO_MAX_SLEW ps at a corner, in either mode,
+# get a buffer (ECO_SLEW_BUFFER) of their own on their net. The flow's corners read the slew of
 # a long net's far pins lower than the sign-off's fast corner does: in
 # tile-route-h net5651, a BUFx10 with 28 loads, read 319.1 ps at most in the
 # flow and 330.1 ps at FF in the sign-off, where the limit is 320 ps.
@@ -29,6 +29,19 @@ if {![info exists ::env(ECO_MAX_SLEW)] || ![string is double -strict $::env(ECO_
     exit 1
 }
 set limit $::env(ECO_MAX_SLEW)
+if {![info exists ::env(ECO_SLEW_BUFFER)] || $::env(ECO_SLEW_BUFFER) eq ""} {
+    puts "slew: FAIL  ECO_SLEW_BUFFER is not set"
+    exit 1
+}
+# an instance by the name that the timer prints, whose brackets the
+# database keeps escaped
+proc find_cell {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
 
 # the pins over the limit, with the scan enables free so that shift counts
 proc over_limit {} {
@@ -77,12 +90,35 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
 }
 
+# One buffer on each such net takes its pins over the limit, placed at their
+# centre. The resizer's repair_design, tried first, judged the nets on its
+# own wire estimate and left net5419 of tile-route-h, whose far pins the
+# sign-off then read at 0.3225 ns.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-lift_scan_cases
-set_max_transition $limit [current_design]
-repair_design -slew_margin 0
-restore_constraints
+set by_net {}
+foreach name $pins {
+    set pin [get_pins $name]
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+dict for {net loads} $by_net {
+    set xs 0
+    set ys 0
+    foreach pin $loads {
+        set inst [find_cell [get_full_name [get_cells -of_objects $pin]]]
+        lassign [$inst getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set x [expr {$xs / double([llength $loads]) / $dbu}]
+    set y [expr {$ys / double([llength $loads]) / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net] -load_pins $loads \
+        -location [list $x $y] -buffer_name slew_buffer_$count -net_name slew_net_$count
+    puts [format "slew: %s takes slew_buffer_%d for %d loads at %.2f %.2f um" $net $count [llength $loads] $x $y]
+    incr count
+}
 
 # only new and resized cells move
 set changed {}
