@@ -349,8 +349,33 @@ unit's area recovery for release 1.1.
        rule then fired in the first cycles, before the tile's reset had
        cleared the valid bits, and every run failed (top-signoff-i).
      - minor
-     - The assertion is removed. Synthesis ignored it, so no netlist
-       changes, and the unit bench of the shared pipeline still checks the
-       rule through its results.
+     - The assertion is removed (d857ee4), and the unit bench of the
+       shared pipeline still checks the rule through its results.
+       Synthesis ignored the assertion, yet the mapped netlist changed from
+       51,510 to 51,387 cells, since one wire more gave the mapper another
+       start (run tile-route-h).
      - Run gatesim-fix: the top's gate-level simulations pass 20 of 20 on
        the RTL without it. No whole run yet.
+   * - C18
+     - The clean rebuild of aa572c4 (tile-route-h) left -42.6 ps at SS after
+       its second ECO pass, on 260 paths from ``npv.ready_select``, clocked
+       on the free tree at 321.9 ps, to ``npv.norm``, clocked behind a clock
+       gate at 271.3 ps. Every cell on the worst path was at SL already.
+     - serious
+     - The swap stage takes a useful-skew step (2b13868). It gives clock
+       cells of the capture side a slower threshold and of the launch side
+       a faster one, and data cells and then launching registers a faster
+       one. Each move is judged with the constraints read anew, and refused
+       where it costs hold or port register skew.
+     - Run tile-route-h: +4.3 ps at SS, hold +2.4 ps at FF.
+   * - C19
+     - The sign-off of tile-route-h failed slew at FF: nine loads of one
+       BUFx10 net over 0.32 ns (0.3301 ns at most). The flow's corners
+       read 319.1 ps there, and the fast Liberty gives those inputs about
+       19% more capacitance than the slow one.
+     - serious
+     - A slew stage after the swap stage buffers each net with a pin over
+       300 ps and routes only the touched nets again.
+     - Run tile-signoff-h3: SIGNOFF PASS, worst slew 300.4 ps at FF. The
+       first form of the stage, with the resizer's repair, left two pins
+       at 0.3225 ns (tile-signoff-h2).

@@ -26,23 +26,32 @@ What changes from release 1.0
   hold by slower thresholds on the worst hold path, and the port registers'
   clock brought within 38 ps of the mean (runs tile-route-f and
   tile-route-g).
-* The tile's LEF and Liberty views in ``views/`` are those of tile-route-g.
+* The swap stage takes a useful-skew step for the tile (2b13868), and a slew
+  stage follows it (66af7ab, a14181b): both were needed to close the tile of a clean
+  rebuild (run record "Tile rebuild for release 1.1"). The top now follows
+  the tile's views by content rather than by file date.
+* The tile's LEF and Liberty views in ``views/`` are those of tile-route-h.
 
 State
 ~~~~~
 
-The tile of tile-route-g is signed off: ``signoff run`` ended SIGNOFF PASS
-on ``sqrd_tile`` with 28 checks passed (setup +2.0 ps at SS, hold +3.5 ps at
-FF, port register skew 33.5 ps at SS, IR drop 0.29%, 19.93 mW on the
-workload at TT). The top of top-route-i ended SIGNOFF FAIL with 28 checks
-passed and one failed, gatesim (setup +3.6 ps at SS, hold +3.0 ps at FF, IR
-drop 0.97%, 216.29 mW). Its gate-level simulations run the tiles as RTL, and
-the vectoring pipeline's assertion on its entry rule fired before reset in
-the random-start runs. The assertion is removed in commit d857ee4, where
-that check passes (run gatesim-fix). Both runs wrote their figures to
-runs/signoff.csv. No run with ``--release`` has been made, no clean checkout
-has been rebuilt, and the top was placed on tile-route-f's views, so release
-1.1 is not signed off.
+A clean checkout of aa572c4 was built at 8 threads. Its tile
+(tile-route-h) synthesized to 51,387 cells, not the 51,510 of tile-route-g,
+since removing the RTL assertion gave the mapper another start. It left
+-42.6 ps at SS after its second ECO pass, and its first sign-off failed slew
+at FF on one net. The useful-skew step and the slew stage closed it on the
+same routed database, and its sign-off run tile-signoff-h3 (``--record``)
+ended SIGNOFF PASS with 28 checks passed: setup +4.3 ps at SS, hold
++4.0 ps at FF, port register skew 33.1 ps, IR drop 0.32%, 19.81 mW. Its
+LEF and Liberty views are committed in ``views/``.
+
+The top built on that tile's views (top-route-j) left -137.7 ps at SS after
+the clock tree, on the scan inputs of ``u_tile0``. It stopped at global
+routing with 120 overflows at the east edge of the result region. The cause
+has not been found. The last top that closed, top-route-i (SIGNOFF FAIL on
+gatesim only, setup +3.6 ps, hold +3.0 ps, IR drop 0.97%, 216.29 mW), was
+built on tile-route-g's views, which the committed flow no longer builds. No
+run with ``--release`` has been made, so release 1.1 is not signed off.
 
 Release 1.0
 -----------

@@ -114,10 +114,24 @@ top-route-i   6943451, tile-route-f views  ECO pass 1, routed again     -144.3  
 top-route-i   6943451, tile-route-g files  ECO pass 2, routed again     -34.8           -51.0           -8.1           \-        0      \-      \-
 top-route-i   4f55c4b, tile-route-g views  swap with hold, and final    +4.6            0               +2.5           \-        0      \-      \-
 top-route-i   4f55c4b, tile-route-g views  top final, sign-off          +3.6            0               +3.0           \-        0      15,392  2,180.9
+
+tile-route-h  aa572c4, clean checkout      placed                       -3.5            -5.8            -1.6           \-        \-     52,163  8,558.5
+tile-route-h  aa572c4, clean checkout      clock tree                   -21.5           -127.6          +9.7           \-        \-     \-      \-
+tile-route-h  aa572c4, clean checkout      global route, repaired       -34.3           -1,670.8        +7.2           0         \-     \-      \-
+tile-route-h  aa572c4, clean checkout      detailed route               -20.6           -294.6          +2.3           \-        0      \-      \-
+tile-route-h  aa572c4, clean checkout      ECO pass 1, routed again     -64.8           -4,516.8        +1.6           \-        0      \-      \-
+tile-route-h  aa572c4, clean checkout      ECO pass 2, routed again     -42.6           -5,603.5        -1.3           \-        0      \-      \-
+tile-route-h  aa572c4, clean checkout      swap and final               -42.6           -5,599.0        +2.4           \-        0      \-      \-
+tile-route-h  2b13868                      swap with useful skew        +4.3            0               +2.4           \-        0      \-      \-
+tile-route-h  a14181b                      slew stage and final         +4.3            0               +2.3           \-        0      \-      \-
+tile-route-h  a14181b                      final, sign-off              +4.3            0               +4.0           \-        0      62,576  9,580.2
+top-route-j   aa572c4, tile-route-h views  placed                       -24.7           -47.9           -16.4          \-        \-     10,803  133,861.5
+top-route-j   aa572c4, tile-route-h views  clock tree                   -137.7          -555.7          +8.5           \-        \-     \-      \-
+top-route-j   aa572c4, tile-route-h views  global route                 \-              \-              \-             120       \-     \-      \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, rebuild-i, rebuild-j, tile-route-f,
-tile-route-g and top-route-i give the figures of the sign-off runs, with the placed cells as the sign-off counts them and the
+tile-route-g, tile-route-h and top-route-i give the figures of the sign-off runs, with the placed cells as the sign-off counts them and the
 standard-cell area. The other rebuild-i rows are the top's stage reports,
 which from 4a90615 on read the constraints again after the SPEF; its tile
 stages read as in release-1.0.
@@ -159,17 +173,18 @@ Records
 - `Tile closure with the shared vectoring pipeline <tile_route_f.rst>`_
 - `Top on the smaller tile <top_route_i.rst>`_
 - `Flat timing against the tile models, term by term <flat_timing_terms.rst>`_
+- `Tile rebuild for release 1.1 and the useful-skew step <tile_route_h.rst>`_
 
 Pictures
 --------
 
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
-(``sqrd_tile_route.png``, run tile-route-g), the placed top
+(``sqrd_tile_route.png``, run tile-route-h), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
 (``sqrd_top_route.png``, run top-route-i) are drawn by ``flow/picture.tcl``
 without the supply grid, the routed tile scaled to 450 pixels wide and the
 others to 900. The unit pictures (``sqrd_tile_units.png`` and
-``sqrd_top_units.png``, of tile-route-g and top-route-i)
+``sqrd_top_units.png``, of tile-route-h and top-route-i)
 are drawn by ``flow/picture_units.tcl`` through ``make
 pictures``: cells coloured by unit (at the tile wrf green, rot yellow, bnd
 magenta, npv red, ofmt blue, seq dark magenta, the rest dark green; cells
@@ -177,6 +192,6 @@ without a unit in their names take the unit of most of their loads) and the
 ten worst setup paths at SS drawn in cyan from cell to cell, numbered at
 their endpoints.
 Their path slacks come from the picture script's own timing on the flow's
-SPEF, with the constraints read again after it. The worst paths read +2.0 ps
+SPEF, with the constraints read again after it. The worst paths read +4.3 ps
 at the tile and +3.6 ps at the top (from `det_ready`). Release 1.0's pictures read
 +4.4 ps and +13.5 ps.

@@ -89,3 +89,8 @@ either busy or in the pivot loop:
 
 The best figure is therefore 51,510 cells at ``TONES`` = 2, 10.1% below
 release 1.0 and 7.3% above the target.
+
+The clean rebuild tile-route-h synthesized the same design, with the RTL
+assertion removed, to 51,387 cells: removing the assertion gave the mapper
+another start (run record "Tile rebuild for release 1.1"). That is 10.3%
+below release 1.0 and 7.1% above the target.

@@ -24,19 +24,33 @@ Release 1.1 recovers tile area at the same clock, throughput and results. It
 is work in progress and is not signed off. The boundary unit's two vectoring
 CORDIC pipelines, each idle on more than 95% of cycles, are replaced by one
 pipeline that the phase and Givens vectorings share (design review F1 to F5,
-run record "Tile area recovery"). The tile synthesizes to 51,510 cells
+run record "Tile area recovery"). The tile synthesizes to 51,387 cells
 against 57,312, short of the 48,000 that release 1.1 aims for, and its
 outline shrinks to 86.94 um by 173.88 um.
 
-Every release 1.1 figure below comes from the flow and RTL of commit
-4f55c4b, built stage by stage in one build folder at 8 threads: the tile of
-run tile-route-g and the top of run top-route-i. The tile is signed off there
-(run tile-signoff-g, SIGNOFF PASS with 28 checks passed). The top's sign-off run on top-route-i (run top-signoff-i, `--record`) passed 28 checks and failed gatesim. The gate-level simulations of the top simulate the tiles as RTL, and the shared vectoring pipeline's assertion on its entry rule fired from random starts before the reset had cleared the valid bits. Commit d857ee4 removes that assertion, which synthesis ignores, and a run of the same check on it passed 20 of 20 (run gatesim-fix), so release 1.1's top is not signed off until a whole run passes. No
-run with `--release` and no rebuild from a clean checkout has been made for
-release 1.1, and the top was placed on the views of tile-route-f, which
-tile-route-g replaced while its first ECO pass ran (run record "Top on the
-smaller tile"). The later commits change documents and run records, and one
-removes an RTL assertion that synthesis ignores (see below).
+A clean checkout of aa572c4 was built at 8 threads (runs tile-route-h and
+top-route-j), and it did not close:
+
+- Removing the RTL assertion (d857ee4) changed the mapped tile netlist,
+  from 51,510 to 51,387 cells, although synthesis ignores assertions.
+- The rebuilt tile's second ECO pass left -42.6 ps at SS, and its first
+  sign-off failed slew at FF on one net. Two new tile stages close both: a
+  useful-skew step in the swap stage (2b13868) and a slew stage after it
+  (66af7ab, a14181b). On the same routed database the tile then
+  signed off: SIGNOFF PASS with 28 checks (run tile-signoff-h3, `--record`),
+  setup +4.3 ps at SS, hold +4.0 ps at FF, 19.81 mW.
+- The top, built on the rebuilt tile's views before the slew stage
+  (top-route-j), left -137.7 ps at SS after the clock tree and stopped at
+  global routing with 120 overflows. Its cause has not been found. So
+  release 1.1 has no top that closes on the tile that the committed flow
+  builds, and no run with `--release` has been made.
+
+The tile figures below come from tile-route-h. It was built from aa572c4
+through the ECO passes, then run again from the swap stage with the flow of
+a14181b, whose earlier stages have the same inputs. The top figures come
+from top-route-i (commit 4f55c4b) on the earlier tile of tile-route-g, whose
+views are no longer the committed ones. The later commits change documents
+and run records only.
 
 ## Targets
 
@@ -45,29 +59,29 @@ made each figure. The second is release 1.0 (run release-1.0, commit 6c0d181).
 
 | Target | Limit | Release 1.1 so far | Run | Release 1.0 |
 | --- | --- | --- | --- | --- |
-| Cycles per tone, block | at most 40 | 27.62 | tile-signoff-g | 27.62 |
-| Cycles per tone, tile | at most 320 | 220.93 | tile-signoff-g | 220.93 |
-| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | tile-signoff-g | 96.7%, 95% |
-| Line and branch coverage, tile | 90% | 99.8%, 98.9% | tile-signoff-g | 99.8%, 98.8% |
-| Tile size, release 1.1 target | at most 48,000 cells | 51,510 cells at `TONES` = 2, missed | tile-signoff-g | 57,312 |
-| Tile size, sign-off limit | planned 52,000 cells, at most 78,000 | 51,510 cells | tile-signoff-g | 57,312 |
-| Tile outline | at most 16,700 um2, twice as tall as wide | 86.94 um by 173.88 um, 15,117 um2 | tile-signoff-g | 91.26 um by 182.52 um, 16,657 um2 |
-| Tile starting utilization | 58% | 57.8% | tile-route-f floorplan | 58.0% |
-| Tile setup slack, routed, SS | at least 0 | +2.0 ps | tile-signoff-g | +4.4 ps |
-| Tile hold slack, routed, FF | at least 0 | +3.5 ps | tile-signoff-g | +2.6 ps |
-| Tile port register skew, SS | at most 45.2 ps | 33.5 ps | tile-signoff-g | 36.6 ps |
-| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over (worst 313.8 ps at SS) | tile-signoff-g | no pin over |
-| Tile clock from the tile's clock pin, SS, own script | 350 ps insertion, 80 ps skew | 270.9 ps, 58.9 ps | own-checks-i | 276.2 ps, 65.2 ps |
-| Tile IR drop | at most 1.5% | 0.29% | tile-signoff-g | 0.223% |
-| Tile power on the workload, TT | none | 19.93 mW | tile-signoff-g | 21.76 mW |
+| Cycles per tone, block | at most 40 | 27.62 | tile-signoff-h3 | 27.62 |
+| Cycles per tone, tile | at most 320 | 220.93 | tile-signoff-h3 | 220.93 |
+| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | tile-signoff-h3 | 96.7%, 95% |
+| Line and branch coverage, tile | 90% | 99.8%, 98.8% | tile-signoff-h3 | 99.8%, 98.8% |
+| Tile size, release 1.1 target | at most 48,000 cells | 51,387 cells at `TONES` = 2, missed | tile-signoff-h3 | 57,312 |
+| Tile size, sign-off limit | planned 52,000 cells, at most 78,000 | 51,387 cells | tile-signoff-h3 | 57,312 |
+| Tile outline | at most 16,700 um2, twice as tall as wide | 86.94 um by 173.88 um, 15,117 um2 | tile-signoff-h3 | 91.26 um by 182.52 um, 16,657 um2 |
+| Tile starting utilization | 58% | 57.6% | tile-route-h floorplan | 58.0% |
+| Tile setup slack, routed, SS | at least 0 | +4.3 ps | tile-signoff-h3 | +4.4 ps |
+| Tile hold slack, routed, FF | at least 0 | +4.0 ps | tile-signoff-h3 | +2.6 ps |
+| Tile port register skew, SS | at most 45.2 ps | 33.1 ps | tile-signoff-h3 | 36.6 ps |
+| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over (worst 300.4 ps at FF) | tile-signoff-h3 | no pin over |
+| Tile clock from the tile's clock pin, SS, own script | 350 ps insertion, 80 ps skew | 270.9 ps, 58.9 ps | own-checks-i (tile-route-g, top-route-i) | 276.2 ps, 65.2 ps |
+| Tile IR drop | at most 1.5% | 0.32% | tile-signoff-h3 | 0.223% |
+| Tile power on the workload, TT | none | 19.81 mW | tile-signoff-h3 | 21.76 mW |
 | Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-g | clean |
-| Tile clock pins at the top, own script, SS | within 245 ps and 20 ps | 212.8 ps, 13.4 ps apart (14.4 FF, 12.7 TT) | own-checks-i | 234.8 ps, 12.2 ps apart |
-| Clock through the hierarchy, own script, SS | 595 ps, 100 ps skew | 487.5 ps, 72.6 ps | own-checks-i | 514.2 ps, 77.0 ps |
-| Top on the tile models against flat timing, own script | within 10 ps | largest +8.8 ps at FF, -2.3 ps at SS, -1.7 ps at TT | own-checks-i | +10.0 ps at FF |
-| SLVT share, own script | at most 35% | tile 12.4%, top 5.2%, whole 12.2% | own-checks-i | 12.4%, 4.8%, 12.2% |
-| Tile pin match, west against east, own script | same offsets and layer | 133 pairs on M4 | own-checks-i | 133 pairs on M4 |
-| Scan shift, own script | every chain shifts | all 4 tile chains and all 6 top chains | own-checks-i | all |
-| Four-state simulation, own script | no unknown control output after reset | pass | own-checks-i | pass |
+| Tile clock pins at the top, own script, SS | within 245 ps and 20 ps | 212.8 ps, 13.4 ps apart (14.4 FF, 12.7 TT) | own-checks-i (tile-route-g, top-route-i) | 234.8 ps, 12.2 ps apart |
+| Clock through the hierarchy, own script, SS | 595 ps, 100 ps skew | 487.5 ps, 72.6 ps | own-checks-i (tile-route-g, top-route-i) | 514.2 ps, 77.0 ps |
+| Top on the tile models against flat timing, own script | within 10 ps | largest +8.8 ps at FF, -2.3 ps at SS, -1.7 ps at TT | own-checks-i (tile-route-g, top-route-i) | +10.0 ps at FF |
+| SLVT share, own script | at most 35% | tile 12.4%, top 5.2%, whole 12.2% | own-checks-i (tile-route-g, top-route-i) | 12.4%, 4.8%, 12.2% |
+| Tile pin match, west against east, own script | same offsets and layer | 133 pairs on M4 | own-checks-i (tile-route-g, top-route-i) | 133 pairs on M4 |
+| Scan shift, own script | every chain shifts | all 4 tile chains and all 6 top chains | own-checks-i (tile-route-g, top-route-i) | all |
+| Four-state simulation, own script | no unknown control output after reset | pass | own-checks-i (tile-route-g, top-route-i) | pass |
 | Top die | none | 845.86 um by 213.84 um, 180,879 um2 | top-route-i | 880.42 um by 222.48 um, 195,876 um2 |
 | Top setup slack, SS | at least 0 | +3.6 ps | top-signoff-i | +13.5 ps |
 | Top hold slack, FF | at least 0 | +3.0 ps | top-signoff-i | +0.6 ps |
@@ -139,22 +153,35 @@ Every open sign-off item stands in `signoff/pending` with its figure and
 cause. Open in release 1.1:
 
 - The tile misses the release 1.1 target of at most 48,000 synthesized cells
-  at 51,510 (pending row `tile-cells`). The four attempts and why the rest of
+  at 51,387 (pending row `tile-cells`). The four attempts and why the rest of
   the tile stays are in the run record "Tile area recovery": the rotation
   pipelines and the register file are busy or hold both tones, and the
   squarer sits in the pivot loop, whose latency the locked mask run holds to
   release 1.0's.
-- The top's sign-off run top-signoff-i failed gatesim (pending row `sqrd_top:gatesim`): the RTL assertion on the vectoring pipeline's entry rule fired before reset in the random-start runs. Commit d857ee4 removes it, where a gatesim run passes, but no whole run of either level has been made on that commit. The assertion's rule stays checked by the unit bench of the shared pipeline.
-- No run with `--release` and no clean-checkout rebuild has been made for
-  release 1.1. The top was placed and routed on tile-route-f's views and
-  finished on tile-route-g's.
-- The tile's setup slack is +2.0 ps at SS. The swap stage stopped 1 ps short
-  of its 3 ps margin, on a squarer path whose cells were all at SL.
-- The first ECO pass, which routes everything again, made setup worse at
-  both levels (-35.5 ps in the tile, -144.3 ps at the top), and the second
-  pass and the swap stage closed it. The ECO routes in full because the
-  incremental route stops on DRT-1231 at pins of cells that it did not
-  change.
+- The top has not been closed on the tile that the committed flow builds
+  (pending row `top-rebuild`). Run top-route-j, on tile-route-h's views,
+  left -137.7 ps at SS after the clock tree on the top's `scan_in` ports to
+  `u_tile0`, and stopped at global routing with 120 overflows at the east
+  edge of the result region. The cause has not been found. The top figures
+  above are of top-route-i, on tile-route-g.
+- The top's sign-off run top-signoff-i failed gatesim (pending row
+  `sqrd_top:gatesim`), because the RTL assertion on the vectoring
+  pipeline's entry rule fired before reset in the random-start runs. Commit
+  d857ee4 removes it, and a gatesim run passes there. No whole top run has
+  been made since. The assertion's rule stays checked by the unit bench of
+  the shared pipeline.
+- No run with `--release` has been made for release 1.1. The own checks
+  (clock trees, flat timing, SLVT, pins, scan shift) were last run on
+  tile-route-g and top-route-i (own-checks-i), and not on tile-route-h.
+- Each ECO pass routes every net again and loses 40 to 65 ps of what its
+  repair gained (tile-route-h). The tile closes only through the swap
+  stage's useful-skew step, which is greedy and has been run on this one
+  database. The incremental route, which stopped on DRT-1231 after a timing
+  repair in earlier trials, routed the slew stage's few nets cleanly.
+- `flow/open.tcl` reads the SDC before a stage reads its SPEF, so the port
+  budgets' reference pin is picked from arrivals without wires until a
+  stage reads the constraints again (the ECO, route and useful-skew steps
+  do; the swap stage's first three steps do not).
 - The sign-off command times the top on the tile's late Liberty views only.
   The flat-timing check re-times path by path only the pin checks whose
   slacks differ between the views, so an error common to both would pass.
