@@ -49,8 +49,9 @@ The tile figures below come from tile-route-h. It was built from aa572c4
 through the ECO passes, then run again from the swap stage with the flow of
 a14181b, whose earlier stages have the same inputs. The top figures come
 from top-route-i (commit 4f55c4b) on the earlier tile of tile-route-g, whose
-views are no longer the committed ones. The later commits change documents
-and run records only.
+views are no longer the committed ones. The commits after a14181b change
+documents, run records, pictures, runs/signoff.csv and the committed tile
+views only.
 
 ## Targets
 
