@@ -443,13 +443,18 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.ha
 
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
 
-# second pass, on the first pass's extracted wires
+# Second pass, on the first pass's extracted wires. Its global route takes
+# less off the horizontal layers: in top-route-k it stopped on three
+# horizontal overflows of one track at the result region's east edge
+# (x = 461.1 um), where the east tiles' result wires enter the region, with
+# M6 at 8% of its capacity.
+TOP_ECO2_ROUTE := ROUTE_ADJUSTMENT="M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.15 M7 0.25"
 $(TOP)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) $(COMMON_SETTINGS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
-	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
-	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco)
+	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
+	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco)
 
 top-eco: $(TOP)/5_4_eco.odb
 
@@ -460,17 +465,28 @@ $(TOP)/5_4_eco.spef: $(TOP)/5_4_eco.odb
 # CLOCK_TRIM_SKEW (ps, SS, derated) is the spread that the swap stage leaves
 # at the tile clock pins, against the 20 ps that the clock budget allows
 # them at nominal delay.
-TOP_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2 CLOCK_TRIM_PINS=sqrd_tile/clk CLOCK_TRIM_SKEW=15
+TOP_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2 SWAP_HOLD_STEPS=200 CLOCK_TRIM_PINS=sqrd_tile/clk CLOCK_TRIM_SKEW=15
 $(TOP)/5_5_swap.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_ECO_SETTINGS) $(TOP_SWAP_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_5_swap.odb: $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP)/5_5_swap.hash
 	$(call openroad_stage,$(TOP),5_5_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(TOP_SWAP_SETTINGS) STAGE_SPEF=$(TOP)/5_4_eco.spef)
 
+# Last hold misses at FF by delay buffers at their endpoints, with only the
+# touched nets routed again. In top-route-k the swap stage left -0.7 ps on
+# the SRAM write data, whose paths were at R throughout.
+TOP_HOLD_SETTINGS := HOLD_PORTS=rst_n ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128
+$(TOP)/5_6_hold.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_6_hold.odb: $(TOP)/5_5_swap.odb $(TOP)/5_4_eco.spef $(TOP)/5_6_hold.hash
+	$(call openroad_stage,$(TOP),5_6_hold,eco_hold.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_6_hold STAGE_SPEF=$(TOP)/5_4_eco.spef)
+	$(call openroad_stage,$(TOP),5_6_hold_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_6_hold)
+
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_5_swap.odb $(TOP)/6_final.hash
+$(TOP)/6_final.odb: $(TOP)/5_6_hold.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb

@@ -148,7 +148,7 @@ if {[info exists ::env(CLOCK_TRIM_PINS)] && $::env(CLOCK_TRIM_PINS) ne ""} {
             if {$cell in [dict get $paths $earliest] || $cell in $refused} {
                 continue
             }
-            set inst [$block findInst $cell]
+            set inst [find_instance $cell]
             if {$inst eq "NULL" || [faster [$inst getMaster]] eq ""} {
                 continue
             }
@@ -212,7 +212,7 @@ for {set round 0} {$round < 2 && [llength $pending]} {incr round} {
         }
         foreach driver $drivers {
             set cell [get_full_name [get_cells -of_objects $driver]]
-            set inst [$block findInst $cell]
+            set inst [find_instance $cell]
             if {$inst eq "NULL"} {
                 puts "swap: FAIL  no instance $cell in the database"
                 exit 1
@@ -224,7 +224,7 @@ for {set round 0} {$round < 2 && [llength $pending]} {incr round} {
                 continue
             }
             puts "swap: [$inst getName] [$master getName] to [$next getName] for $name"
-            if {![replace_cell $cell [$next getName]]} {
+            if {![replace_cell [$inst getName] [$next getName]]} {
                 puts "swap: FAIL  [$next getName] does not replace [$master getName] at $cell"
                 exit 1
             }
@@ -356,9 +356,13 @@ proc worst_hold_path {} {
     }
     return [list $slack $cells]
 }
+# SWAP_HOLD_STEPS bounds the swaps, 40 unless set. In top-route-k the SRAM
+# write data registers missed hold at FF one path each, and 40 swaps left
+# -2.7 ps.
 if {[info exists ::env(SWAP_HOLD_MARGIN)]} {
     set refused {}
-    for {set step 0} {$step < 40} {incr step} {
+    set hold_steps [expr {[info exists ::env(SWAP_HOLD_STEPS)] ? $::env(SWAP_HOLD_STEPS) : 40}]
+    for {set step 0} {$step < $hold_steps} {incr step} {
         lassign [worst_hold_path] slack cells
         if {$slack >= $::env(SWAP_HOLD_MARGIN)} {
             break
