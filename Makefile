@@ -483,10 +483,26 @@ $(TOP)/5_6_hold.odb: $(TOP)/5_5_swap.odb $(TOP)/5_4_eco.spef $(TOP)/5_6_hold.has
 	$(call openroad_stage,$(TOP),5_6_hold,eco_hold.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_6_hold STAGE_SPEF=$(TOP)/5_4_eco.spef)
 	$(call openroad_stage,$(TOP),5_6_hold_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_6_hold)
 
+$(TOP)/5_6_hold.spef: $(TOP)/5_6_hold.odb
+
+# Last register clock slew misses by a clock buffer at the centre of each
+# net's pins over ECO_CLOCK_SLEW (ps, SS), with only the touched nets routed
+# again. The sign-off of top-route-k read 123.8 ps at TT where the flow's SS
+# read 126.5 ps, against the 60 ps limit at TT. The tree's leaves stand at up
+# to 53.6 ps at SS and are left alone: buffered from 50 ps on, 133 pins on
+# nine nets, the estimate fell to -3.7 ps of hold at FF.
+TOP_CLOCK_SLEW_SETTINGS := HOLD_PORTS=rst_n ECO_CLOCK_SLEW=58 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
+$(TOP)/5_7_clock.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_7_clock.odb: $(TOP)/5_6_hold.odb $(TOP)/5_6_hold.spef $(TOP)/5_7_clock.hash
+	$(call openroad_stage,$(TOP),5_7_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_7_clock STAGE_SPEF=$(TOP)/5_6_hold.spef)
+	$(call openroad_stage,$(TOP),5_7_clock_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_7_clock)
+
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_6_hold.odb $(TOP)/6_final.hash
+$(TOP)/6_final.odb: $(TOP)/5_7_clock.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
