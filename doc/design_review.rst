@@ -6,7 +6,7 @@ requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
 rows C1 to C15 in the layout and sign-off runs that closed the levels and
-made release 1.0, and rows C16 and C17 in those of release 1.1. Rows F1 to F5 were found in the reviews of the boundary
+made release 1.0, and rows C16 to C22 in those of release 1.1. Rows F1 to F5 were found in the reviews of the boundary
 unit's area recovery for release 1.1.
 
 .. list-table::
@@ -379,3 +379,37 @@ unit's area recovery for release 1.1.
      - Run tile-signoff-h3: SIGNOFF PASS, worst slew 300.4 ps at FF. The
        first form of the stage, with the resizer's repair, left two pins
        at 0.3225 ns (tile-signoff-h2).
+   * - C20
+     - The top's second ECO pass on top-route-k stopped at global routing
+       on three horizontal overflows of one track, at the east edge of the
+       result registers' region, where the east tiles' result wires enter
+       it. Top-route-j had stopped there with 120 in its first global
+       route.
+     - serious
+     - The second ECO pass routes with less taken off the horizontal layers
+       (M2 and M4 0.20, M6 0.15, the others 0.25).
+     - Run top-route-k: the second pass routed with 0 overflows and 0
+       violations.
+   * - C21
+     - After the second ECO pass the SRAM write data missed hold at FF by
+       up to 10.4 ps on more paths than the swap stage's 40 hold steps,
+       and after 200 steps -0.7 ps stayed with every cell of the path at R.
+       The swap stage also stopped on a driver whose name holds brackets.
+     - serious
+     - The swap stage looks every driver up through one function and takes
+       ``SWAP_HOLD_STEPS``. A hold stage after it buffers each endpoint
+       under 3 ps at FF, in rounds, and routes only the touched nets again.
+     - Run top-route-k: 72 buffers in three rounds, routed with 0
+       violations, hold +2.3 ps at FF in the final stage.
+   * - C22
+     - The sign-off of top-route-k (top-signoff-k) failed register clock
+       slew at TT, 123.8 ps against 60 ps, on three pins. One wire buffer
+       of the register tree drove ``credit_return[0]`` and
+       ``credit_return[5]``, two tile widths apart, and no flow stage
+       checked register clock slew against that limit.
+     - serious
+     - A clock slew stage after the hold stage puts a clock buffer at the
+       centre of each net's register clock pins over 58 ps at SS and routes
+       only the touched nets again.
+     - Run top-route-k: two buffers, routed with 0 violations; run
+       release-1.1: register clock slew 42.4 ps at TT, SIGNOFF PASS.

@@ -9,10 +9,10 @@ signals on M1 to M7 and takes its supply on M7 straps. In top-route-h the die
 is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 182.52 um.
 
-These notes describe release 1.0. Release 1.1, not yet signed off, keeps its
+These notes describe release 1.0. Release 1.1, signed off in run release-1.1, keeps its
 ports, budgets, pin sides, layers and clocks, but its die is 845.86 um by
 213.84 um and its tile 86.94 um by 173.88 um, so the pin places along the
-edges move. Its state is in the release notes, section Release 1.1, in progress.
+edges move. Its figures are in the release notes, section Release 1.1.
 
 Both levels are signed off in release 1.0 (commit 6c0d181). A clean
 checkout of that commit ran ``make signoff THREADS=8 SIGNOFF_JOBS=14`` (run

@@ -1,11 +1,26 @@
 Release notes
 =============
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
-Release 1.1 recovers tile area at the same clock, throughput and results. It
-is not signed off yet, and release 1.0 below stays the signed-off release.
+Release 1.1 recovers tile area at the same clock, throughput and results.
+It is commit efff842. A clean clone of that commit ran ``make signoff
+THREADS=8 SIGNOFF_JOBS=14`` (run release-1.1) on a build folder that held
+the stage databases of tile-route-h and top-route-k, whose content stamps
+equal those of efff842, so no stage was built again and the run took
+1 h 11 min for the two sign-off runs and the own checks. Both levels ended
+SIGNOFF PASS in ``signoff run --release`` with the locked limits compared,
+and every own check passed::
+
+    SIGNOFF PASS sqrd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A rebuild of release 1.1 from an empty build folder has not been run as one
+piece. Summed from the stage times of tile-route-h and top-route-k at 8
+threads, it takes about 3 h 15 min for the tile and 2 h 25 min for the top,
+and the sign-off and own checks come on top. To rebuild it, check out
+efff842 and run the same command with an empty ``build/``.
 
 What changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -16,42 +31,135 @@ What changes from release 1.0
   the throughput and packet latencies equal release 1.0's in every bench run.
   The specification describes the entry rule, and design review rows F1 to F5
   give the faults found in the reviews of the change.
-* The tile synthesizes to 51,510 cells against 57,312 at ``TONES`` = 2, and
+* The tile synthesizes to 51,387 cells against 57,312 at ``TONES`` = 2, and
   its outline is 86.94 um by 173.88 um (15,117 um2) against 91.26 um by
   182.52 um (16,657 um2). The top's die is 845.86 um by 213.84 um
   (180,879 um2) against 880.42 um by 222.48 um (195,876 um2). The target of
   at most 48,000 tile cells is missed, as the run record "Tile area
   recovery" explains.
-* The tile takes the swap stage on its routed database, with two new steps:
-  hold by slower thresholds on the worst hold path, and the port registers'
-  clock brought within 38 ps of the mean (runs tile-route-f and
-  tile-route-g).
-* The swap stage takes a useful-skew step for the tile (2b13868), and a slew
-  stage follows it (66af7ab, a14181b): both were needed to close the tile of a clean
-  rebuild (run record "Tile rebuild for release 1.1"). The top now follows
-  the tile's views by content rather than by file date.
+* The tile's swap stage has a hold step and a port register clock step
+  (tile-route-f, tile-route-g) and a useful-skew step (2b13868), and a slew
+  stage follows it (66af7ab, a14181b). Run record "Tile rebuild for release
+  1.1".
+* The top's second ECO pass routes with less taken off the horizontal
+  layers, its swap stage takes up to 200 hold steps, and a hold stage and a
+  clock slew stage follow it (e6810de, efff842, run record "Top on the
+  rebuilt tile"). The top follows the tile's views by content rather than
+  by file date.
 * The tile's LEF and Liberty views in ``views/`` are those of tile-route-h.
 
-State
-~~~~~
+Figures
+~~~~~~~
 
-A clean checkout of aa572c4 was built at 8 threads. Its tile
-(tile-route-h) synthesized to 51,387 cells, not the 51,510 of tile-route-g,
-since removing the RTL assertion gave the mapper another start. It left
--42.6 ps at SS after its second ECO pass, and its first sign-off failed slew
-at FF on one net. The useful-skew step and the slew stage closed it on the
-same routed database, and its sign-off run tile-signoff-h3 (``--record``)
-ended SIGNOFF PASS with 28 checks passed: setup +4.3 ps at SS, hold
-+4.0 ps at FF, port register skew 33.1 ps, IR drop 0.32%, 19.81 mW. Its
-LEF and Liberty views are committed in ``views/``.
+Every figure comes from run release-1.1: the sign-off figures from its two
+sign-off runs, and the others from its own checks.
 
-The top built on that tile's views (top-route-j) left -137.7 ps at SS after
-the clock tree, on the scan inputs of ``u_tile0``. It stopped at global
-routing with 120 overflows at the east edge of the result region. The cause
-has not been found. The last top that closed, top-route-i (SIGNOFF FAIL on
-gatesim only, setup +3.6 ps, hold +3.0 ps, IR drop 0.97%, 216.29 mW), was
-built on tile-route-g's views, which the committed flow no longer builds. No
-run with ``--release`` has been made, so release 1.1 is not signed off.
+Setup is at SS and hold at FF, with 5% OCV, 27 ps of setup uncertainty and
+8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 26 36
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup slack at 1,105.92 MHz, SS
+     - at least 0
+     - tile +4.3 ps, top +2.1 ps
+   * - Hold slack, FF
+     - at least 0
+     - tile +4.0 ps, top +5.3 ps
+   * - Setup slack in the shift mode, SS
+     - at least 0
+     - tile +3,189 ps, top +4,377 ps
+   * - Port register skew, SS
+     - 45.2 ps
+     - tile 33.1 ps, top 34.7 ps
+   * - Tile clock from its clock pin, SS
+     - 350 ps insertion, 80 ps skew
+     - 277.8 ps, 62.4 ps
+   * - Tile registers through the hierarchy, SS
+     - 595 ps insertion, 100 ps skew
+     - 496.1 ps, 74.1 ps
+   * - Tile clock pins at the top, SS
+     - 245 ps insertion, 20 ps apart
+     - 215.1 ps, 11.5 ps (13.4 ps at FF, 11.9 ps at TT)
+   * - Top register clock slew, TT
+     - 60 ps
+     - 42.4 ps
+   * - Slew and capacitance
+     - 320 ps and the library's limits
+     - no pin over at either level
+   * - Static IR drop, each level
+     - 1.5% of the 3% budget
+     - tile 0.32%, top 0.96%
+   * - SLVT share
+     - 35%
+     - tile 13.1%, top 5.6%, whole design 12.9%
+   * - Tile size
+     - 48,000 cells (release 1.1 target)
+     - 51,387 cells, missed
+   * - Tile outline
+     - 16,700 um2, twice as tall as wide
+     - 86.94 um by 173.88 um, 15,117 um2
+   * - Tile starting utilization
+     - 58%
+     - 57.6%
+   * - Tile pins, west against east
+     - same offsets and layer
+     - 133 pairs on M4
+   * - Top on the tile models against flat timing
+     - 10 ps
+     - -2.8 ps at SS, -1.4 ps at FF, -1.9 ps at TT
+   * - Cycles per tone, block and tile
+     - 40 and 320
+     - 27.62 and 220.93
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - tile 96.7% and 95%, top 93.3% and 100%
+   * - Line and branch coverage
+     - 90%
+     - tile 99.8% and 98.8%, top 99.9% and 99.1%
+   * - Scan shift
+     - every chain shifts
+     - 4 tile chains, 6 top chains
+   * - Routing, DRC, LVS, equivalence, gate-level simulation
+     - clean
+     - clean at both levels
+
+The top's power on the workload at TT is 215.16 mW, with each tile at the
+19.81 mW of its own run, and it is an estimate, since the SRAM views are
+typical only. The tile has 51,387 cells after synthesis and 62,576 placed.
+The top's own logic has 7,898 cells after synthesis and 14,465 placed.
+
+GDS digests
+~~~~~~~~~~~
+
+The SHA-256 digests of the two GDS files of run release-1.1:
+
+=================================  ================================================================
+File                               SHA-256
+=================================  ================================================================
+``build/sqrd_tile/6_final.gds``    0a41d1cf369e31210477dd69ba88e95aaaf1acff0c8c2d8c14d30f90db41c40d
+``build/sqrd_top/6_final.gds``     5710bd1464cad29e25b1e27e0e1926ec7d3ef5000577304a6da5b9c9424cac8b
+=================================  ================================================================
+
+Open items
+~~~~~~~~~~
+
+* The tile misses the release 1.1 target of at most 48,000 synthesized
+  cells at 51,387 (pending row ``tile-cells``).
+* runs/signoff.csv holds the top's figures of top-signoff-k, the sign-off
+  run before the clock slew stage. The release run compared its own with
+  them, within the sign-off command's 2%.
+* The top closes only through the repair stages on its routed database, and
+  its placement and tree respond strongly to small changes in the tile's
+  views (top-route-j).
+* As in release 1.0, the kit has no antenna rules and no LVS deck, the
+  SRAM views are typical only, the sign-off command times the top on the
+  tile's late views only, and the flat-timing check times paths only at
+  pins whose slacks differ between the two views.
 
 Release 1.0
 -----------

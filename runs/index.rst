@@ -128,10 +128,25 @@ tile-route-h  a14181b                      final, sign-off              +4.3    
 top-route-j   aa572c4, tile-route-h views  placed                       -24.7           -47.9           -16.4          \-        \-     10,803  133,861.5
 top-route-j   aa572c4, tile-route-h views  clock tree                   -137.7          -555.7          +8.5           \-        \-     \-      \-
 top-route-j   aa572c4, tile-route-h views  global route                 \-              \-              \-             120       \-     \-      \-
+top-route-k   5752703, tile-route-h views  placed                       +51.0           0               -17.6          \-        \-     11,074  133,900.8
+top-route-k   5752703, tile-route-h views  clock tree                   +2.0            0               +9.9           \-        \-     \-      \-
+top-route-k   5752703, tile-route-h views  global route, repaired       -0.1            -0.1            +10.0          0         \-     \-      \-
+top-route-k   5752703, tile-route-h views  detailed route               -4.5            -4.5            +1.3           \-        0      \-      \-
+top-route-k   5752703, tile-route-h views  ECO pass 1, routed again     -63.5           -2,113.0        +4.5           \-        0      \-      \-
+top-route-k   5752703, tile-route-h views  ECO pass 2, global route     \-              \-              \-             3         \-     \-      \-
+top-route-k   e6810de                      ECO pass 2, routed again     -10.0           -67.9           -10.4          0         0      \-      \-
+top-route-k   trial, 40 hold steps         swap and final               +3.3            0               -2.7           \-        0      \-      \-
+top-route-k   e6810de                      swap and final               +3.3            0               -0.7           \-        0      \-      \-
+top-route-k   trial, hold in one round     hold stage and final         +3.2            0               -0.6           \-        0      \-      \-
+top-route-k   e6810de                      hold stage and final         +3.1            0               +2.3           \-        0      \-      \-
+top-route-k   e6810de                      top final, sign-off          +2.4            0               +5.7           \-        0      14,463  2,062.4
+top-route-k   efff842                      clock slew stage and final   +2.8            0               +2.0           \-        0      \-      \-
+release-1.1   efff842, clone, kept stages  tile final, sign-off         +4.3            0               +4.0           \-        0      62,576  9,580.2
+release-1.1   efff842, clone, kept stages  top final, sign-off          +2.1            0               +5.3           \-        0      14,465  2,062.8
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
-The sign-off rows of release-1.0, rebuild-i, rebuild-j, tile-route-f,
-tile-route-g, tile-route-h and top-route-i give the figures of the sign-off runs, with the placed cells as the sign-off counts them and the
+The sign-off rows of release-1.0, release-1.1, rebuild-i, rebuild-j, tile-route-f,
+tile-route-g, tile-route-h, top-route-i and top-route-k give the figures of the sign-off runs, with the placed cells as the sign-off counts them and the
 standard-cell area. The other rebuild-i rows are the top's stage reports,
 which from 4a90615 on read the constraints again after the SPEF; its tile
 stages read as in release-1.0.
@@ -174,6 +189,7 @@ Records
 - `Top on the smaller tile <top_route_i.rst>`_
 - `Flat timing against the tile models, term by term <flat_timing_terms.rst>`_
 - `Tile rebuild for release 1.1 and the useful-skew step <tile_route_h.rst>`_
+- `Top on the rebuilt tile <top_route_k.rst>`_
 
 Pictures
 --------
@@ -181,10 +197,10 @@ Pictures
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
 (``sqrd_tile_route.png``, run tile-route-h), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
-(``sqrd_top_route.png``, run top-route-i) are drawn by ``flow/picture.tcl``
+(``sqrd_top_route.png``, run top-route-k) are drawn by ``flow/picture.tcl``
 without the supply grid, the routed tile scaled to 450 pixels wide and the
 others to 900. The unit pictures (``sqrd_tile_units.png`` and
-``sqrd_top_units.png``, of tile-route-h and top-route-i)
+``sqrd_top_units.png``, of tile-route-h and top-route-k)
 are drawn by ``flow/picture_units.tcl`` through ``make
 pictures``: cells coloured by unit (at the tile wrf green, rot yellow, bnd
 magenta, npv red, ofmt blue, seq dark magenta, the rest dark green; cells
@@ -193,5 +209,5 @@ ten worst setup paths at SS drawn in cyan from cell to cell, numbered at
 their endpoints.
 Their path slacks come from the picture script's own timing on the flow's
 SPEF, with the constraints read again after it. The worst paths read +4.3 ps
-at the tile and +3.6 ps at the top (from `det_ready`). Release 1.0's pictures read
+at the tile and +2.1 ps at the top (from ``scan_in[4]``). Release 1.0's pictures read
 +4.4 ps and +13.5 ps.

@@ -9,7 +9,7 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top of run top-route-i: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
+![Routed top of run top-route-k: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
 
 ## Status
 
@@ -20,82 +20,88 @@ with every own check passing. To rebuild it, check out 6c0d181 and run the
 same command. Its figures and GDS digests are in the release notes
 (`doc/release.rst`, section Release 1.0).
 
-Release 1.1 recovers tile area at the same clock, throughput and results. It
-is work in progress and is not signed off. The boundary unit's two vectoring
-CORDIC pipelines, each idle on more than 95% of cycles, are replaced by one
-pipeline that the phase and Givens vectorings share (design review F1 to F5,
-run record "Tile area recovery"). The tile synthesizes to 51,387 cells
-against 57,312, short of the 48,000 that release 1.1 aims for, and its
-outline shrinks to 86.94 um by 173.88 um.
+Release 1.1 recovers tile area at the same clock, throughput and results.
+The boundary unit's two vectoring CORDIC pipelines, each idle on more than
+95% of cycles, are replaced by one pipeline that the phase and Givens
+vectorings share (design review F1 to F5, run record "Tile area recovery").
+The tile synthesizes to 51,387 cells against 57,312, short of the 48,000
+that release 1.1 aims for, and its outline shrinks to 86.94 um by
+173.88 um.
 
-A clean checkout of aa572c4 was built at 8 threads (runs tile-route-h and
-top-route-j), and it did not close:
+Release 1.1 is commit efff842, and both levels are signed off there. A
+clean clone of it ran `make signoff THREADS=8 SIGNOFF_JOBS=14` (run
+release-1.1) on a build folder that held the stage databases of runs
+tile-route-h and top-route-k. Their content stamps equal efff842's, so no
+stage was built again, and the two sign-off runs and the own checks took
+1 h 11 min. `signoff run --release` ended SIGNOFF PASS on both levels
+(29 checks at the tile, 30 at the top), and every own check passed. A
+rebuild from an empty build folder has not been run as one piece: summed
+from the stage times at 8 threads, it takes about 3 h 15 min for the tile
+and 2 h 25 min for the top, and the sign-off and own checks come on top. To
+rebuild release 1.1, check out efff842 and run the same command with an
+empty `build/`. Its figures and GDS digests are in the release notes
+(`doc/release.rst`, section Release 1.1). The figures below and in the
+release notes come from run release-1.1 on commit efff842; the later
+commits change documents, run records and pictures only.
 
-- Removing the RTL assertion (d857ee4) changed the mapped tile netlist,
-  from 51,510 to 51,387 cells, although synthesis ignores assertions.
-- The rebuilt tile's second ECO pass left -42.6 ps at SS, and its first
-  sign-off failed slew at FF on one net. Two new tile stages close both: a
-  useful-skew step in the swap stage (2b13868) and a slew stage after it
-  (66af7ab, a14181b). On the same routed database the tile then
-  signed off: SIGNOFF PASS with 28 checks (run tile-signoff-h3, `--record`),
-  setup +4.3 ps at SS, hold +4.0 ps at FF, 19.81 mW.
-- The top, built on the rebuilt tile's views before the slew stage
-  (top-route-j), left -137.7 ps at SS after the clock tree and stopped at
-  global routing with 120 overflows. Its cause has not been found. So
-  release 1.1 has no top that closes on the tile that the committed flow
-  builds, and no run with `--release` has been made.
-
-The tile figures below come from tile-route-h. It was built from aa572c4
-through the ECO passes, then run again from the swap stage with the flow of
-a14181b, whose earlier stages have the same inputs. The top figures come
-from top-route-i (commit 4f55c4b) on the earlier tile of tile-route-g, whose
-views are no longer the committed ones. The commits after a14181b change
-documents, run records, pictures, runs/signoff.csv and the committed tile
-views only.
+The tile is run tile-route-h, built from a clean checkout of aa572c4 and
+closed by the swap stage's useful-skew step and the slew stage (run record
+"Tile rebuild for release 1.1"). Its swap, slew, final and view stages ran
+again on the swap script of e6810de and came out byte for byte the same.
+The top is run top-route-k on that tile's views (run record "Top on the
+rebuilt tile"). It took four changes to the top's flow: the second ECO
+pass routes with less taken off the horizontal layers, the swap stage's
+driver lookup and hold steps were fixed, and a hold stage and a clock slew
+stage follow the swap stage. The earlier top on this tile, top-route-j,
+stopped at global routing. Its tile views differ from top-route-k's by at
+most 1.6 ps an arc, so the top's placement and tree respond strongly to
+small changes in what they are given.
 
 ## Targets
 
-The first column of figures is release 1.1's work so far, with the run that
-made each figure. The second is release 1.0 (run release-1.0, commit 6c0d181).
+The first column of figures is release 1.1 (run release-1.1, commit
+efff842), with the part of the run that made each figure: the tile's and
+the top's release sign-off, or the own checks. The second is release 1.0
+(run release-1.0, commit 6c0d181).
 
-| Target | Limit | Release 1.1 so far | Run | Release 1.0 |
+| Target | Limit | Release 1.1 | From | Release 1.0 |
 | --- | --- | --- | --- | --- |
-| Cycles per tone, block | at most 40 | 27.62 | tile-signoff-h3 | 27.62 |
-| Cycles per tone, tile | at most 320 | 220.93 | tile-signoff-h3 | 220.93 |
-| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | tile-signoff-h3 | 96.7%, 95% |
-| Line and branch coverage, tile | 90% | 99.8%, 98.8% | tile-signoff-h3 | 99.8%, 98.8% |
-| Tile size, release 1.1 target | at most 48,000 cells | 51,387 cells at `TONES` = 2, missed | tile-signoff-h3 | 57,312 |
-| Tile size, sign-off limit | planned 52,000 cells, at most 78,000 | 51,387 cells | tile-signoff-h3 | 57,312 |
-| Tile outline | at most 16,700 um2, twice as tall as wide | 86.94 um by 173.88 um, 15,117 um2 | tile-signoff-h3 | 91.26 um by 182.52 um, 16,657 um2 |
+| Cycles per tone, block | at most 40 | 27.62 | tile sign-off | 27.62 |
+| Cycles per tone, tile | at most 320 | 220.93 | tile sign-off | 220.93 |
+| Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | tile sign-off | 96.7%, 95% |
+| Line and branch coverage, tile | 90% | 99.8%, 98.8% | tile sign-off | 99.8%, 98.8% |
+| Tile size, release 1.1 target | at most 48,000 cells | 51,387 cells at `TONES` = 2, missed | tile sign-off | 57,312 |
+| Tile size, sign-off limit | planned 52,000 cells, at most 78,000 | 51,387 cells | tile sign-off | 57,312 |
+| Tile outline | at most 16,700 um2, twice as tall as wide | 86.94 um by 173.88 um, 15,117 um2 | tile sign-off | 91.26 um by 182.52 um, 16,657 um2 |
 | Tile starting utilization | 58% | 57.6% | tile-route-h floorplan | 58.0% |
-| Tile setup slack, routed, SS | at least 0 | +4.3 ps | tile-signoff-h3 | +4.4 ps |
-| Tile hold slack, routed, FF | at least 0 | +4.0 ps | tile-signoff-h3 | +2.6 ps |
-| Tile port register skew, SS | at most 45.2 ps | 33.1 ps | tile-signoff-h3 | 36.6 ps |
-| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over (worst 300.4 ps at FF) | tile-signoff-h3 | no pin over |
-| Tile clock from the tile's clock pin, SS, own script | 350 ps insertion, 80 ps skew | 270.9 ps, 58.9 ps | own-checks-i (tile-route-g, top-route-i) | 276.2 ps, 65.2 ps |
-| Tile IR drop | at most 1.5% | 0.32% | tile-signoff-h3 | 0.223% |
-| Tile power on the workload, TT | none | 19.81 mW | tile-signoff-h3 | 21.76 mW |
-| Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile-signoff-g | clean |
-| Tile clock pins at the top, own script, SS | within 245 ps and 20 ps | 212.8 ps, 13.4 ps apart (14.4 FF, 12.7 TT) | own-checks-i (tile-route-g, top-route-i) | 234.8 ps, 12.2 ps apart |
-| Clock through the hierarchy, own script, SS | 595 ps, 100 ps skew | 487.5 ps, 72.6 ps | own-checks-i (tile-route-g, top-route-i) | 514.2 ps, 77.0 ps |
-| Top on the tile models against flat timing, own script | within 10 ps | largest +8.8 ps at FF, -2.3 ps at SS, -1.7 ps at TT | own-checks-i (tile-route-g, top-route-i) | +10.0 ps at FF |
-| SLVT share, own script | at most 35% | tile 12.4%, top 5.2%, whole 12.2% | own-checks-i (tile-route-g, top-route-i) | 12.4%, 4.8%, 12.2% |
-| Tile pin match, west against east, own script | same offsets and layer | 133 pairs on M4 | own-checks-i (tile-route-g, top-route-i) | 133 pairs on M4 |
-| Scan shift, own script | every chain shifts | all 4 tile chains and all 6 top chains | own-checks-i (tile-route-g, top-route-i) | all |
-| Four-state simulation, own script | no unknown control output after reset | pass | own-checks-i (tile-route-g, top-route-i) | pass |
-| Top die | none | 845.86 um by 213.84 um, 180,879 um2 | top-route-i | 880.42 um by 222.48 um, 195,876 um2 |
-| Top setup slack, SS | at least 0 | +3.6 ps | top-signoff-i | +13.5 ps |
-| Top hold slack, FF | at least 0 | +3.0 ps | top-signoff-i | +0.6 ps |
-| Top port register skew, SS | at most 45.2 ps | 39.5 ps | top-signoff-i | 30.1 ps |
-| Top register clock slew, TT | at most 60 ps | 46.6 ps | top-signoff-i | 46.0 ps |
-| Top IR drop | at most 1.5% | 0.97% | top-signoff-i | 1.21% VDD, 1.18% VSS |
-| Top power on the workload, TT | none | 216.29 mW, each tile with its own run's 19.93 mW | top-signoff-i | 230.08 mW |
-| Mutants caught, top | 85% of all, 70% of control | 93.3%, 100% | top-signoff-i | 93.3%, 100% |
-| Line and branch coverage, top | 90% | 99.9%, 99.1% | top-signoff-i | 99.9%, 99.1% |
-| Top routing, DRC, LVS | clean | routing pass, DRC pass (0 violations), LVS pass | top-signoff-i | clean |
-| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top-signoff-i | no pin over |
-| Top clock-domain crossings | pass | pass | top-signoff-i | pass |
-| Top gate-level simulation | every run passes | fail, see Open items | top-signoff-i | pass |
+| Tile setup slack, routed, SS | at least 0 | +4.3 ps | tile sign-off | +4.4 ps |
+| Tile hold slack, routed, FF | at least 0 | +4.0 ps | tile sign-off | +2.6 ps |
+| Tile port register skew, SS | at most 45.2 ps | 33.1 ps | tile sign-off | 36.6 ps |
+| Tile slew, capacitance | 0.32 ns and the library's limits | no pin over (worst 300.4 ps at FF) | tile sign-off | no pin over |
+| Tile clock from the tile's clock pin, SS, own script | 350 ps insertion, 80 ps skew | 277.8 ps, 62.4 ps | own checks | 276.2 ps, 65.2 ps |
+| Tile IR drop | at most 1.5% | 0.32% | tile sign-off | 0.223% |
+| Tile power on the workload, TT | none | 19.81 mW | tile sign-off | 21.76 mW |
+| Tile routing, DRC, LVS, equivalence | clean | clean, all pass | tile sign-off | clean |
+| Tile clock pins at the top, own script, SS | within 245 ps and 20 ps | 215.1 ps, 11.5 ps apart (13.4 FF, 11.9 TT) | own checks | 234.8 ps, 12.2 ps apart |
+| Clock through the hierarchy, own script, SS | 595 ps, 100 ps skew | 496.1 ps, 74.1 ps | own checks | 514.2 ps, 77.0 ps |
+| Top on the tile models against flat timing, own script | within 10 ps | largest -2.8 ps at SS, -1.4 ps at FF, -1.9 ps at TT | own checks | +10.0 ps at FF |
+| SLVT share, own script | at most 35% | tile 13.1%, top 5.6%, whole 12.9% | own checks | 12.4%, 4.8%, 12.2% |
+| Tile pin match, west against east, own script | same offsets and layer | 133 pairs on M4 | own checks | 133 pairs on M4 |
+| Scan shift, own script | every chain shifts | all 4 tile chains and all 6 top chains | own checks | all |
+| Four-state simulation, own script | no unknown control output after reset | pass | own checks | pass |
+| Top die | none | 845.86 um by 213.84 um, 180,879 um2 | top sign-off | 880.42 um by 222.48 um, 195,876 um2 |
+| Top setup slack, SS | at least 0 | +2.1 ps | top sign-off | +13.5 ps |
+| Top hold slack, FF | at least 0 | +5.3 ps | top sign-off | +0.6 ps |
+| Top port register skew, SS | at most 45.2 ps | 34.7 ps | top sign-off | 30.1 ps |
+| Top register clock slew, TT | at most 60 ps | 42.4 ps | top sign-off | 46.0 ps |
+| Top IR drop | at most 1.5% | 0.96% | top sign-off | 1.21% VDD, 1.18% VSS |
+| Top power on the workload, TT | none | 215.16 mW, each tile with its own run's 19.81 mW | top sign-off | 230.08 mW |
+| Mutants caught, top | 85% of all, 70% of control | 93.3%, 100% | top sign-off | 93.3%, 100% |
+| Line and branch coverage, top | 90% | 99.9%, 99.1% | top sign-off | 99.9%, 99.1% |
+| Top routing, DRC, LVS | clean | routing pass, DRC pass (0 violations), LVS pass | top sign-off | clean |
+| Top slew, capacitance | at most 0.32 ns and the library's limits | no pin over | top sign-off | no pin over |
+| Top clock-domain crossings | pass | pass | top sign-off | pass |
+| Top gate-level simulation | every run passes | pass, 21 of 21 | top sign-off | pass |
 
 ## Test command and tools
 
@@ -159,21 +165,25 @@ cause. Open in release 1.1:
   pipelines and the register file are busy or hold both tones, and the
   squarer sits in the pivot loop, whose latency the locked mask run holds to
   release 1.0's.
-- The top has not been closed on the tile that the committed flow builds
-  (pending row `top-rebuild`). Run top-route-j, on tile-route-h's views,
-  left -137.7 ps at SS after the clock tree on the top's `scan_in` ports to
-  `u_tile0`, and stopped at global routing with 120 overflows at the east
-  edge of the result region. The cause has not been found. The top figures
-  above are of top-route-i, on tile-route-g.
-- The top's sign-off run top-signoff-i failed gatesim (pending row
-  `sqrd_top:gatesim`), because the RTL assertion on the vectoring
-  pipeline's entry rule fired before reset in the random-start runs. Commit
-  d857ee4 removes it, and a gatesim run passes there. No whole top run has
-  been made since. The assertion's rule stays checked by the unit bench of
-  the shared pipeline.
-- No run with `--release` has been made for release 1.1. The own checks
-  (clock trees, flat timing, SLVT, pins, scan shift) were last run on
-  tile-route-g and top-route-i (own-checks-i), and not on tile-route-h.
+- The top closes only through stages that repair its last misses on the
+  routed database: the swap stage, the hold stage and the clock slew
+  stage. Its placement and tree respond strongly to small changes in the
+  tile's views: top-route-j, whose tile views differ from top-route-k's by
+  at most 1.6 ps an arc, stopped at global routing with 120 overflows at
+  the result region's east edge, and after its tree it missed setup by
+  137.7 ps on the top's `scan_in` ports to `u_tile0`, about 300 um of wire
+  from the middle of the north edge.
+- The second ECO pass routes with less taken off the horizontal layers
+  than the other routes (M2 and M4 0.20, M6 0.15), since the result
+  region's east edge is the top's most crowded place.
+- runs/signoff.csv holds the top's figures of top-signoff-k, the
+  `--record` run on top-route-k before the clock slew stage. Run
+  release-1.1 compared its own figures with them, within the sign-off
+  command's 2%, and its top setup slack is +2.1 ps against the record's
+  +2.4 ps.
+- The flat-timing difference was taken apart term by term for release 1.0
+  and for top-route-i (run record "Flat timing against the tile models,
+  term by term"), not for release 1.1's largest difference.
 - Each ECO pass routes every net again and loses 40 to 65 ps of what its
   repair gained (tile-route-h). The tile closes only through the swap
   stage's useful-skew step, which is greedy and has been run on this one
