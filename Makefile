@@ -137,11 +137,21 @@ tile-units: | $(SS_LIBS)
 	env $(SYNTH_SETTINGS) DESIGN=sqrd_tile RTL_FILES="$(TILE_RTL)" SYNTH_LIBS="$(SS_LIBS)" YOSYS=$(YOSYS) \
 		FLAT_STAT=$(TILE)/synth_stat.txt scripts/unit_cells.sh $(TILE)/units $(TILE)/unit_cells.txt
 
+# Spare groups, placed after global placement in both levels. A tile group
+# holds two scan flops and the gates of a small cone, and a top group about
+# half of that, since the top's groups are spread for distance over far
+# fewer cells (doc/handoff.rst, section Spare cells).
+TILE_SPARE_MIX := SPARE_CELLS="SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 \
+	NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 2 \
+	AND4x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1" \
+	SPARE_SPREAD=4 SPARE_EXTRA_FLOPS=2
+TILE_SPARE_SETTINGS := $(TILE_SPARE_MIX) SPARE_DISTANCE=30 SPARE_CLOCKS=clk
+
 # floorplan: scan swap, outline, pins, taps, grid
-TILE_FLOORPLAN_SETTINGS := CORE_UTILIZATION=0.58 CORE_MARGIN=1.08 CHAIN_PIN_STEP=6 NORTH_PIN_STEP=8 \
+TILE_FLOORPLAN_SETTINGS := $(TILE_SPARE_SETTINGS) CORE_UTILIZATION=0.58 CORE_MARGIN=1.08 CHAIN_PIN_STEP=6 NORTH_PIN_STEP=8 \
 	STRAP_WIDTH=0.12 STRAP_PITCH=5.4 STRAP_OFFSET=0.3
 $(TILE)/2_floorplan.hash: FORCE
-	$(call stamp,flow/open.tcl flow/scan_swap.tcl flow/tile_floorplan.tcl flow/tile_pins.tcl flow/pin_rows.tcl flow/tile_pdn.tcl \
+	$(call stamp,flow/open.tcl flow/scan_swap.tcl flow/tile_floorplan.tcl flow/spare_plan.tcl flow/tile_pins.tcl flow/pin_rows.tcl flow/tile_pdn.tcl \
 		constraints/sqrd_tile_func.sdc,$(TILE_FLOORPLAN_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(TILE)/2_floorplan.hash | $(SS_LIBS) $(FF_LIBS)
@@ -149,10 +159,10 @@ $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(TILE)/2_floorplan.hash | $(SS_LIBS)
 
 tile-floorplan: $(TILE)/2_floorplan.odb
 
-# global placement, scan stitching and the gate
-TILE_GLOBAL_SETTINGS := PLACE_DENSITY=0.64 SCAN_CHAINS=4 SCAN_DOMAINS="0 clk 1 clk 2 clk 3 clk"
+# global placement, spares, scan stitching and the gate
+TILE_GLOBAL_SETTINGS := $(TILE_SPARE_SETTINGS) PLACE_DENSITY=0.64 SCAN_CHAINS=4 SCAN_DOMAINS="0 clk 1 clk 2 clk 3 clk"
 $(TILE)/3_1_global.hash: FORCE
-	$(call stamp,flow/open.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/gate.tcl \
+	$(call stamp,flow/open.tcl flow/global_place.tcl flow/spare_plan.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gate.tcl \
 		constraints/sqrd_tile_func.sdc,$(TILE_GLOBAL_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/3_1_global.odb: $(TILE)/2_floorplan.odb $(TILE)/3_1_global.hash
@@ -290,13 +300,28 @@ TILE_VIEW_SETTINGS := TILE_CLOCK_SLEW=63
 $(TILE)/views.hash: FORCE
 	$(call stamp,flow/open.tcl flow/tile_views.tcl constraints/sqrd_tile_func.sdc,$(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE_VIEW_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/sqrd_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE)/views.hash | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
-	$(call openroad_stage,$(TILE),views_$*,tile_views.tcl,$<,$(TILE_ENV) $(TILE_VIEW_SETTINGS) CORNERS=$* TIMING_VIEWS=1 VIEW_SPEF=$(TILE_VIEW_SPEF))
-
-$(TILE)/sqrd_tile.lef: $(TILE)/sqrd_tile_ss.lib
-
-$(TILE)/sqrd_tile_%_early.lib: $(TILE)/sqrd_tile_%.lib
-	test -s $@
+TILE_VIEW_FILES := $(foreach corner,ss tt ff,$(TILE)/sqrd_tile_$(corner).lib $(TILE)/sqrd_tile_$(corner)_early.lib) $(TILE)/sqrd_tile.lef
+$(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE)/views.hash | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
+	@start=$$(date +%s)
+	echo "views: ss, tt and ff side by side from $(notdir $(TILE_VIEW_SOURCE))"
+	mkdir -p $(TILE)/logs
+	jobs=""
+	for corner in ss tt ff; do
+		env $(TILE_ENV) $(TILE_VIEW_SETTINGS) CORNERS=$$corner TIMING_VIEWS=1 VIEW_SPEF=$(TILE_VIEW_SPEF) STAGE_INPUT=$< \
+			$(OPENROAD) -no_init -no_splash -threads 2 -exit -log $(TILE)/logs/views_$$corner.log $(FLOW_DIR)/tile_views.tcl > /dev/null &
+		jobs="$$jobs $$!"
+	done
+	status=0
+	for job in $$jobs; do
+		wait $$job || status=1
+	done
+	grep -h "^views: " $(TILE)/logs/views_ss.log $(TILE)/logs/views_tt.log $(TILE)/logs/views_ff.log || true
+	test $$status -eq 0 || { echo "views: a corner failed"; exit 1; }
+	for file in $(TILE_VIEW_FILES); do
+		test -s $$file || { echo "views: $$file was not written"; exit 1; }
+		touch $$file
+	done
+	echo "views: $$(( $$(date +%s) - start )) s"
 
 tile-views: $(TILE)/sqrd_tile_ss.lib $(TILE)/sqrd_tile_tt.lib $(TILE)/sqrd_tile_ff.lib $(TILE)/sqrd_tile.lef \
 	$(TILE)/sqrd_tile_ss_early.lib $(TILE)/sqrd_tile_tt_early.lib $(TILE)/sqrd_tile_ff_early.lib
@@ -350,10 +375,13 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/2_floorplan.hash $(TOP)/tile_vie
 
 top-floorplan: $(TOP)/2_floorplan.odb
 
-# global placement, scan stitching and the gate
-TOP_GLOBAL_SETTINGS := PLACE_DENSITY=0.60 SCAN_CHAINS=6 SCAN_DOMAINS="4 clk 5 HCLK"
+# global placement, spares, scan stitching and the gate
+TOP_SPARE_SETTINGS := SPARE_CELLS="SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 \
+	NOR2x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1" \
+	SPARE_SPREAD=4 SPARE_EXTRA_FLOPS=2 SPARE_DISTANCE=60 SPARE_CLOCKS="clk HCLK"
+TOP_GLOBAL_SETTINGS := $(TOP_SPARE_SETTINGS) PLACE_DENSITY=0.60 SCAN_CHAINS=6 SCAN_DOMAINS="4 clk 5 HCLK"
 $(TOP)/3_1_global.hash: FORCE
-	$(call stamp,flow/open.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/stage_report.tcl flow/gate.tcl \
+	$(call stamp,flow/open.tcl flow/global_place.tcl flow/spare_plan.tcl flow/spares.tcl flow/scan_stitch.tcl flow/stage_report.tcl flow/gate.tcl \
 		constraints/sqrd_top_func.sdc,$(TOP_GLOBAL_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/3_1_global.odb: $(TOP)/2_floorplan.odb $(TOP)/3_1_global.hash
@@ -532,7 +560,8 @@ VIEW_MODELS := $(patsubst $(TILE)/%,$(VIEWS)/%,$(TILE_VIEWS))
 VIEW_TILE_FILES := $(addprefix $(VIEWS)/sqrd_tile.,gds v spef)
 VIEW_TOP_FILES := $(addprefix $(VIEWS)/sqrd_top.,gds v spef)
 VIEW_SDCS := $(foreach level,sqrd_tile sqrd_top,$(foreach mode,func shift,$(VIEWS)/$(level)_$(mode).sdc))
-.PHONY: views views-commit
+SPARE_MAPS := $(VIEWS)/sqrd_tile_spares.csv $(VIEWS)/sqrd_top_spares.csv
+.PHONY: views views-commit spare-maps spare-maps-commit
 
 # Refuse hand-off views from a placed tile. TILE_VIEW_SOURCE can name one for
 # an early top, and its models would then replace the final ones.
@@ -542,7 +571,7 @@ $(error views: the hand-off views come from $(TILE)/6_final.odb and its SPEF, no
 endif
 endif
 
-views: $(VIEW_MODELS) $(VIEW_TILE_FILES) $(VIEW_TOP_FILES) $(VIEW_SDCS)
+views: $(VIEW_MODELS) $(VIEW_TILE_FILES) $(VIEW_TOP_FILES) $(VIEW_SDCS) $(SPARE_MAPS)
 	@echo "views: $(words $^) files in $(VIEWS)"
 
 # tile abstract and models with their generator named
@@ -569,6 +598,13 @@ $(VIEW_SDCS): $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# spare cell map of each level's final database
+$(SPARE_MAPS): $(VIEWS)/%_spares.csv: $(BUILD)/%/6_final.odb scripts/spare_map.tcl
+	@mkdir -p $(@D)
+	env SPARE_DB=$< SPARE_MAP=$@ $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/spare_map.tcl | grep "^spare map:"
+
+spare-maps: $(SPARE_MAPS)
+
 # Copy the tile's abstract and models into views/ for a commit. The tile's
 # sign-off compares them with a fresh build, so make signoff builds them.
 views-commit: $(VIEW_MODELS)
@@ -576,7 +612,13 @@ views-commit: $(VIEW_MODELS)
 	cp $(VIEW_MODELS) views/
 	echo "views-commit: $(notdir $(VIEW_MODELS)) copied into views/"
 
-signoff: $(VIEW_MODELS)
+# the same for the spare maps, once both levels are final
+spare-maps-commit: $(SPARE_MAPS)
+	@mkdir -p views
+	cp $(SPARE_MAPS) views/
+	echo "spare-maps-commit: $(notdir $(SPARE_MAPS)) copied into views/"
+
+signoff: $(VIEW_MODELS) $(SPARE_MAPS)
 
 # Unit pictures of the final databases with their ten worst setup paths at
 # SS. They go through query, so that no stage is rebuilt, and are made again
@@ -734,7 +776,7 @@ signoff: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	exit $$status
 
 # the sign-off of both levels with their figures written to runs/signoff.csv
-record: $(TILE)/6_final.gds $(TOP)/6_final.gds
+record: $(TILE)/6_final.gds $(TOP)/6_final.gds $(VIEW_MODELS) $(SPARE_MAPS)
 	@status=0
 	$(SIGNOFF) run signoff/sqrd_tile.toml --record -j $(SIGNOFF_JOBS) || status=1
 	$(SIGNOFF) run signoff/sqrd_top.toml --record -j $(SIGNOFF_JOBS) || status=1

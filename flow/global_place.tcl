@@ -7,6 +7,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # supplies of the placer's repair buffers
 global_connect
 
+# spare groups, ahead of the chains
+source $::env(FLOW_DIR)/spares.tcl
+
 # chains follow the placement
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -14,22 +14,32 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {$cell_area / $utilization}]
-puts [format "floorplan: scan netlist cell area %.1f um2, core %.1f um2 at %.0f%%" $cell_area $core_area [expr {100 * $utilization}]]
+set margin $::env(CORE_MARGIN)
+puts [format "floorplan: scan netlist cell area %.1f um2" $cell_area]
 
+# Size the core for the scan netlist and the spare groups together. The
+# group count follows the core's size, so the two are solved in turn.
 # Solve (width - 2 margin) (2 width - 2 margin) = core area, then round the
 # width up to 0.54 um, so that the height (twice the width) is a whole number
 # of row pairs and the core keeps whole sites.
-set margin $::env(CORE_MARGIN)
-set width [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
-set width [expr {0.54 * ceil($width / 0.54 - 1e-9)}]
-set height [expr {2 * $width}]
+source $::env(FLOW_DIR)/spare_plan.tcl
+set spare_area 0.0
+for {set round 0} {$round < 4} {incr round} {
+    set core_area [expr {($cell_area + $spare_area) / $utilization}]
+    set width [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
+    set width [expr {0.54 * ceil($width / 0.54 - 1e-9)}]
+    set height [expr {2 * $width}]
+    lassign [spare_grid [expr {$width - 2 * $margin}] [expr {$height - 2 * $margin}]] columns rows
+    set spare_area [expr {$columns * $rows * [spare_group_area]}]
+}
+puts [format "floorplan: %d spare groups (%d x %d), %.1f um2" [expr {$columns * $rows}] $columns $rows $spare_area]
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
-puts [format "floorplan: die %.2f x %.2f um, core %.1f um2, start utilization %.1f%%" \
-    $width $height $core_area [expr {100 * $cell_area / $core_area}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.1f um2, start utilization %.1f%% with the spares" \
+    $width $height $core_area [expr {100 * ($cell_area + $spare_area) / $core_area}]]
 
 # routing tracks
 source $platform/openRoad/make_tracks.tcl

@@ -32,7 +32,7 @@ proc areas {path} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set result [dict create core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}] \
-        macros 0.0 cells 0.0 taps 0.0 fill 0.0 count 0 unplaced 0]
+        macros 0.0 cells 0.0 taps 0.0 fill 0.0 count 0 unplaced 0 spares 0 spare_area 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -43,6 +43,10 @@ proc areas {path} {
             default {
                 dict set result cells [expr {[dict get $result cells] + $area}]
                 dict incr result count
+                if {[string match spare_* [$inst getName]]} {
+                    dict set result spare_area [expr {[dict get $result spare_area] + $area}]
+                    dict incr result spares
+                }
             }
         }
         if {![$inst isPlaced]} {
@@ -57,18 +61,21 @@ proc areas {path} {
     return $result
 }
 
-# starting utilization of the tile on its floorplan, before any repair buffer
+# Starting utilization of the tile: the scan netlist on its floorplan, before
+# any repair buffer, and the spare cells, which are placed later.
 set floorplan [setting TILE_FLOORPLAN_DB build/sqrd_tile/2_floorplan.odb]
+set tile_db [setting TILE_DB build/sqrd_tile/6_final.odb]
 puts "utilization: tile floorplan $floorplan"
+puts "utilization: tile database $tile_db"
 set start [areas $floorplan]
-set start_share [expr {100 * [dict get $start cells] / [dict get $start core]}]
-puts [format "utilization: tile start %.1f um2 of cells in %.1f um2 of core" [dict get $start cells] [dict get $start core]]
+set tile [areas $tile_db]
+set start_share [expr {100 * ([dict get $start cells] + [dict get $tile spare_area]) / [dict get $start core]}]
+puts [format "utilization: tile start %.1f um2 of cells and %.1f um2 of spares in %.1f um2 of core" \
+    [dict get $start cells] [dict get $tile spare_area] [dict get $start core]]
 check {$start_share > 55.0 && $start_share <= 58.5} [format "tile starting utilization %.1f%% is within 55%% to 58.5%%" $start_share]
+check {[dict get $tile spares] > 0} "the tile holds spare cells"
 
 # final tile
-set tile_db [setting TILE_DB build/sqrd_tile/6_final.odb]
-puts "utilization: tile database $tile_db"
-set tile [areas $tile_db]
 check {[dict get $tile unplaced] == 0} "every tile instance is placed ([dict get $tile unplaced] unplaced)"
 set tile_share [expr {100 * [dict get $tile cells] / [dict get $tile core]}]
 set tile_with_taps [expr {100 * ([dict get $tile cells] + [dict get $tile taps]) / [dict get $tile core]}]
@@ -87,6 +94,11 @@ set top_all [expr {100 * ([dict get $top cells] + [dict get $top taps] + [dict g
 puts [format "utilization: top at %s %.1f%% of the free area (%.1f um2 of %.1f um2), %d cells" \
     [file rootname [file tail $top_db]] $top_share [dict get $top cells] $free [dict get $top count]]
 puts [format "utilization: top core %.1f um2, %.1f%% filled with macros, cells and taps" [dict get $top core] $top_all]
+check {[dict get $top spares] > 0} "the top holds spare cells"
+foreach {level figures} [list tile $tile top $top] {
+    puts [format "utilization: %s spares %d cells, %.1f um2, %.2f%% of its %d cells" $level [dict get $figures spares] \
+        [dict get $figures spare_area] [expr {100.0 * [dict get $figures spares] / [dict get $figures count]}] [dict get $figures count]]
+}
 
 if {$failures} {
     puts "utilization: $failures failed"
