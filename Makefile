@@ -146,6 +146,7 @@ TILE_SPARE_MIX := SPARE_CELLS="SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 BUFx4_AS
 	AND4x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1" \
 	SPARE_SPREAD=4 SPARE_EXTRA_FLOPS=2
 TILE_SPARE_SETTINGS := $(TILE_SPARE_MIX) SPARE_DISTANCE=30 SPARE_CLOCKS=clk
+TILE_SPARE_SHARE := SPARE_SHARE="0.9 2"
 
 # floorplan: scan swap, outline, pins, taps, grid
 TILE_FLOORPLAN_SETTINGS := $(TILE_SPARE_SETTINGS) CORE_UTILIZATION=0.58 CORE_MARGIN=1.08 CHAIN_PIN_STEP=6 NORTH_PIN_STEP=8 \
@@ -377,8 +378,9 @@ top-floorplan: $(TOP)/2_floorplan.odb
 
 # global placement, spares, scan stitching and the gate
 TOP_SPARE_SETTINGS := SPARE_CELLS="SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 \
-	NOR2x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1" \
+	NOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 OR4x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1" \
 	SPARE_SPREAD=4 SPARE_EXTRA_FLOPS=2 SPARE_DISTANCE=60 SPARE_CLOCKS="clk HCLK"
+TOP_SPARE_SHARE := SPARE_SHARE="0.9 2"
 TOP_GLOBAL_SETTINGS := $(TOP_SPARE_SETTINGS) PLACE_DENSITY=0.60 SCAN_CHAINS=6 SCAN_DOMAINS="4 clk 5 HCLK"
 $(TOP)/3_1_global.hash: FORCE
 	$(call stamp,flow/open.tcl flow/global_place.tcl flow/spare_plan.tcl flow/spares.tcl flow/scan_stitch.tcl flow/stage_report.tcl flow/gate.tcl \
@@ -660,6 +662,7 @@ check-floorplan: $(PLACED) $(TILE)/2_floorplan.odb
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TILE)/logs/check_floorplan.log 2>&1 \
 		|| { grep "^check-floorplan:" $(TILE)/logs/check_floorplan.log; tail -5 $(TILE)/logs/check_floorplan.log; exit 1; }
 	grep "^check-floorplan:" $(TILE)/logs/check_floorplan.log
+	env $(TILE_SPARE_SETTINGS) $(TILE_SPARE_SHARE) SPARE_DB=$(PLACED) $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl | grep "^spares:"
 
 # the same targets on the placed top
 PLACED_TOP ?= $(TOP)/3_place.odb
@@ -686,7 +689,7 @@ CHECK_TILE_VIEWS ?= $(TILE)
 CHECK_ENV := TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	TILE_SPEF=$(CHECK_TILE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) TILE_VIEWS=$(CHECK_TILE_VIEWS) RAM_LIB=$(RAM_LIB) \
 	SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" TT_LIBS="$(TT_LIBS)" FLOW_HOME=$(FLOW_HOME) JOBS=$(THREADS)
-OWN_CHECKS := check-tile-pins check-utilization check-slvt check-clock-tree check-scan-shift check-flat-timing check-xprop
+OWN_CHECKS := check-tile-pins check-utilization check-spares check-slvt check-clock-tree check-scan-shift check-flat-timing check-xprop
 .PHONY: own-checks $(OWN_CHECKS)
 
 # chain pins of the tile abstract, west against east
@@ -697,6 +700,17 @@ check-tile-pins: $(CHECK_TILE_LEF)
 check-utilization: $(CHECK_TILE_FLOORPLAN) $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 	@env TILE_FLOORPLAN_DB=$(CHECK_TILE_FLOORPLAN) TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
 		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_utilization.tcl | grep "^utilization:"
+
+# Spare groups of each final database: mix, place, reach and share. The
+# share may be 0.9% to 2%, since the final tile's repair and clock buffers
+# dilute the 1.1% that its placement starts with.
+check-spares: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+	@status=0
+	env $(TILE_SPARE_SETTINGS) $(TILE_SPARE_SHARE) SPARE_DB=$(CHECK_TILE_DB) \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl | grep "^spares:" || status=1
+	env $(TOP_SPARE_SETTINGS) $(TOP_SPARE_SHARE) SPARE_DB=$(CHECK_TOP_DB) \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl | grep "^spares:" || status=1
+	exit $$status
 
 # SLVT share at each level and over the whole design
 check-slvt: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)

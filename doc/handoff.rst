@@ -312,6 +312,137 @@ top             5            152           does not invert
 The six top chains hold all 96,447 scan flip-flops, and all six shifted
 correctly.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a metal-only change. The groups
+are placed after global placement on a grid over the core, so that every
+logic cell of the tile has a group within 30 um and every logic cell of the
+top a group within 60 um, counted as Manhattan distance to the group's
+centre. At the top that covers the north strip, the feeders between the SRAM
+pairs and the register block. The spares count in the tile's starting
+utilization and in each level's cells, and the own utilization check reports
+them apart from the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Cell
+     - Tile group
+     - Top group
+     - Typical use
+   * - ``SDFHx1_ASAP7_75t_L`` on ``clk``
+     - 2
+     - 2
+     - a missed pipeline register, a flag held one more cycle, a state or
+       counter bit
+   * - ``SDFHx1_ASAP7_75t_L`` on ``HCLK``
+     - none
+     - 2, in each group within 60 um of a flop on ``HCLK``
+     - a register bit
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 1
+     - a polarity fix or an inverted select
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 1
+     - drive for a longer repaired net
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - 1 each
+     - any small function
+   * - ``AND2x2_ASAP7_75t_L``
+     - 1
+     - 1
+     - an enable or a valid qualified by one more term
+   * - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - none
+     - an enable or a valid qualified by one more term
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 1
+     - a compare, increment or parity bit
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 2
+     - none
+     - an equality compare bit
+   * - ``AND4x1_ASAP7_75t_L``
+     - 1
+     - none
+     - a wide decode or the end of a compare
+   * - ``OR4x1_ASAP7_75t_L``
+     - 2
+     - 1
+     - a wide OR (five make a 16-input OR)
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 1
+     - a mux bit, with an inverter for the select
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - none
+     - an and-or or a priority term
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 1
+     - ties the group's inputs
+
+The mix follows the fixes that a block like this is most likely to need.
+The datapath is regular and was checked bit for bit against the model, so
+the likely faults are in control: a valid or an enable that lacks a
+qualifier, a wrong select, a counter compare off by one, or a flag that
+must be held a cycle longer. Each of these takes a register or two and a
+few gates. One tile group builds a counter bit (a flop, an XNOR2 and an
+AND2, since the flop's only output is inverted), a mux bit or a 2-bit
+compare, two neighbouring groups a 4-bit
+equality compare (four XNOR2 and an AND4), and three a 16-input OR (five
+OR4). A top group holds about half a tile group, because the top's groups
+are spread for distance over far fewer cells. The cells are LVT, the
+threshold of the level's own flops and most of its logic.
+
+Every gate input of a group is tied to the group's ``TIELOx1``, every gate
+output is left open, and the gates and the tie cell are ``dont_touch``, so
+no repair step resizes, buffers or removes them. A spare flop takes its D
+input from the same tie and its clock from the clock port's net before the
+tree is built, so it is a sink of the tree like any other register. Its
+scan enable is ``scan_en``, and the stitch puts it in a chain of its clock
+by its place, so the design stays fully scanned. In the functional mode a
+spare flop stores 0, so its inverted output reads 1, and it drives only the
+next scan input. The spare flops
+are not ``dont_touch``, because the tree builder stops on a ``dont_touch``
+sink.
+
+Each level's spare map lists every spare's instance, cell, clock and place
+(lower left corner in um, and orientation). It is written from the final
+database by ``scripts/spare_map.tcl`` through ``make views`` and committed
+as ``views/sqrd_tile_spares.csv`` and ``views/sqrd_top_spares.csv``. The
+group of a spare is the number in its name (``spare_07_nand2x1_1`` is the
+second NAND2 of group 7).
+
+To use the spares in a metal-only change:
+
+#. Pick from the map the groups nearest the logic that changes.
+#. Clear ``dont_touch`` on the cells that you use and on their group's tie
+   net (``spare_NN_low``), since OpenDB refuses to connect or disconnect a
+   pin of a ``dont_touch`` cell or net (ODB-0369, ODB-0370, ODB-0372).
+#. Disconnect each used gate input from the tie net, and connect the inputs
+   and the open outputs to the logic. The cells stay where they are, so
+   only metal and vias change.
+#. For a spare flop, connect its D input to the new logic and its output to
+   its loads. Its clock and its scan connections stay, so the chains keep
+   their order and length.
+#. Set ``dont_touch`` again on the used cells, the tie cell and the tie net,
+   so that no later step resizes or moves them.
+#. Destroy the wires of the touched nets only and route them incrementally
+   (``global_route -start_incremental`` and ``-end_incremental``, then
+   ``detailed_route``), with no repair, swap or placement step, then extract
+   and sign off with a ``[frozen]`` table that keeps the base layers. The
+   flow's own repair stages route the same way, but they also resize and
+   add cells, which a metal-only change must not do.
+
 Supply grid
 -----------
 

@@ -77,50 +77,15 @@ foreach inst [$block getInsts] {
 check {$unplaced == 0} "every instance is placed ($unplaced unplaced)"
 check {$outside == 0} "every instance lies inside the core ($outside outside)"
 
-# Spare groups. Each logic cell must have a group's centre within
-# SPARE_DISTANCE (Manhattan), and the spares count in the starting
-# utilization.
-set members {}
-set logic {}
+# Spares count in the starting utilization. The groups themselves are
+# checked by scripts/check_spares.tcl.
 set spare_area 0.0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-        continue
-    }
-    set box [$inst getBBox]
-    set centre [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
-        dict lappend members $group $centre
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
         set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    } else {
-        lappend logic $centre
     }
 }
-set groups {}
-set spares 0
-dict for {group centres} $members {
-    set x 0.0
-    set y 0.0
-    foreach centre $centres {
-        set x [expr {$x + [lindex $centre 0]}]
-        set y [expr {$y + [lindex $centre 1]}]
-    }
-    lappend groups [list [expr {$x / [llength $centres]}] [expr {$y / [llength $centres]}]]
-    incr spares [llength $centres]
-}
-set farthest 0.0
-foreach cell $logic {
-    set nearest 1e9
-    foreach group $groups {
-        set nearest [expr {min($nearest, abs([lindex $cell 0] - [lindex $group 0]) + abs([lindex $cell 1] - [lindex $group 1]))}]
-    }
-    set farthest [expr {max($farthest, $nearest)}]
-}
-puts [format "check-floorplan: %d spares in %d groups, %.2f%% of %d cells, %.1f um2" \
-    $spares [llength $groups] [expr {100.0 * $spares / max(1, $spares + [llength $logic])}] [expr {$spares + [llength $logic]}] $spare_area]
-check {[llength $groups] > 0 && $farthest <= $::env(SPARE_DISTANCE)} \
-    [format "every logic cell within %s um of a spare group (farthest %.1f um)" $::env(SPARE_DISTANCE) $farthest]
 if {$level eq "sqrd_tile"} {
     set start [expr {100 * ($start_cells + $spare_area) / $start_core}]
     puts [format "check-floorplan: scan netlist %.1f um2 and spares %.1f um2 in a core of %.1f um2" $start_cells $spare_area $start_core]
