@@ -341,7 +341,10 @@ two, in facing pairs with the feeder logic in the channel between each pair,
 and ``est_`` enters on the west edge. A strip about 35 um tall along the north
 edge holds the merge and the register block, with ``det_`` at the middle of
 the north edge, ``clk`` above the middle of the tile row, where the root of the
-tiles' clock tree stands, and the AHB pins at the west end. The tiles' clock
+tiles' clock tree stands, and the AHB pins at the west end. The scan ports
+of chains 0 to 3 stand straight above the tile pins they serve
+(``scan_in[3:0]`` over ``u_tile0``, ``scan_out[3:0]`` over ``u_tile7``), and
+those of chain 5 beside the AHB pins. The tiles' clock
 pins get a balanced binary tree of their own: each buffer stands midway
 between the first and last tile pin of its half, so that every tile sees the
 same cells and the same wire lengths. The register tree is then delayed at

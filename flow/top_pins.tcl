@@ -29,8 +29,37 @@ set west_half [concat det_valid det_last det_ready [bus det_data 64]]
 place_row [lreverse $west_half] north [expr {$centre - $gap * $step * $track_pitch}] -$step
 place_row [lrange [bus det_data 128] 64 end] north [expr {$centre + $gap * $step * $track_pitch}] $step
 
-# compute reset and scan east of the detector stream
-set test [concat rst_n scan_en scan_mode [bus scan_in 6] [bus scan_out 6]]
+# Put each scan port that connects to a tile straight above that tile's
+# pin, so scan_in[3:0] stand over u_tile0 and scan_out[3:0] over u_tile7.
+# From the middle of the edge they took 300 um of wire, and the buffers on
+# it cost top-route-j 137.7 ps of setup into u_tile0.
+set tile_scan {}
+foreach port [concat [bus scan_in 6] [bus scan_out 6]] {
+    set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] getName] eq "sqrd_tile"} {
+            lassign [$pin getAvgXY] found x
+            if {!$found} {
+                error "pins: no shape for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            }
+            place_row $port north [track [microns $x]] 1
+            lappend tile_scan $port
+            puts [format "pins: %s above %s/%s at %.3f um" $port [[$pin getInst] getName] [[$pin getMTerm] getName] [microns $x]]
+        }
+    }
+}
+if {[llength $tile_scan] != 8} {
+    error "pins: [llength $tile_scan] scan ports reach a tile, 8 expected"
+}
+
+# the hclk chain beside the register block at the west end
+place_row {scan_in[5] scan_out[5]} north [expr {$margin + 2 + [llength $fabric] * $step * $track_pitch}] $step
+
+# compute reset, scan control and the clk chain east of the detector stream
+set test {rst_n scan_en scan_mode scan_in[4] scan_out[4]}
 place_row $test north [expr {$centre + (2 * $gap + 64) * $step * $track_pitch}] $step
 
-puts "pins: [llength $estimator] west, [expr {[llength $fabric] + [llength $west_half] + 65 + [llength $test]}] north, step $step tracks"
+puts "pins: [llength $estimator] west, [expr {[llength $fabric] + [llength $west_half] + 65 + [llength $test] + [llength $tile_scan] + 2}] north, step $step tracks"
