@@ -332,10 +332,12 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash | $(SS_LIBS)
 
 top-synth: $(TOP)/1_synth.v
 
-# floorplan: scan swap, tiles and SRAMs, pins, taps, grid
+# Floorplan: scan swap, tiles and SRAMs, pins, taps, grid. The result region
+# holds the merge's result registers, the OR tree and the output buffer
+# (1,954 cells at the floorplan), RESULT_REGION_GAP um below the north edge.
 TOP_FLOORPLAN_SETTINGS := CORE_MARGIN=2.16 TILE_CHANNEL=2.0 FEED_CHANNEL=30 \
 	PAIR_GAP=2.16 SRAM_GAP=2.16 NORTH_STRIP=35 MACRO_HALO=2.16 PIN_STEP=4 \
-	RESULT_REGION_WIDTH=80 RESULT_REGION_HEIGHT=25
+	RESULT_REGION_WIDTH=80 RESULT_REGION_HEIGHT=18 RESULT_REGION_GAP=7
 $(TOP)/2_floorplan.hash: FORCE
 	$(call stamp,flow/open.tcl flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/pin_rows.tcl flow/top_pdn.tcl \
 		constraints/sqrd_top_func.sdc,$(TOP_FLOORPLAN_SETTINGS) $(COMMON_SETTINGS))

@@ -174,11 +174,15 @@ registers, which is safe because space guarantees that it is empty or emptied
 at the edge where they load. A word from the far end of the row thus has a
 whole cycle to reach its result register, and the OR and the output buffer
 have the next. The floorplan holds the result registers in a region of
-80 x 25 um at the north edge beside the detector pins. Left free, the placer
-put them near their tiles, and the OR across the row and the output buffer's
-select then missed the cycle by 67 ps at global route. A two-entry buffer
-behind the merge register drives ``det_valid``, ``det_last`` and ``det_data``
-from flip-flops.
+80 x 18 um under the detector pins, 7 um below the north edge. Left free, the
+placer put them near their tiles, and the OR across the row and the output
+buffer's select then missed the cycle by 67 ps at global route. The region
+also holds the OR tree and the output buffer, because the detailed placer
+keeps every other cell out of it. With only the registers inside, the four
+east tiles drew the OR tree and the output buffer east of the region, and
+global routing failed at its east edge (run record "Result region's east
+edge"). A two-entry buffer behind the merge register drives ``det_valid``,
+``det_last`` and ``det_data`` from flip-flops.
 
 Register block
 --------------

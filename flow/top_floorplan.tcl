@@ -153,34 +153,72 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # pins
 source $::env(FLOW_DIR)/top_pins.tcl
 
-# Hold the merge's result registers in a region at the top of the north strip,
-# beside the detector pins. Left free, the placer puts them next to their
-# tiles, which leaves the OR along the row and the output buffer's mux for
-# one cycle, while the path from the tile has most of its cycle to spare.
-# Other cells may enter the region, so that the registers' input gates can
-# stay next to them.
+# Hold the merge's result registers in a region in the north strip, under
+# the detector pins. Left free, the placer puts them next to their tiles,
+# which leaves the OR along the row and the output buffer's mux for one
+# cycle, while the path from the tile has most of its cycle to spare.
+# The detailed placer keeps every cell outside the group out of the region,
+# so the region stops RESULT_REGION_GAP um below the north edge, where the
+# detector pins' buffers and the repair buffers can stand. With the region up
+# to the edge they stood below it, and scan_en reached the detector
+# registers at up to 362 ps of slew.
 set results_width $::env(RESULT_REGION_WIDTH)
 set results_height $::env(RESULT_REGION_HEIGHT)
 set results_x [expr {$width / 2 - $results_width / 2}]
-set results_y [expr {$height - $margin - $results_height}]
+set results_y [expr {$height - $margin - $::env(RESULT_REGION_GAP) - $results_height}]
 set region [odb::dbRegion_create $block merge_results]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [dbu $results_x] [dbu $results_y] \
     [dbu [expr {$results_x + $results_width}]] [dbu [expr {$results_y + $results_height}]]
 set group [odb::dbGroup_create $region merge_results]
-set result_flops 0
+set result_flops {}
 foreach inst [$block getInsts] {
     if {[string match {u_merge.result_*} [$inst getName]]} {
         $group addInst $inst
-        incr result_flops
+        lappend result_flops $inst
     }
 }
 set expected [expr {[llength $tiles] * 129}]
-if {$result_flops != $expected} {
-    error "floorplan: $result_flops merge result registers found, $expected expected"
+if {[llength $result_flops] != $expected} {
+    error "floorplan: [llength $result_flops] merge result registers found, $expected expected"
 }
-puts [format "floorplan: %d result registers in %.1f x %.1f um at %.1f %.1f" \
-    $result_flops $results_width $results_height $results_x $results_y]
+
+# Add the registers' fan-out up to the next registers: the OR tree, the
+# output buffer's muxes and its registers. Left outside, they were drawn east
+# of the region by the four east tiles, and their wires and the clk scan
+# chain crossed its east edge where the east tiles' words enter it
+# (top-route-j stopped there on 120 overflows).
+set nets {}
+foreach inst $result_flops {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+        }
+    }
+}
+set behind 0
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        $group addInst $inst
+        incr behind
+        if {[[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts [format "floorplan: %d result registers and %d cells behind them in %.1f x %.1f um at %.1f %.1f" \
+    [llength $result_flops] $behind $results_width $results_height $results_x $results_y]
 
 # Cut rows under the macros and a halo around them, then tap the rest. The
 # halo leaves the channels between tiles free of cells.
