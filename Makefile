@@ -407,7 +407,11 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.hash $(TOP)/tile_views.hash
 
 top-cts: $(TOP)/4_cts.odb
 
-# global route with repair, then detailed route and its extraction
+# Global route with repair, then detailed route and its extraction. Every
+# route of the top, the ECO passes included, keeps a quarter of each layer
+# back. With the result region's logic inside it (run top-plan-e), the first
+# global route needs 1 extra iteration where top-route-k's needed 21, with M2
+# at 22.6%, M4 at 18.6% and M6 at 6.6% of their capacity.
 TOP_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=1 GRT_DESIGN_REPAIR=1 \
 	SETUP_MARGIN=0 HOLD_MARGIN=10
 $(TOP)/5_1_grt.hash: FORCE
@@ -445,18 +449,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.ha
 
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
 
-# Second pass, on the first pass's extracted wires. Its global route takes
-# less off the horizontal layers: in top-route-k it stopped on three
-# horizontal overflows of one track at the result region's east edge
-# (x = 461.1 um), where the east tiles' result wires enter the region, with
-# M6 at 8% of its capacity.
-TOP_ECO2_ROUTE := ROUTE_ADJUSTMENT="M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.15 M7 0.25"
+# second pass, on the first pass's extracted wires
 $(TOP)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
-	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
-	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco)
+	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
+	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco)
 
 top-eco: $(TOP)/5_4_eco.odb
 
