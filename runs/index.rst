@@ -143,6 +143,18 @@ top-route-k   e6810de                      top final, sign-off          +2.4    
 top-route-k   efff842                      clock slew stage and final   +2.8            0               +2.0           \-        0      \-      \-
 release-1.1   efff842, clone, kept stages  tile final, sign-off         +4.3            0               +4.0           \-        0      62,576  9,580.2
 release-1.1   efff842, clone, kept stages  top final, sign-off          +2.1            0               +5.3           \-        0      14,465  2,062.8
+
+top-plan-a    b94f50e, tile-route-h views  placed                       +51.0           0               -17.6          \-        \-     11,074  133,900.8
+top-plan-a    b94f50e, tile-route-h views  clock tree                   +2.0            0               +9.9           \-        \-     \-      \-
+top-plan-a    b94f50e, tile-route-h views  global route, repaired       -0.1            -0.1            +10.0          0         \-     \-      \-
+top-plan-b    b94f50e, top-route-j views   placed                       -24.7           -47.9           -16.4          \-        \-     10,803  133,861.5
+top-plan-b    b94f50e, top-route-j views   clock tree                   -137.7          -555.7          +8.5           \-        \-     \-      \-
+top-plan-e    e6c7b59, tile-route-h views  placed                       +59.0           0               -18.5          \-        \-     10,940  133,898.2
+top-plan-e    e6c7b59, tile-route-h views  clock tree                   +3.4            0               +10.0          \-        \-     \-      \-
+top-plan-e    e6c7b59, tile-route-h views  global route, repaired       +0.3            0               +9.7           0         \-     \-      \-
+top-plan-f    e6c7b59, top-route-j views   placed                       +54.3           0               -18.3          \-        \-     10,862  133,886.2
+top-plan-f    e6c7b59, top-route-j views   clock tree                   +1.2            0               +10.0          \-        \-     \-      \-
+top-plan-f    e6c7b59, top-route-j views   global route, repaired       +0.9            0               +10.1          0         \-     \-      \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, release-1.1, rebuild-i, rebuild-j, tile-route-f,
@@ -190,6 +202,7 @@ Records
 - `Flat timing against the tile models, term by term <flat_timing_terms.rst>`_
 - `Tile rebuild for release 1.1 and the useful-skew step <tile_route_h.rst>`_
 - `Top on the rebuilt tile <top_route_k.rst>`_
+- `Result region's east edge <top_east_edge.rst>`_
 
 Pictures
 --------
