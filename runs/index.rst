@@ -152,6 +152,7 @@ top-plan-b    b94f50e, top-route-j views   clock tree                   -137.7  
 top-plan-e    e6c7b59, tile-route-h views  placed                       +59.0           0               -18.5          \-        \-     10,940  133,898.2
 top-plan-e    e6c7b59, tile-route-h views  clock tree                   +3.4            0               +10.0          \-        \-     \-      \-
 top-plan-e    e6c7b59, tile-route-h views  global route, repaired       +0.3            0               +9.7           0         \-     \-      \-
+top-plan-e    e6c7b59, tile-route-h views  detailed route               -11.2           -21.6           -8.4           \-        0      \-      \-
 top-plan-f    e6c7b59, top-route-j views   placed                       +54.3           0               -18.3          \-        \-     10,862  133,886.2
 top-plan-f    e6c7b59, top-route-j views   clock tree                   +1.2            0               +10.0          \-        \-     \-      \-
 top-plan-f    e6c7b59, top-route-j views   global route, repaired       +0.9            0               +10.1          0         \-     \-      \-

@@ -75,6 +75,8 @@ top-route-j's. Runs top-plan-c and top-plan-d had the group and the pins
 with the region at its old size and place. Top-plan-e and top-plan-f ran
 the change before its comments were last edited, and e6c7b59 run again in
 fresh build folders gave the same stage lines on both sets of views.
+``make check-floorplan-top`` passed every check on both of those placed
+databases.
 
 ==============================  ============  ============  ============  ============
 Setup WNS / TNS at SS (ps)      top-plan-a    top-plan-b    top-plan-e    top-plan-f
@@ -122,10 +124,32 @@ every run above, and with the fix it needed one extra iteration on both sets
 of views. The second pass's lighter set on M2, M4 and M6 was taken for three
 one-track overflows at the edge that no longer carries the crossing.
 
+Detailed route
+--------------
+
+Top-plan-e went on to detailed routing (``make THREADS=4
+build/sqrd_top/5_2_route.odb``), which took 3,543 s at 4 threads on a
+machine shared with other builds. The router's violations fell from 5,900
+after the first iteration to 815, 562, 67, 3, 3 and 0, and the stage read::
+
+    route: 0 violations left by the router
+    route: 0 antenna violations
+    route: 0 signal nets without wires
+    route: ss setup WNS -11.2 ps, TNS -21.6 ps, hold WNS 15.6 ps, TNS 0.0 ps
+    route: ff setup WNS 234.9 ps, TNS 0.0 ps, hold WNS -8.4 ps, TNS -99.5 ps
+    route: 95 slew, capacitance or fanout violations
+
+The worst setup paths run from ``u_tile6`` and ``u_tile7`` to
+``credit_return[6]`` and ``credit_return[7]``, and the worst hold paths from
+the status counters into ``u_cdc_status``'s hold registers. Of the slew
+violations, 41 are the SE pins of the feeder's skid registers, and the
+worst, 407.9 ps, is the input of an AND gate in front of a result register of ``u_tile6``.
+Top-route-k's detailed route read -4.5 ps at SS and +1.3 ps at FF. The wire
+length is 485,201 um.
+
 Not run
 -------
 
-Detailed routing of the fixed floorplan is reported below if it finished.
 The ECO passes, the swap, hold and clock slew stages, the final stage and
 sign-off were not run on the fixed floorplan, so the single set of layer
 adjustments has been checked only at global routing. Hold at FF was read

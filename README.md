@@ -172,10 +172,15 @@ cause. Open in release 1.1:
   at most 1.6 ps an arc, stopped at global routing with 120 overflows at
   the result region's east edge, and after its tree it missed setup by
   137.7 ps on the top's `scan_in` ports to `u_tile0`, about 300 um of wire
-  from the middle of the north edge.
-- The second ECO pass routes with less taken off the horizontal layers
-  than the other routes (M2 and M4 0.20, M6 0.15), since the result
-  region's east edge is the top's most crowded place.
+  from the middle of the north edge. Since e6c7b59 the result region holds
+  the OR tree and the output buffer too, and the tile chains' scan ports
+  stand above `u_tile0` and `u_tile7` (run record "Result region's east
+  edge"). On both sets of views the top then routes globally with 0
+  overflows, but it has not been built past detailed routing on that
+  floorplan, and release 1.1's databases come from the earlier one.
+- Release 1.1's second ECO pass routed with less taken off the horizontal
+  layers (M2 and M4 0.20, M6 0.15). Every route of the top now keeps 25% of
+  each layer back.
 - runs/signoff.csv holds the top's figures of top-signoff-k, the
   `--record` run on top-route-k before the clock slew stage. Run
   release-1.1 compared its own figures with them, within the sign-off
