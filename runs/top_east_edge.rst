@@ -12,8 +12,8 @@ region's east edge::
     Total         10363156       1061829           10.25%             6 /  0 / 120
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-Every gcell in its congestion report lies at x = 461.1 to 472.5 um and
-y = 177.8 to 212.6 um, most of them in the column at x = 461.1 um, 1.8 um
+The 93 gcells of its congestion report lie at x = 460.0 to 472.5 um and
+y = 173.9 to 213.7 um, 69 of them in the column at x = 461.1 um, 1.8 um
 inside the region's east edge. Top-route-k, on the final views, routed on
 the first pass but stopped on three overflows in the same column in its
 second ECO pass. The runs below were built at 4 threads, the tile-route-h
@@ -26,8 +26,8 @@ Cause
 The detailed placer keeps cells that are not in the region's group out of
 the region. In top-route-j's, top-plan-a's and top-plan-c's databases no
 such cell stands in it but the 141 tap cells, so only the registers stood
-in it, and they filled the lower half of its 80 x 25 um. Their logic stood around it.
-The AND gates that load them sat outside the region, those of the four east
+in it, and they filled the lower half of its 80 x 25 um. Their logic stood
+around it. The AND gates that load them sat outside the region, those of the four east
 tiles at x = 512 to 577 um. The second level of the OR tree was drawn east
 to x = 437 to 483 um, and the skid registers of the output buffer to
 x = 500 to 573 um. The east tiles' registers were packed against the east
