@@ -358,10 +358,12 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash | $(SS_LIBS)
 
 top-synth: $(TOP)/1_synth.v
 
-# floorplan: scan swap, tiles and SRAMs, pins, taps, grid
+# Floorplan: scan swap, tiles and SRAMs, pins, taps, grid. The result region
+# holds the merge's result registers, the OR tree and the output buffer
+# (1,954 cells at the floorplan), RESULT_REGION_GAP um below the north edge.
 TOP_FLOORPLAN_SETTINGS := CORE_MARGIN=2.16 TILE_CHANNEL=2.0 FEED_CHANNEL=30 \
 	PAIR_GAP=2.16 SRAM_GAP=2.16 NORTH_STRIP=35 MACRO_HALO=2.16 PIN_STEP=4 \
-	RESULT_REGION_WIDTH=80 RESULT_REGION_HEIGHT=25
+	RESULT_REGION_WIDTH=80 RESULT_REGION_HEIGHT=18 RESULT_REGION_GAP=7
 $(TOP)/2_floorplan.hash: FORCE
 	$(call stamp,flow/open.tcl flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/pin_rows.tcl flow/top_pdn.tcl \
 		constraints/sqrd_top_func.sdc,$(TOP_FLOORPLAN_SETTINGS) $(COMMON_SETTINGS))
@@ -435,7 +437,11 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.hash $(TOP)/tile_views.hash
 
 top-cts: $(TOP)/4_cts.odb
 
-# global route with repair, then detailed route and its extraction
+# Global route with repair, then detailed route and its extraction. Every
+# route of the top, the ECO passes included, keeps a quarter of each layer
+# back. With the result region's logic inside it (run top-plan-e), the first
+# global route needs 1 extra iteration where top-route-k's needed 21, with M2
+# at 22.6%, M4 at 18.6% and M6 at 6.6% of their capacity.
 TOP_ROUTE_SETTINGS := ROUTE_ADJUSTMENT="M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25" ROUTE_ITERATIONS=64 GRT_SETUP_REPAIR=1 GRT_DESIGN_REPAIR=1 \
 	SETUP_MARGIN=0 HOLD_MARGIN=10
 $(TOP)/5_1_grt.hash: FORCE
@@ -473,18 +479,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.ha
 
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
 
-# Second pass, on the first pass's extracted wires. Its global route takes
-# less off the horizontal layers: in top-route-k it stopped on three
-# horizontal overflows of one track at the result region's east edge
-# (x = 461.1 um), where the east tiles' result wires enter the region, with
-# M6 at 8% of its capacity.
-TOP_ECO2_ROUTE := ROUTE_ADJUSTMENT="M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.15 M7 0.25"
+# second pass, on the first pass's extracted wires
 $(TOP)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
-	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
-	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco)
+	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
+	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco)
 
 top-eco: $(TOP)/5_4_eco.odb
 
