@@ -205,14 +205,26 @@ $(TILE)/5_2_route.spef: $(TILE)/5_2_route.odb
 
 tile-route: $(TILE)/5_2_route.odb
 
+# ECO route in a fresh session per attempt. A session that stops on DRT-1231
+# notes the pin and keeps the placed database, and the next one unwires the
+# nets on that pin's cell too. eco_route.tcl fails after ECO_ROUTE_RETRIES.
+ECO_ROUTE_RETRIES := 5
+define eco_route_stage
+	for attempt in $$(seq 0 $(ECO_ROUTE_RETRIES)); do
+		$(call openroad_stage,$(1),$(2)_route$$(test $$attempt = 0 || echo _$$attempt),eco_route.tcl,$(3),$(4) ECO_NAME=$(2) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES))
+		test -f $(1)/$(2)_placed.odb || break
+	done
+	test ! -f $(1)/$(2)_placed.odb || { echo "$(2): not routed after $(ECO_ROUTE_RETRIES) retries"; exit 1; }
+endef
+
 # timing repair on the extracted wires, if anything misses
-TILE_ECO_SETTINGS := SLEW_MARGIN=10 ECO_FULL_ROUTE=1
+TILE_ECO_SETTINGS := SLEW_MARGIN=10
 $(TILE)/5_3_eco.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_eco.hash
 	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TILE)/5_2_route.spef)
-	$(call openroad_stage,$(TILE),5_3_eco_route,eco_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_3_eco)
+	$(call eco_route_stage,$(TILE),5_3_eco,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS))
 
 $(TILE)/5_3_eco.spef: $(TILE)/5_3_eco.odb
 
@@ -222,7 +234,7 @@ $(TILE)/5_4_eco.hash: FORCE
 
 $(TILE)/5_4_eco.odb: $(TILE)/5_3_eco.odb $(TILE)/5_3_eco.spef $(TILE)/5_4_eco.hash
 	$(call openroad_stage,$(TILE),5_4_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TILE)/5_3_eco.spef)
-	$(call openroad_stage,$(TILE),5_4_eco_route,eco_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_4_eco)
+	$(call eco_route_stage,$(TILE),5_4_eco,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS))
 
 tile-eco: $(TILE)/5_4_eco.odb
 
@@ -248,7 +260,7 @@ $(TILE)/5_6_slew.hash: FORCE
 
 $(TILE)/5_6_slew.odb: $(TILE)/5_5_swap.odb $(TILE)/5_4_eco.spef $(TILE)/5_6_slew.hash
 	$(call openroad_stage,$(TILE),5_6_slew,eco_slew.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) ECO_NAME=5_6_slew STAGE_SPEF=$(TILE)/5_4_eco.spef)
-	$(call openroad_stage,$(TILE),5_6_slew_route,eco_route.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) ECO_NAME=5_6_slew)
+	$(call eco_route_stage,$(TILE),5_6_slew,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS))
 
 # Fill, final database, DEF, netlist and SPEF. Each threshold voltage has
 # its own implant, so each gets its own fillers.
@@ -426,35 +438,30 @@ top-route: $(TOP)/5_2_route.odb
 
 # timing repair on the extracted wires, if anything misses
 # rst_n gets its hold check back for the repair, since the shift mode
-# times it into the reset synchronizer's first stage. The top routes again
-# in full, as the tile does: in top-route-d its incremental route stopped on
-# DRT-1231 at sram_write_data[98]$_DFF_P_/D.
+# times it into the reset synchronizer's first stage. In top-route-d the
+# incremental route stopped on DRT-1231 at sram_write_data[98]$_DFF_P_/D,
+# which the route's retries cover.
 # MAX_WIRE_LENGTH (um) splits long nets at each ECO pass: top-route-d's last
 # full reroute ran 2-pin nets of about 150 um from BUFx2 drivers on M2 and
 # left 11 pins over 0.32 ns at SS. The ECO repairs setup to 10 ps, since
 # top-route-e's last reroute took 1.9 ps from a repair to 0.
-TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 ECO_FULL_ROUTE=1 MAX_WIRE_LENGTH=120 SETUP_MARGIN=10
+TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 MAX_WIRE_LENGTH=120 SETUP_MARGIN=10
 $(TOP)/5_3_eco.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.hash
 	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TOP)/5_2_route.spef)
-	$(call openroad_stage,$(TOP),5_3_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_3_eco)
+	$(call eco_route_stage,$(TOP),5_3_eco,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
 
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
 
-# Second pass, on the first pass's extracted wires. Its global route takes
-# less off the horizontal layers: in top-route-k it stopped on three
-# horizontal overflows of one track at the result region's east edge
-# (x = 461.1 um), where the east tiles' result wires enter the region, with
-# M6 at 8% of its capacity.
-TOP_ECO2_ROUTE := ROUTE_ADJUSTMENT="M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.15 M7 0.25"
+# second pass, on the first pass's extracted wires
 $(TOP)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
-	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
-	$(call openroad_stage,$(TOP),5_4_eco_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco)
+	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
+	$(call eco_route_stage,$(TOP),5_4_eco,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
 
 top-eco: $(TOP)/5_4_eco.odb
 
@@ -481,7 +488,7 @@ $(TOP)/5_6_hold.hash: FORCE
 
 $(TOP)/5_6_hold.odb: $(TOP)/5_5_swap.odb $(TOP)/5_4_eco.spef $(TOP)/5_6_hold.hash
 	$(call openroad_stage,$(TOP),5_6_hold,eco_hold.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_6_hold STAGE_SPEF=$(TOP)/5_4_eco.spef)
-	$(call openroad_stage,$(TOP),5_6_hold_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_6_hold)
+	$(call eco_route_stage,$(TOP),5_6_hold,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS))
 
 $(TOP)/5_6_hold.spef: $(TOP)/5_6_hold.odb
 
@@ -497,7 +504,7 @@ $(TOP)/5_7_clock.hash: FORCE
 
 $(TOP)/5_7_clock.odb: $(TOP)/5_6_hold.odb $(TOP)/5_6_hold.spef $(TOP)/5_7_clock.hash
 	$(call openroad_stage,$(TOP),5_7_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_7_clock STAGE_SPEF=$(TOP)/5_6_hold.spef)
-	$(call openroad_stage,$(TOP),5_7_clock_route,eco_route.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_7_clock)
+	$(call eco_route_stage,$(TOP),5_7_clock,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS))
 
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))

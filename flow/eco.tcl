@@ -7,6 +7,7 @@
 # top-route-b a single pass left a buffer with 101 scan enable loads at
 # 0.369 ns and two SRAM write data holds at -15.7 ps that it took to be met.
 
+set started [clock seconds]
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
@@ -25,7 +26,7 @@ if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) ne ""} {
 # are read again on them, since the SDC picks the port budgets' reference pin
 # from the clock arrivals as it is read.
 set eco_name $::env(ECO_NAME)
-file delete -force $results/${eco_name}_placed.odb
+file delete -force $results/${eco_name}_placed.odb $results/${eco_name}_access.txt
 read_spef $::env(STAGE_SPEF)
 restore_constraints
 report_stage ${eco_name}_in "routed"
@@ -95,14 +96,18 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Lock every cell that the repair left alone, so that legalization moves only
 # new and resized cells and the routed neighbours stay where they are.
 set changed {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
+    if {![dict exists $before $name]} {
         lappend changed $inst
+        incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
@@ -111,10 +116,15 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-puts "eco: [llength $changed] cells added or resized"
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# time the repair as it judged itself, before routing
+report_stage ${eco_name}_repaired "repaired"
 
 # Drop the wires of every net on a changed cell and of every net whose pins
-# changed, since their old wires no longer reach the pins.
+# changed, since their old wires no longer reach the pins. Every other net
+# keeps its wire.
 set touched {}
 foreach inst $changed {
     foreach pin [$inst getITerms] {
@@ -129,22 +139,6 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-#
-# Where ECO_FULL_ROUTE is 1, every signal net is routed again from a fresh
-# global route instead. On the tile the incremental route stopped on
-# DRT-1231 in each try, at a scan pin of a flop that the repair left alone
-# on a net that kept its wire (wrf...value[37]/SE, beside a new hold buffer
-# in the row below), and again at ofmt.r12[14]/SI once the wires of every
-# net on the cells beside each changed cell were dropped as well (trial
-# eco-inc-c on tile-route-c). The detailed route from scratch reaches every
-# pin.
-set full [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
-if {$full} {
-    global_route -end_incremental
-    foreach net [$block getNets] {
-        dict set touched [$net getName] 1
-    }
-}
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -153,21 +147,20 @@ foreach name [dict keys $touched] {
         incr rerouted
     }
 }
-if {$full} {
-    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-        set_global_routing_layer_adjustment $layer $adjustment
+global_route -end_incremental
+set routes 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        incr routes
     }
-    pin_access
-    global_route -congestion_iterations 30 -congestion_report_file $results/reports/${eco_name}_congestion.rpt
-} else {
-    global_route -end_incremental
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: wires of $rerouted nets dropped, $routes nets to route"
 global_connect
 
-# Route in a session of its own (eco_route.tcl). Routed incrementally in this
-# one, the tile's first ECO pass stopped on DRT-1231, with and without
-# pin_access called again and with a site of padding around the placed
-# cells; in a session of its own it stopped on the same pin.
+# Route in a session of its own (eco_route.tcl), which notes a pin that
+# stops the router on DRT-1231 and routes again with that cell's nets
+# unwired as well.
 write_db $results/${eco_name}_placed.odb
 puts "eco: wrote $results/${eco_name}_placed.odb"
+puts "eco: repair took [expr {[clock seconds] - $started}] s"

@@ -17,7 +17,7 @@ source $::env(FLOW_DIR)/eco_common.tcl
 keep_port_holds
 
 set eco_name $::env(ECO_NAME)
-file delete -force $results/${eco_name}_placed.odb
+file delete -force $results/${eco_name}_placed.odb $results/${eco_name}_access.txt
 read_spef $::env(STAGE_SPEF)
 restore_constraints
 report_stage ${eco_name}_in "routed"

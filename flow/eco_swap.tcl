@@ -13,8 +13,11 @@ source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Read the constraints again on the extracted wires, since the port budgets'
+# reference pin is picked from the clock arrivals as the SDC is read.
 read_spef $::env(STAGE_SPEF)
-keep_port_holds
+restore_constraints
 
 # pins over their limits with the scan enables free, as the ECO counts them
 proc violators {} {
