@@ -438,9 +438,8 @@ top-route: $(TOP)/5_2_route.odb
 
 # timing repair on the extracted wires, if anything misses
 # rst_n gets its hold check back for the repair, since the shift mode
-# times it into the reset synchronizer's first stage. In top-route-d the
-# incremental route stopped on DRT-1231 at sram_write_data[98]$_DFF_P_/D,
-# which the route's retries cover.
+# times it into the reset synchronizer's first stage. Both passes route
+# every net again (flow/eco.tcl says why).
 # MAX_WIRE_LENGTH (um) splits long nets at each ECO pass: top-route-d's last
 # full reroute ran 2-pin nets of about 150 um from BUFx2 drivers on M2 and
 # left 11 pins over 0.32 ns at SS. The ECO repairs setup to 10 ps, since
@@ -455,13 +454,18 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.ha
 
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
 
-# second pass, on the first pass's extracted wires
+# Second pass, on the first pass's extracted wires. Its global route takes
+# less off the horizontal layers: in top-route-k it stopped on three
+# horizontal overflows of one track at the result region's east edge
+# (x = 461.1 um), where the east tiles' result wires enter the region, with
+# M6 at 8% of its capacity.
+TOP_ECO2_ROUTE := ROUTE_ADJUSTMENT="M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.15 M7 0.25"
 $(TOP)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) $(COMMON_SETTINGS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
-	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
-	$(call eco_route_stage,$(TOP),5_4_eco,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
+	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
+	$(call eco_route_stage,$(TOP),5_4_eco,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_ECO2_ROUTE))
 
 top-eco: $(TOP)/5_4_eco.odb
 

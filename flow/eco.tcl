@@ -53,21 +53,10 @@ if {!$misses && !$electrical} {
     exit
 }
 
-# note every cell's master and every net's pins before the repair
-proc net_pins {net} {
-    set pins {}
-    foreach pin [$net getITerms] {
-        lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    }
-    return [lsort $pins]
-}
+# note every cell's master before the repair
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-}
-set connections {}
-foreach net [$block getNets] {
-    dict set connections [$net getName] [net_pins $net]
 }
 
 # repair on the extracted wires
@@ -95,16 +84,13 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Lock every cell that the repair left alone, so that legalization moves only
 # new and resized cells and the routed neighbours stay where they are.
-set changed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
-        lappend changed $inst
         incr added
     } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
         incr resized
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -122,45 +108,32 @@ puts "eco: $added cells added, $resized resized, $removed removed"
 # time the repair as it judged itself, before routing
 report_stage ${eco_name}_repaired "repaired"
 
-# Drop the wires of every net on a changed cell and of every net whose pins
-# changed, since their old wires no longer reach the pins. Every other net
-# keeps its wire.
-set touched {}
-foreach inst $changed {
-    foreach pin [$inst getITerms] {
-        if {[$pin getNet] ne "NULL"} {
-            dict set touched [[$pin getNet] getName] 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-        dict set touched $name 1
-    }
-}
+# Route every signal net again from a fresh global route. Routed
+# incrementally (only the nets on changed cells and the nets whose pins
+# changed), the tile's first pass of run tile-eco-a read -69.6 ps of setup at
+# SS against -64.8 ps after this full reroute in tile-route-h, and the second
+# pass then stopped in repair_timing on RSZ-0074, a global route tree that
+# reached one of three loads of a net that the first pass had buffered.
+global_route -end_incremental
 set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-global_route -end_incremental
-set routes 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        incr routes
-    }
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "eco: wires of $rerouted nets dropped, $routes nets to route"
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $results/reports/${eco_name}_congestion.rpt
+puts "eco: wires of $rerouted nets dropped, every signal net to route"
 global_connect
 
-# Route in a session of its own (eco_route.tcl), which notes a pin that
-# stops the router on DRT-1231 and routes again with that cell's nets
-# unwired as well.
+# Route in a session of its own (eco_route.tcl). Routed incrementally in this
+# one, the tile's first ECO pass stopped on DRT-1231, with and without
+# pin_access called again and with a site of padding around the placed
+# cells; in a session of its own it stopped on the same pin.
 write_db $results/${eco_name}_placed.odb
 puts "eco: wrote $results/${eco_name}_placed.odb"
 puts "eco: repair took [expr {[clock seconds] - $started}] s"

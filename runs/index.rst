@@ -141,6 +141,9 @@ top-route-k   trial, hold in one round     hold stage and final         +3.2    
 top-route-k   e6810de                      hold stage and final         +3.1            0               +2.3           \-        0      \-      \-
 top-route-k   e6810de                      top final, sign-off          +2.4            0               +5.7           \-        0      14,463  2,062.4
 top-route-k   efff842                      clock slew stage and final   +2.8            0               +2.0           \-        0      \-      \-
+tile-eco-a    5e8f58c, tile-route-h        ECO pass 1, repair estimate  -1.3            -1.3            +10.0          \-        \-     \-      \-
+tile-eco-a    5e8f58c, tile-route-h        ECO pass 1, touched nets     -69.6           -5,749.8        +9.3           \-        0      \-      \-
+tile-eco-a    5e8f58c, tile-route-h        ECO pass 2, RSZ-0074 stop    \-              \-              \-             \-        \-     \-      \-
 release-1.1   efff842, clone, kept stages  tile final, sign-off         +4.3            0               +4.0           \-        0      62,576  9,580.2
 release-1.1   efff842, clone, kept stages  top final, sign-off          +2.1            0               +5.3           \-        0      14,465  2,062.8
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
@@ -190,6 +193,7 @@ Records
 - `Flat timing against the tile models, term by term <flat_timing_terms.rst>`_
 - `Tile rebuild for release 1.1 and the useful-skew step <tile_route_h.rst>`_
 - `Top on the rebuilt tile <top_route_k.rst>`_
+- `Incremental ECO route on tile-route-h <eco_incremental.rst>`_
 
 Pictures
 --------

@@ -185,14 +185,19 @@ cause. Open in release 1.1:
   and for top-route-i (run record "Flat timing against the tile models,
   term by term"), not for release 1.1's largest difference.
 - Each ECO pass routes every net again and loses 40 to 65 ps of what its
-  repair gained (tile-route-h). The tile closes only through the swap
-  stage's useful-skew step, which is greedy and has been run on this one
-  database. The incremental route, which stopped on DRT-1231 after a timing
-  repair in earlier trials, routed the slew stage's few nets cleanly.
+  repair gained (tile-route-h). Routing only the touched nets lost as much
+  (-69.6 ps after the route against -1.3 ps in the repair), because the
+  repair judges the nets that it changes without wires, and the second pass
+  then stopped on RSZ-0074 (run record "Incremental ECO route on
+  tile-route-h"). An ECO route that stops on DRT-1231 is run again with the
+  nets on that pin's cell unwired as well. The tile closes only through the
+  swap stage's useful-skew step, which is greedy and has been run on
+  tile-route-h's database only.
 - `flow/open.tcl` reads the SDC before a stage reads its SPEF, so the port
-  budgets' reference pin is picked from arrivals without wires until a
-  stage reads the constraints again (the ECO, route and useful-skew steps
-  do; the swap stage's first three steps do not).
+  budgets' reference pin is picked from arrivals without wires until the
+  stage reads the constraints again. Every stage that reads a SPEF does so
+  right after it, the swap stage from 5e8f58c on, and the view stage sets
+  its own port delays.
 - The sign-off command times the top on the tile's late Liberty views only.
   The flat-timing check re-times path by path only the pin checks whose
   slacks differ between the views, so an error common to both would pass.
