@@ -16,7 +16,7 @@ TILE := $(BUILD)/sqrd_tile
 TOP := $(BUILD)/sqrd_top
 
 .PHONY: all cases model-check cases-check check-xprop bench mutants ci-verify ci-flow tile-units tile-synth tile-floorplan tile-global tile-place tile-views \
-	tile-cts tile-route tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
+	tile-cts tile-route tile-swap tile-final tile-gds top-cts top-route top-swap top-final top-gds \
 	top-synth top-floorplan top-global top-place early check-floorplan check-floorplan-top ci signoff record FORCE
 all: tile-place
 
@@ -228,38 +228,25 @@ define eco_route_stage
 	test ! -f $(1)/$(2)_placed.odb || { echo "$(2): not routed after $(ECO_ROUTE_RETRIES) retries"; exit 1; }
 endef
 
-# timing repair on the extracted wires, if anything misses
-TILE_ECO_SETTINGS := SLEW_MARGIN=10
-$(TILE)/5_3_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
-
-$(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_3_eco.hash
-	$(call openroad_stage,$(TILE),5_3_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TILE)/5_2_route.spef)
-	$(call eco_route_stage,$(TILE),5_3_eco,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS))
-
-$(TILE)/5_3_eco.spef: $(TILE)/5_3_eco.odb
-
-# second pass, on the first pass's extracted wires
-$(TILE)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(COMMON_SETTINGS))
-
-$(TILE)/5_4_eco.odb: $(TILE)/5_3_eco.odb $(TILE)/5_3_eco.spef $(TILE)/5_4_eco.hash
-	$(call openroad_stage,$(TILE),5_4_eco,eco.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TILE)/5_3_eco.spef)
-	$(call eco_route_stage,$(TILE),5_4_eco,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS))
-
-tile-eco: $(TILE)/5_4_eco.odb
-
-$(TILE)/5_4_eco.spef: $(TILE)/5_4_eco.odb
+# Repairs on the routed database. No stage routes every net again: the
+# timing ECO passes that did so were dropped for release 1.2, because their
+# repair judged the nets it made without wires and the routed result came
+# out worse than its input, in full (tile-route-h, -20.6 to -64.8 ps at SS)
+# and with only the touched nets routed (tile-eco-a, -69.6 ps; run record
+# "Incremental ECO route on tile-route-h"). Each stage that adds cells
+# routes only the nets that it touched.
 
 # Last setup and hold misses by threshold swap, with no routing, and the port
 # registers' clock brought within PORT_SKEW_TARGET ps of the mean at SS,
 # derated, against the 45.2 ps that sign-off allows at nominal extraction.
 TILE_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2 PORT_SKEW_TARGET=38 SWAP_SKEW_STEPS=30
 $(TILE)/5_5_swap.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_SWAP_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_SWAP_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/5_5_swap.odb: $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef $(TILE)/5_5_swap.hash
-	$(call openroad_stage,$(TILE),5_5_swap,eco_swap.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_SWAP_SETTINGS) STAGE_SPEF=$(TILE)/5_4_eco.spef)
+$(TILE)/5_5_swap.odb: $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(TILE)/5_5_swap.hash
+	$(call openroad_stage,$(TILE),5_5_swap,eco_swap.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SWAP_SETTINGS) STAGE_SPEF=$(TILE)/5_2_route.spef)
+
+tile-swap: $(TILE)/5_5_swap.odb
 
 # Last slew misses by buffering, with only the touched nets routed again.
 # ECO_MAX_SLEW is 20 ps under the 320 ps limit, since the flow's corners read
@@ -269,9 +256,21 @@ TILE_SLEW_SETTINGS := ECO_MAX_SLEW=300 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
 $(TILE)/5_6_slew.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/5_6_slew.odb: $(TILE)/5_5_swap.odb $(TILE)/5_4_eco.spef $(TILE)/5_6_slew.hash
-	$(call openroad_stage,$(TILE),5_6_slew,eco_slew.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) ECO_NAME=5_6_slew STAGE_SPEF=$(TILE)/5_4_eco.spef)
+$(TILE)/5_6_slew.odb: $(TILE)/5_5_swap.odb $(TILE)/5_2_route.spef $(TILE)/5_6_slew.hash
+	$(call openroad_stage,$(TILE),5_6_slew,eco_slew.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) ECO_NAME=5_6_slew STAGE_SPEF=$(TILE)/5_2_route.spef)
 	$(call eco_route_stage,$(TILE),5_6_slew,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS))
+
+$(TILE)/5_6_slew.spef: $(TILE)/5_6_slew.odb
+
+# Last hold misses at FF by delay buffers at their endpoints, with only the
+# touched nets routed again.
+TILE_HOLD_SETTINGS := ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128
+$(TILE)/5_7_hold.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_HOLD_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_7_hold.odb: $(TILE)/5_6_slew.odb $(TILE)/5_6_slew.spef $(TILE)/5_7_hold.hash
+	$(call openroad_stage,$(TILE),5_7_hold,eco_hold.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_HOLD_SETTINGS) ECO_NAME=5_7_hold STAGE_SPEF=$(TILE)/5_6_slew.spef)
+	$(call eco_route_stage,$(TILE),5_7_hold,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_HOLD_SETTINGS))
 
 # Fill, final database, DEF, netlist and SPEF. Each threshold voltage has
 # its own implant, so each gets its own fillers.
@@ -279,7 +278,7 @@ FILL_SETTINGS := FILL_CELLS="$(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,
 $(TILE)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_tile_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/6_final.odb: $(TILE)/5_6_slew.odb $(TILE)/6_final.hash
+$(TILE)/6_final.odb: $(TILE)/5_7_hold.odb $(TILE)/6_final.hash
 	$(call openroad_stage,$(TILE),6_final,final.tcl,$<,$(TILE_ENV) $(FILL_SETTINGS))
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
@@ -472,60 +471,48 @@ $(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb
 
 top-route: $(TOP)/5_2_route.odb
 
-# timing repair on the extracted wires, if anything misses
-# rst_n gets its hold check back for the repair, since the shift mode
-# times it into the reset synchronizer's first stage. Both passes route
-# every net again (flow/eco.tcl says why).
-# MAX_WIRE_LENGTH (um) splits long nets at each ECO pass: top-route-d's last
-# full reroute ran 2-pin nets of about 150 um from BUFx2 drivers on M2 and
-# left 11 pins over 0.32 ns at SS. The ECO repairs setup to 10 ps, since
-# top-route-e's last reroute took 1.9 ps from a repair to 0.
-TOP_ECO_SETTINGS := SLEW_MARGIN=15 HOLD_PORTS=rst_n ECO_MAX_FANOUT=20 MAX_WIRE_LENGTH=120 SETUP_MARGIN=10
-$(TOP)/5_3_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
+# Repairs on the routed database, as at the tile: no stage routes every net
+# again, and each stage that adds cells routes only the nets that it
+# touched. rst_n gets its hold check back in every repair, since the shift
+# mode times it into the reset synchronizer's first stage.
+TOP_REPAIR_SETTINGS := HOLD_PORTS=rst_n
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_3_eco.hash
-	$(call openroad_stage,$(TOP),5_3_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_3_eco STAGE_SPEF=$(TOP)/5_2_route.spef)
-	$(call eco_route_stage,$(TOP),5_3_eco,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
-
-$(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb
-
-# second pass, on the first pass's extracted wires
-$(TOP)/5_4_eco.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(COMMON_SETTINGS))
-
-$(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_4_eco.hash
-	$(call openroad_stage,$(TOP),5_4_eco,eco.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) ECO_NAME=5_4_eco STAGE_SPEF=$(TOP)/5_3_eco.spef)
-	$(call eco_route_stage,$(TOP),5_4_eco,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS))
-
-top-eco: $(TOP)/5_4_eco.odb
-
-# fill, final database, DEF, netlist and SPEF
-# last slew and capacitance misses by threshold swap, with no routing
-$(TOP)/5_4_eco.spef: $(TOP)/5_4_eco.odb
-
+# Last setup and hold misses by threshold swap, with no routing.
 # CLOCK_TRIM_SKEW (ps, SS, derated) is the spread that the swap stage leaves
 # at the tile clock pins, against the 20 ps that the clock budget allows
 # them at nominal delay.
 TOP_SWAP_SETTINGS := SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=2 SWAP_HOLD_STEPS=200 CLOCK_TRIM_PINS=sqrd_tile/clk CLOCK_TRIM_SKEW=15
 $(TOP)/5_5_swap.hash: FORCE
-	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_ECO_SETTINGS) $(TOP_SWAP_SETTINGS) $(COMMON_SETTINGS))
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_REPAIR_SETTINGS) $(TOP_SWAP_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/5_5_swap.odb: $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP)/5_5_swap.hash
-	$(call openroad_stage,$(TOP),5_5_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(TOP_SWAP_SETTINGS) STAGE_SPEF=$(TOP)/5_4_eco.spef)
+$(TOP)/5_5_swap.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_5_swap.hash
+	$(call openroad_stage,$(TOP),5_5_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_REPAIR_SETTINGS) $(TOP_SWAP_SETTINGS) STAGE_SPEF=$(TOP)/5_2_route.spef)
+
+top-swap: $(TOP)/5_5_swap.odb
+
+# Last slew misses by buffering, with the tile's margin under 320 ps.
+TOP_SLEW_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_MAX_SLEW=300 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+$(TOP)/5_6_slew.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_SLEW_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_6_slew.odb: $(TOP)/5_5_swap.odb $(TOP)/5_2_route.spef $(TOP)/5_6_slew.hash
+	$(call openroad_stage,$(TOP),5_6_slew,eco_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_SLEW_SETTINGS) ECO_NAME=5_6_slew STAGE_SPEF=$(TOP)/5_2_route.spef)
+	$(call eco_route_stage,$(TOP),5_6_slew,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_SLEW_SETTINGS))
+
+$(TOP)/5_6_slew.spef: $(TOP)/5_6_slew.odb
 
 # Last hold misses at FF by delay buffers at their endpoints, with only the
 # touched nets routed again. In top-route-k the swap stage left -0.7 ps on
 # the SRAM write data, whose paths were at R throughout.
-TOP_HOLD_SETTINGS := HOLD_PORTS=rst_n ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128
-$(TOP)/5_6_hold.hash: FORCE
+TOP_HOLD_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128
+$(TOP)/5_7_hold.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/5_6_hold.odb: $(TOP)/5_5_swap.odb $(TOP)/5_4_eco.spef $(TOP)/5_6_hold.hash
-	$(call openroad_stage,$(TOP),5_6_hold,eco_hold.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_6_hold STAGE_SPEF=$(TOP)/5_4_eco.spef)
-	$(call eco_route_stage,$(TOP),5_6_hold,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS))
+$(TOP)/5_7_hold.odb: $(TOP)/5_6_slew.odb $(TOP)/5_6_slew.spef $(TOP)/5_7_hold.hash
+	$(call openroad_stage,$(TOP),5_7_hold,eco_hold.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_7_hold STAGE_SPEF=$(TOP)/5_6_slew.spef)
+	$(call eco_route_stage,$(TOP),5_7_hold,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS))
 
-$(TOP)/5_6_hold.spef: $(TOP)/5_6_hold.odb
+$(TOP)/5_7_hold.spef: $(TOP)/5_7_hold.odb
 
 # Last register clock slew misses by a clock buffer at the centre of each
 # net's pins over ECO_CLOCK_SLEW (ps, SS), with only the touched nets routed
@@ -533,18 +520,18 @@ $(TOP)/5_6_hold.spef: $(TOP)/5_6_hold.odb
 # read 126.5 ps, against the 60 ps limit at TT. The tree's leaves stand at up
 # to 53.6 ps at SS and are left alone: buffered from 50 ps on, 133 pins on
 # nine nets, the estimate fell to -3.7 ps of hold at FF.
-TOP_CLOCK_SLEW_SETTINGS := HOLD_PORTS=rst_n ECO_CLOCK_SLEW=58 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
-$(TOP)/5_7_clock.hash: FORCE
+TOP_CLOCK_SLEW_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_CLOCK_SLEW=58 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
+$(TOP)/5_8_clock.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/5_7_clock.odb: $(TOP)/5_6_hold.odb $(TOP)/5_6_hold.spef $(TOP)/5_7_clock.hash
-	$(call openroad_stage,$(TOP),5_7_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_7_clock STAGE_SPEF=$(TOP)/5_6_hold.spef)
-	$(call eco_route_stage,$(TOP),5_7_clock,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS))
+$(TOP)/5_8_clock.odb: $(TOP)/5_7_hold.odb $(TOP)/5_7_hold.spef $(TOP)/5_8_clock.hash
+	$(call openroad_stage,$(TOP),5_8_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_8_clock STAGE_SPEF=$(TOP)/5_7_hold.spef)
+	$(call eco_route_stage,$(TOP),5_8_clock,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS))
 
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_7_clock.odb $(TOP)/6_final.hash
+$(TOP)/6_final.odb: $(TOP)/5_8_clock.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
