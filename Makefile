@@ -264,7 +264,7 @@ $(TILE)/5_6_slew.spef: $(TILE)/5_6_slew.odb
 
 # Last hold misses at FF by delay buffers at their endpoints, with only the
 # touched nets routed again.
-TILE_HOLD_SETTINGS := ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128
+TILE_HOLD_SETTINGS := ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128 ECO_HOLD_ROUNDS=4
 $(TILE)/5_7_hold.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_HOLD_SETTINGS) $(COMMON_SETTINGS))
 
@@ -503,8 +503,10 @@ $(TOP)/5_6_slew.spef: $(TOP)/5_6_slew.odb
 
 # Last hold misses at FF by delay buffers at their endpoints, with only the
 # touched nets routed again. In top-route-k the swap stage left -0.7 ps on
-# the SRAM write data, whose paths were at R throughout.
-TOP_HOLD_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128
+# the SRAM write data, whose paths were at R throughout. Without the timing
+# ECO passes the rst_n input reaches the reset synchronizer 46.8 ps early at
+# FF (top-plan-e), which takes up to eight buffers in a row.
+TOP_HOLD_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_LIMIT=128 ECO_HOLD_ROUNDS=8
 $(TOP)/5_7_hold.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) $(COMMON_SETTINGS))
 

@@ -6,7 +6,8 @@ requirement. It gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
 rows C1 to C15 in the layout and sign-off runs that closed the levels and
-made release 1.0, and rows C16 to C22 in those of release 1.1. Rows F1 to F5 were found in the reviews of the boundary
+made release 1.0, rows C16 to C22 in those of release 1.1, and rows C23 to
+C29 in the review of the spare cells and the runs of release 1.2. Rows F1 to F5 were found in the reviews of the boundary
 unit's area recovery for release 1.1.
 
 .. list-table::
@@ -413,3 +414,74 @@ unit's area recovery for release 1.1.
        only the touched nets again.
      - Run top-route-k: two buffers, routed with 0 violations; run
        release-1.1: register clock slew 42.4 ps at TT, SIGNOFF PASS.
+   * - C23
+     - The metal-only steps for the spares said to disconnect a spare's
+       tie and connect its pins. On a copy of one group with the flow's
+       ``dont_touch`` settings, OpenDB refused each step (ODB-0370 on a
+       gate input, ODB-0369 on its output, ODB-0372 on a spare flop's D on
+       the ``dont_touch`` tie net).
+     - serious
+     - The hand-off notes clear ``dont_touch`` on the used cells and the
+       tie net first, and set it again once they are wired.
+     - Scratch trial on one spare group, hand-off notes section Spare
+       cells.
+   * - C24
+     - The spare steps said to route the touched nets as the flow's repair
+       stages do, while both ECO passes routed every net again and resized
+       cells, which would change every metal mask and the base layers.
+     - serious
+     - The timing ECO passes are dropped (C29). The notes name the
+       incremental route of the touched nets only, with no repair step.
+     - Hand-off notes section Spare cells; run tile-route-i.
+   * - C25
+     - The spare checks held only the distance on the placed tile. With a
+       group of one inverter (56 cells, 0.1%) every check passed, and the
+       top's groups and cells added after placement were never measured.
+     - minor
+     - ``scripts/check_spares.tcl`` holds each group's mix, tie and clocks,
+       its extent, the reach of every logic cell and the share of 0.9% to
+       2%, on the placed tile and on both final databases.
+     - Own check ``check-spares``; on the placed tile it failed as it should
+       with a one-cell mix, a 10 um reach and a 1.5% floor.
+   * - C26
+     - The top group held no non-inverting two-input gate, so a qualified
+       enable took a NAND2 and one of its single inverters. A tile group's
+       counter bit was documented as a flop, an XOR2 and an AND2, which
+       loads the bit's complement, since ``SDFH`` has only QN.
+     - minor
+     - The top group takes an AND2. The notes give the counter bit as a
+       flop, an XNOR2 and an AND2.
+     - Hand-off notes section Spare cells; own check ``check-spares``.
+   * - C27
+     - The detailed placer kept every cell but the result registers out of
+       the merge's result region, so the OR tree and the skid registers
+       were drawn east of it by the east tiles. Three streams of wires and
+       466 scan chain zig-zags crossed its east edge in a 15 um band, where
+       top-route-j stopped on 120 overflows.
+     - serious
+     - The region holds the registers' fan-out up to the next registers
+       (the OR tree, the output muxes and the skid and detector registers)
+       and stands 7 um below the north edge. Every route of the top uses
+       one set of layer adjustments.
+     - Runs top-plan-e and top-plan-f: 0 overflows after one extra
+       iteration on both sets of tile views.
+   * - C28
+     - The top's ``scan_in`` and ``scan_out`` ports of the tile chains stood
+       mid-north, about 300 um from ``u_tile0`` and ``u_tile7``, and
+       top-route-j missed setup by 137.7 ps on the ``scan_in`` paths after
+       the tree.
+     - serious
+     - The ports stand above the tile pins that they serve, found by query.
+     - Run top-plan-f: ``scan_in[0]`` to ``u_tile0`` at +168.8 ps after the
+       tree, where top-route-j read -171.1 ps in the same read-back.
+   * - C29
+     - Each timing ECO pass on the routed database judged the nets that it
+       made without wire. On tile-route-h its first pass took setup from
+       -20.6 to -64.8 ps routed in full, and from -20.6 to -69.6 ps with
+       only the touched nets routed (tile-eco-a), whose second pass then
+       stopped on RSZ-0074.
+     - serious
+     - Both timing ECO passes are dropped at both levels. The swap stage
+       works on the routed database, and the slew, hold and clock slew
+       stages route only the nets that they touch.
+     - Runs tile-eco-a and tile-route-i.

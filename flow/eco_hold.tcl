@@ -20,7 +20,7 @@ read_spef $::env(STAGE_SPEF)
 restore_constraints
 report_stage ${eco_name}_in "routed"
 
-foreach setting {ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_LIMIT} {
+foreach setting {ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_LIMIT ECO_HOLD_ROUNDS} {
     if {![info exists ::env($setting)] || $::env($setting) eq ""} {
         puts "hold: FAIL  $setting is not set"
         exit 1
@@ -83,7 +83,7 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set count 0
-for {set round 0} {$round < 4 && [llength $misses]} {incr round} {
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS) && [llength $misses]} {incr round} {
     foreach miss $misses {
         lassign $miss name slack
         set pin [get_pins $name]

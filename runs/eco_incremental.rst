@@ -76,23 +76,23 @@ with ``grt::clear_route_guides`` before the repair the resizer crashed (signal 1
 Outcome
 -------
 
-The two timing passes route every net again, as before 5e8f58c, with
-``flow/eco.tcl`` stating the runs above. They keep the repair's own timing
-report (label ``repaired``) and the run times in the log. The route's
-DRT-1231 retries stay for every ECO route, and the slew, hold and clock slew
-stages route only the nets that they touch, as before. The swap stage reads
-the constraints again after its SPEF.
+Neither form of the pass gains anything: routed in full (tile-route-h) or
+only on the touched nets (tile-eco-a), the first pass ends 44 to 49 ps below
+the routed database that it started from. Both timing passes were therefore
+dropped at both levels (commit 801e2ba). The routed database goes straight
+to the swap stage, which changes only thresholds and routes nothing, and
+then to the stages that buffer slew and hold misses (and register clock
+slew at the top). Each of those judges only a few new nets without wire,
+and routes only the nets that it touched, with the DRT-1231 retry above.
+The swap stage reads the constraints again after its SPEF.
 
 Open
 ----
 
-* The repair judges the nets that it changes without wires, which is what
-  keeps the routed setup 40 to 70 ps below the repair's figure, whichever
-  way the route is done. ``est::set_parasitics_src placement`` after
-  ``read_spef`` keeps the extracted figures of the other nets, but no pass
-  has been run with it.
-* The restored full reroute was not run again on this flow, at either
-  level, and the top was not run on the incremental one.
+* The repair's estimate of the nets that it makes is still without wire in
+  the slew, hold and clock slew stages. Each adds few cells, so the error
+  is small, and each stage's log gives its estimate beside the routed
+  figure.
 * The DRT-1231 retry was exercised once, on the case above. Its bound of
   five retries was checked in a scratch session with the router replaced by
   a stub that raised DRT-1231.
