@@ -272,13 +272,26 @@ $(TILE)/5_7_hold.odb: $(TILE)/5_6_slew.odb $(TILE)/5_6_slew.spef $(TILE)/5_7_hol
 	$(call openroad_stage,$(TILE),5_7_hold,eco_hold.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_HOLD_SETTINGS) ECO_NAME=5_7_hold STAGE_SPEF=$(TILE)/5_6_slew.spef)
 	$(call eco_route_stage,$(TILE),5_7_hold,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_HOLD_SETTINGS))
 
+$(TILE)/5_7_hold.spef: $(TILE)/5_7_hold.odb
+
+# Second slew pass on the extracted result of the first and of the hold
+# buffers. Routing a buffered net again can give its other loads a longer
+# wire: in tile-route-i the first pass moved 5 of net4990's 28 loads to a
+# buffer, and the rerouted net left 14 other loads at up to 380.9 ps.
+$(TILE)/5_8_slew.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) $(COMMON_SETTINGS))
+
+$(TILE)/5_8_slew.odb: $(TILE)/5_7_hold.odb $(TILE)/5_7_hold.spef $(TILE)/5_8_slew.hash
+	$(call openroad_stage,$(TILE),5_8_slew,eco_slew.tcl,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) ECO_NAME=5_8_slew STAGE_SPEF=$(TILE)/5_7_hold.spef)
+	$(call eco_route_stage,$(TILE),5_8_slew,$<,$(TILE_ENV) $(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS))
+
 # Fill, final database, DEF, netlist and SPEF. Each threshold voltage has
 # its own implant, so each gets its own fillers.
 FILL_SETTINGS := FILL_CELLS="$(foreach vt,$(VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))"
 $(TILE)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_tile_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TILE)/6_final.odb: $(TILE)/5_7_hold.odb $(TILE)/6_final.hash
+$(TILE)/6_final.odb: $(TILE)/5_8_slew.odb $(TILE)/6_final.hash
 	$(call openroad_stage,$(TILE),6_final,final.tcl,$<,$(TILE_ENV) $(FILL_SETTINGS))
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
@@ -516,6 +529,16 @@ $(TOP)/5_7_hold.odb: $(TOP)/5_6_slew.odb $(TOP)/5_6_slew.spef $(TOP)/5_7_hold.ha
 
 $(TOP)/5_7_hold.spef: $(TOP)/5_7_hold.odb
 
+# second slew pass, as at the tile
+$(TOP)/5_8_slew.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_SLEW_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_8_slew.odb: $(TOP)/5_7_hold.odb $(TOP)/5_7_hold.spef $(TOP)/5_8_slew.hash
+	$(call openroad_stage,$(TOP),5_8_slew,eco_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_SLEW_SETTINGS) ECO_NAME=5_8_slew STAGE_SPEF=$(TOP)/5_7_hold.spef)
+	$(call eco_route_stage,$(TOP),5_8_slew,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_SLEW_SETTINGS))
+
+$(TOP)/5_8_slew.spef: $(TOP)/5_8_slew.odb
+
 # Last register clock slew misses by a clock buffer at the centre of each
 # net's pins over ECO_CLOCK_SLEW (ps, SS), with only the touched nets routed
 # again. The sign-off of top-route-k read 123.8 ps at TT where the flow's SS
@@ -523,17 +546,17 @@ $(TOP)/5_7_hold.spef: $(TOP)/5_7_hold.odb
 # to 53.6 ps at SS and are left alone: buffered from 50 ps on, 133 pins on
 # nine nets, the estimate fell to -3.7 ps of hold at FF.
 TOP_CLOCK_SLEW_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_CLOCK_SLEW=58 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
-$(TOP)/5_8_clock.hash: FORCE
+$(TOP)/5_9_clock.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/5_8_clock.odb: $(TOP)/5_7_hold.odb $(TOP)/5_7_hold.spef $(TOP)/5_8_clock.hash
-	$(call openroad_stage,$(TOP),5_8_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_8_clock STAGE_SPEF=$(TOP)/5_7_hold.spef)
-	$(call eco_route_stage,$(TOP),5_8_clock,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS))
+$(TOP)/5_9_clock.odb: $(TOP)/5_8_slew.odb $(TOP)/5_8_slew.spef $(TOP)/5_9_clock.hash
+	$(call openroad_stage,$(TOP),5_9_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_9_clock STAGE_SPEF=$(TOP)/5_8_slew.spef)
+	$(call eco_route_stage,$(TOP),5_9_clock,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS))
 
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_8_clock.odb $(TOP)/6_final.hash
+$(TOP)/6_final.odb: $(TOP)/5_9_clock.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
