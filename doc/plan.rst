@@ -323,11 +323,19 @@ Floorplan
 ---------
 
 The tile is a rectangle twice as tall as wide at 58% starting utilization of
-the synthesized scan netlist. For a cell area A the core is A / 0.58, its width
-is the square root of A / 1.16 and its height twice that, plus the core
-margin. The scan netlist has 8,412 um\ :sup:`2` of cells, which gives a die of
-86.94 um by 173.88 um (release 1.0's tile, with two vectoring pipelines, had
-9,286 um\ :sup:`2` and 91.26 um by 182.52 um). The chain enters at mid-height on
+the synthesized scan netlist and the spare cells. For a cell area A the core
+is A / 0.58, its width is the square root of A / 1.16 and its height twice
+that, plus the core margin, and the width is rounded up to 0.54 um so that
+the rows and sites stay whole. The spare groups stand on a grid whose pitch
+is at most 26 um, so their number follows the core's size: 4 by 7 groups of
+2.74 um\ :sup:`2` each. The scan netlist has 8,387.3 um\ :sup:`2` of cells
+and the spares 76.7 um\ :sup:`2`, which gives a die of 87.48 um by
+174.96 um (15,305 um\ :sup:`2`) at 57.4% (tile-route-i). Release 1.1's
+tile had no spares and was 86.94 um by 173.88 um, and release 1.0's, with
+two vectoring pipelines, had 9,286 um\ :sup:`2` and 91.26 um by 182.52 um.
+Both levels carry spare cell groups for metal-only changes, placed after
+global placement so that every logic cell has a group within 30 um in the
+tile and 60 um at the top (hand-off notes, section Spare cells). The chain enters at mid-height on
 the west edge on M4 and leaves at the same offsets on the east edge. The
 register file sits in the middle, the rotation and boundary units below it,
 and the formatter with the result registers along the north edge beside the

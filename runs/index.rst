@@ -159,6 +159,18 @@ top-plan-e    e6c7b59, tile-route-h views  detailed route               -11.2   
 top-plan-f    e6c7b59, top-route-j views   placed                       +54.3           0               -18.3          \-        \-     10,862  133,886.2
 top-plan-f    e6c7b59, top-route-j views   clock tree                   +1.2            0               +10.0          \-        \-     \-      \-
 top-plan-f    e6c7b59, top-route-j views   global route, repaired       +0.9            0               +10.1          0         \-     \-      \-
+
+tile-route-i  9a2b303                      placed, 588 spares           -1.1            -2.5            -1.7           \-        \-     52,804  8,646.2
+tile-route-i  9a2b303                      clock tree                   -36.5           -2,280.4        +9.9           \-        \-     \-      \-
+tile-route-i  9a2b303                      global route, repaired       -53.5           -6,689.5        +5.2           0         \-     \-      \-
+tile-route-i  9a2b303                      detailed route               -41.4           -1,418.5        +4.2           \-        0      \-      \-
+tile-route-i  9a2b303                      swap                         +3.7            0               +2.2           \-        \-     \-      \-
+tile-route-i  9a2b303                      slew, hold, slew, routed     +3.7            0               +3.1           \-        0      \-      \-
+tile-route-i  9a2b303                      final                        +3.7            0               +3.1           \-        0      \-      \-
+top-repair-a  801e2ba, top-plan-e route    swap                         +4.9            0               -44.9          \-        \-     \-      \-
+top-repair-a  801e2ba, top-plan-e route    slew, 73 buffers, routed     +5.2            0               -44.9          \-        0      \-      \-
+top-repair-a  801e2ba, top-plan-e route    hold, 47 buffers, routed     +4.4            0               +0.9           \-        0      \-      \-
+top-repair-a  801e2ba, top-plan-e route    final                        +4.4            0               +3.1           \-        0      \-      \-
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, release-1.1, rebuild-i, rebuild-j, tile-route-f,
@@ -166,6 +178,13 @@ tile-route-g, tile-route-h, top-route-i and top-route-k give the figures of the 
 standard-cell area. The other rebuild-i rows are the top's stage reports,
 which from 4a90615 on read the constraints again after the SPEF; its tile
 stages read as in release-1.0.
+
+Run top-repair-a ran the top's repairs of commit 801e2ba, without the
+timing ECO passes and before the second slew pass, on top-plan-e's routed
+database (tile-route-h's views), at 4 threads beside other builds. Its
+routed repairs took 2,546 s (slew) and 2,315 s (hold). It ended with 11
+pins over the slew limit, which the second slew pass of 9a2b303 repairs,
+and it was not signed off.
 
 Runs tile-route-c and top-route-c time every routed stage on its SPEF read
 back. The detailed route and ECO rows of top-route-a and top-route-b below
@@ -208,6 +227,7 @@ Records
 - `Top on the rebuilt tile <top_route_k.rst>`_
 - `Result region's east edge <top_east_edge.rst>`_
 - `Incremental ECO route on tile-route-h <eco_incremental.rst>`_
+- `Tile with spare cells <tile_route_i.rst>`_
 
 Pictures
 --------

@@ -97,3 +97,8 @@ built = "build/views/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/views/*.lib"
+
+# spare cell map, committed with its generator's header
+[[rebuilt]]
+committed = "views/sqrd_tile_spares.csv"
+built = "build/views/sqrd_tile_spares.csv"

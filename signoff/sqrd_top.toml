@@ -107,3 +107,8 @@ reason = "every access is a 32-bit access at HADDR[11:2], whatever HSIZE, HBURST
 what = "unread_input"
 names = ["HWDATA[2]", "HWDATA[3]", "HWDATA[4]", "HWDATA[5]", "HWDATA[6]", "HWDATA[7]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
 reason = "no writable register has bits [7:2] or [31:22]: CTRL holds [0], [15:8] and [21:16], IRQ_ENABLE and IRQ_STATUS hold [1:0]"
+
+# spare cell map, committed with its generator's header
+[[rebuilt]]
+committed = "views/sqrd_top_spares.csv"
+built = "build/views/sqrd_top_spares.csv"
