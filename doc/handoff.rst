@@ -9,10 +9,21 @@ signals on M1 to M7 and takes its supply on M7 straps. In top-route-h the die
 is 880.42 um by 222.48 um, and the tile of tile-route-e is 91.26 um by
 182.52 um.
 
-These notes describe release 1.0. Release 1.1, signed off in run release-1.1, keeps its
-ports, budgets, pin sides, layers and clocks, but its die is 845.86 um by
-213.84 um and its tile 86.94 um by 173.88 um, so the pin places along the
-edges move. Its figures are in the release notes, section Release 1.1.
+These notes describe release 1.0 where they give figures. Release 1.1,
+signed off in run release-1.1, keeps its ports, budgets, pin sides, layers
+and clocks, but its die is 845.86 um by 213.84 um and its tile 86.94 um by
+173.88 um, so the pin places along the edges move. Its figures are in the
+release notes, section Release 1.1.
+
+Release 1.2 adds spare cells to both levels (section Spare cells below).
+Its tile is 87.48 um by 174.96 um (tile-route-i) and its die 852.34 um by
+216.00 um (the floorplan of top-route-l). The scan ports of chains 0 to 3
+stand above the tile pins that they serve, ``scan_in[3:0]`` over
+``u_tile0`` and ``scan_out[3:0]`` over ``u_tile7``, and those of chain 5
+beside the AHB pins. Ports, budgets, pin sides, layers and clocks are
+otherwise those of release 1.1. Release 1.2 is not yet signed off at the
+top, so its figures are in the release notes, section Release 1.2, as far
+as they have been measured.
 
 Both levels are signed off in release 1.0 (commit 6c0d181). A clean
 checkout of that commit ran ``make signoff THREADS=8 SIGNOFF_JOBS=14`` (run

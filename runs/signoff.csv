@@ -1,18 +1,18 @@
 name,figure,value
 sqrd_tile,bench_cycles_per_tone,27.62
 sqrd_tile,bench_tile_cycles_per_tone,220.93
-sqrd_tile,cell_area_um2,9580.2
-sqrd_tile,core_area_um2,14558.4
-sqrd_tile,die_area_um2,15117.1
+sqrd_tile,cell_area_um2,9593.14
+sqrd_tile,core_area_um2,14743.3
+sqrd_tile,die_area_um2,15305.5
 sqrd_tile,excepted_endpoints,0
 sqrd_tile,exceptions,2
-sqrd_tile,hold_slack_ns,0.003954
+sqrd_tile,hold_slack_ns,0.003032
 sqrd_tile,period_ns,0.90422
-sqrd_tile,power_mw,19.8068
-sqrd_tile,setup_slack_ns,0.004312
+sqrd_tile,power_mw,19.8858
+sqrd_tile,setup_slack_ns,0.003739
 sqrd_tile,synth_cells,51387
-sqrd_tile,timed_endpoints,44192
-sqrd_tile,wire_length_um,371146
+sqrd_tile,timed_endpoints,44304
+sqrd_tile,wire_length_um,369549
 sqrd_top,bench_cycles_per_tone,27.62
 sqrd_top,bench_tile_cycles_per_tone,220.93
 sqrd_top,cell_area_um2,2062.43
