@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 keeps release 1.1's RTL, function, clock and targets. It adds
+spare cells to both levels for metal-only changes, drops the timing ECO
+passes that routed every net again, and moves the top's scan ports and the
+merge's result region. It is not released yet: the tile is built and
+signed off (runs tile-route-i and tile-signoff-i), the top was being built
+on that tile's views (top-route-l), and no rebuild from an empty build
+folder has been run as one piece.
+
+What changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spare cell groups are placed after global placement at both levels, so
+  that every logic cell has a group within 30 um in the tile and 60 um at
+  the top. A tile group holds 20 cells and a tie cell, a top group 11 cells
+  and a tie cell, and the groups near the register block two more flops on
+  ``HCLK``. The tile has 28 groups (588 cells, 1.1% of its placed cells),
+  and the top's placement of top-route-l 25 groups (277 cells, two of them
+  on ``HCLK``). The mix, the tie-off and the metal-only steps are in the
+  hand-off notes, section Spare cells, and each level's spare map is in
+  ``views/``.
+* The tile outline is derived again with the spares: 87.48 um by 174.96 um
+  (15,305 um2) at 57.4% starting utilization. The top's die follows at
+  852.34 um by 216.00 um.
+* The two timing ECO passes are dropped at both levels. Routed in full or
+  on the touched nets only, their repair ended 44 to 49 ps below the routed
+  database it started from (run record "Incremental ECO route on
+  tile-route-h"). The routed database goes to the swap stage, and the
+  repairs after it (slew, hold, a second slew pass, and clock slew at the
+  top) route only the nets that they touch. A route that stops on DRT-1231
+  runs again in a fresh session with the named pin's nets unwired. The
+  swap stage reads the constraints again after its SPEF.
+* The merge's result region holds the result registers' fan-out up to the
+  next registers, and the tile chains' scan ports stand above ``u_tile0``
+  and ``u_tile7``. Every route of the top uses one set of layer
+  adjustments (run record "Result region's east edge").
+* The tile's three timing views are written side by side.
+
+Tile
+~~~~
+
+``signoff run signoff/sqrd_tile.toml --record`` on tile-route-i
+(tile-signoff-i, 1,333 s at 6 jobs) ended::
+
+    SIGNOFF PASS sqrd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+============================  =========================  ========================
+Figure                        tile-signoff-i             Release 1.1
+============================  =========================  ========================
+setup slack, SS               +3.7 ps                    +4.3 ps
+hold slack, FF                +3.0 ps                    +4.0 ps
+port register skew            23.6 ps                    33.1 ps
+IR drop                       0.24%                      0.32%
+power on the workload, TT     19.89 mW                   19.81 mW
+die                           87.48 um by 174.96 um      86.94 um by 173.88 um
+synthesized cells             51,387, and 588 spares     51,387
+DRC, LVS, equivalence         clean, pass                clean, pass
+============================  =========================  ========================
+
+The tile's GDS of tile-route-i has the SHA-256 digest
+``3989c24c969c6910e110985339ed375626d9354a0dcf1721ddf41f4e42c5c04a``.
+
+Stage times
+~~~~~~~~~~~
+
+The tile's stage times of tile-route-i are in its run record, taken with up
+to three other builds on the machine: 1 h 31 min from floorplan to detailed
+route, 18 min in the swap stage, 54 min in the three routed repairs and
+5 min for the three views. Each routed repair spends 12 to 19 minutes in
+the router's first pass over the whole tile, however few nets it routes.
+
 Release 1.1
 -----------
 

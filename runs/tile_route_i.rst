@@ -86,10 +86,35 @@ violations. Each routed repair costs the router's whole first pass on the
 tile, 12 to 19 minutes for 2 to 12 nets here, so the second pass is a
 stage of its own only because the first cannot see its own reroute.
 
+Sign-off
+--------
+
+``signoff run signoff/sqrd_tile.toml --record -j 6`` on the final database
+(tile-signoff-i, 1,333 s) ended::
+
+    SIGNOFF PASS sqrd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+with setup +3.7 ps at SS, hold +3.0 ps at FF, port register skew 23.6 ps,
+register clock slew 47.9 ps, IR drop 0.24% and 19.89 mW on the workload.
+Equivalence passed with the 56 spare flops in the chains, the structure
+check passed with the spare gates' open outputs, and the rebuilt views
+(LEF, six Liberty views and the spare map) equal the committed ones. Its
+figures are in runs/signoff.csv.
+
+The spare check on the final database::
+
+    spares: 588 spares in 28 groups, 61678 logic cells, 0.94% of the cells
+    spares: pass  every spare lies within 8.0 um of its group's centre (farthest 5.2 um)
+    spares: pass  every logic cell within 30 um of a group's centre (farthest 23.2 um)
+
+The tree, repair and hold buffers raise the tile's cells from 52,804
+placed to 62,266 final, so the spares' share falls from 1.11% to 0.94%.
+
 Not run or not checked
 ----------------------
 
-* The tile was not rebuilt from an empty build folder as one piece.
+* The tile was not rebuilt from an empty build folder as one piece, and
+  the own checks, which need a final top, were not run on it.
 * The hold stage stopped once at its start, because the stage read a
   setting (``ECO_HOLD_ROUNDS``) that the make process, started before the
   setting was added, did not pass. It ran again from the same input.

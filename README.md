@@ -13,56 +13,42 @@ register block on a 245.76 MHz fabric clock.
 
 ## Status
 
-Release 1.0 is commit 6c0d181, and both levels are signed off there. A clean
-checkout of it ran `make signoff THREADS=8 SIGNOFF_JOBS=14` (run release-1.0,
-3 h 33 min) and `signoff run --release` ended SIGNOFF PASS on both levels,
-with every own check passing. To rebuild it, check out 6c0d181 and run the
-same command. Its figures and GDS digests are in the release notes
-(`doc/release.rst`, section Release 1.0).
+Release 1.1 (commit efff842) is the latest signed-off release: a clean clone
+of it ran `make signoff THREADS=8 SIGNOFF_JOBS=14` (run release-1.1) and
+`signoff run --release` ended SIGNOFF PASS on both levels, with every own
+check passing. Release 1.0 is commit 6c0d181 (run release-1.0). To rebuild
+either, check out its commit and run the same command with an empty
+`build/`. Their figures and GDS digests are in the release notes
+(`doc/release.rst`).
 
-Release 1.1 recovers tile area at the same clock, throughput and results.
-The boundary unit's two vectoring CORDIC pipelines, each idle on more than
-95% of cycles, are replaced by one pipeline that the phase and Givens
-vectorings share (design review F1 to F5, run record "Tile area recovery").
-The tile synthesizes to 51,387 cells against 57,312, short of the 48,000
-that release 1.1 aims for, and its outline shrinks to 86.94 um by
-173.88 um.
-
-Release 1.1 is commit efff842, and both levels are signed off there. A
-clean clone of it ran `make signoff THREADS=8 SIGNOFF_JOBS=14` (run
-release-1.1) on a build folder that held the stage databases of runs
-tile-route-h and top-route-k. Their content stamps equal efff842's, so no
-stage was built again, and the two sign-off runs and the own checks took
-1 h 11 min. `signoff run --release` ended SIGNOFF PASS on both levels
-(29 checks at the tile, 30 at the top), and every own check passed. A
-rebuild from an empty build folder has not been run as one piece: summed
-from the stage times at 8 threads, it takes about 3 h 15 min for the tile
-and 2 h 25 min for the top, and the sign-off and own checks come on top. To
-rebuild release 1.1, check out efff842 and run the same command with an
-empty `build/`. Its figures and GDS digests are in the release notes
-(`doc/release.rst`, section Release 1.1). The figures below and in the
-release notes come from run release-1.1 on commit efff842; the later
-commits change documents, run records and pictures only.
-
-The tile is run tile-route-h, built from a clean checkout of aa572c4 and
-closed by the swap stage's useful-skew step and the slew stage (run record
-"Tile rebuild for release 1.1"). Its swap, slew, final and view stages ran
-again on the swap script of e6810de and came out byte for byte the same.
-The top is run top-route-k on that tile's views (run record "Top on the
-rebuilt tile"). It took four changes to the top's flow: the second ECO
-pass routes with less taken off the horizontal layers, the swap stage's
-driver lookup and hold steps were fixed, and a hold stage and a clock slew
-stage follow the swap stage. The earlier top on this tile, top-route-j,
-stopped at global routing. Its tile views differ from top-route-k's by at
-most 1.6 ps an arc, so the top's placement and tree respond strongly to
-small changes in what they are given.
+Release 1.2 is in progress on main. It keeps release 1.1's RTL, function,
+clock and targets, and adds spare cell groups to both levels for
+metal-only changes (28 groups and 588 cells in the tile, 25 groups and 277
+cells at the top, with a spare map of each level in `views/`). The two
+timing ECO passes are dropped, since their repair judged the nets that it
+made without wires and ended 44 to 49 ps below its own input; every repair
+on the routed database now routes only the nets that it touched. The top's
+result region and scan ports moved, which removed the overflows that
+stopped top-route-j. The tile of release 1.2 (run tile-route-i, flow of
+9a2b303) is signed off: `signoff run --record` ended SIGNOFF PASS with 28
+checks (tile-signoff-i). The top on that tile's views (top-route-l) had not
+finished its repair stages when the figures below were taken, so the top
+of release 1.2 is not signed off, and no rebuild from an empty build folder
+has been run as one piece. The release notes (section Release 1.2, in
+progress) and the run records "Tile with spare cells", "Incremental ECO
+route on tile-route-h" and "Result region's east edge" give the details.
 
 ## Targets
 
-The first column of figures is release 1.1 (run release-1.1, commit
-efff842), with the part of the run that made each figure: the tile's and
-the top's release sign-off, or the own checks. The second is release 1.0
-(run release-1.0, commit 6c0d181).
+The table gives release 1.1 (run release-1.1, commit efff842), with the
+part of the run that made each figure, and release 1.0 (run release-1.0,
+commit 6c0d181). Release 1.2's tile, from tile-signoff-i on commit
+9a2b303, reads setup +3.7 ps at SS, hold +3.0 ps at FF, port register skew
+23.6 ps, IR drop 0.24%, 19.89 mW on the workload and a die of 87.48 um by
+174.96 um (15,305 um2) at 57.4% starting utilization with its spares, with
+DRC, LVS and equivalence clean. Its bench, coverage, mutant and size
+figures equal release 1.1's. The own checks have not been run on release
+1.2.
 
 | Target | Limit | Release 1.1 | From | Release 1.0 |
 | --- | --- | --- | --- | --- |
@@ -108,7 +94,7 @@ the top's release sign-off, or the own checks. The second is release 1.0
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the model and case checks, the four-state simulation, both
 benches with coverage and mutants, the tile through detailed placement, the
-early sign-off checks at both levels and the floorplan check. The unit
+early sign-off checks at both levels and the floorplan and spare checks of the placed tile. The unit
 benches of the CORDIC units and of the tile at `TONES` = 1, 2 and 3 run with
 `tests/run_tile_unit.sh`, outside CI.
 
@@ -131,6 +117,7 @@ missing and stops when one of the EDA tools is missing.
 | `make tile-place` ... `make tile-gds`, `make top-place` ... `make top-gds` | the flow of a level stage by stage, each stage saved under `build/` |
 | `make tile-views`, `make views` | the tile's LEF and Liberty views; all hand-off views under `build/views` |
 | `make views-commit` | copy the tile's built LEF and Liberty into `views/` |
+| `make spare-maps`, `make spare-maps-commit` | each level's spare map from its final database, and its copy into `views/` |
 | `make own-checks` | the project's own checks of the final design |
 | `make pictures` | both levels with cells coloured by unit and the ten worst paths |
 | `make signoff` | every level to GDS, the views, the release sign-off of both levels (`--release`), and the own checks |
@@ -150,59 +137,42 @@ layouts: `make signoff THREADS=8 SIGNOFF_JOBS=14`.
 The specification with its floorplan and clocking (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the top's micro-architecture
 (`doc/top.rst`), the design review (`doc/design_review.rst`), the integration
-notes (`doc/integration.rst`), the hand-off notes of release 1.0
+notes (`doc/integration.rst`), the hand-off notes with the spare cells
 (`doc/handoff.rst`), the release notes (`doc/release.rst`) and the run table
 with its records (`runs/index.rst`).
 
 ## Open items
 
 Every open sign-off item stands in `signoff/pending` with its figure and
-cause. Open in release 1.1:
+cause. Open in release 1.2:
 
-- The tile misses the release 1.1 target of at most 48,000 synthesized cells
-  at 51,387 (pending row `tile-cells`). The four attempts and why the rest of
-  the tile stays are in the run record "Tile area recovery": the rotation
-  pipelines and the register file are busy or hold both tones, and the
-  squarer sits in the pivot loop, whose latency the locked mask run holds to
-  release 1.0's.
-- The top closes only through stages that repair its last misses on the
-  routed database: the swap stage, the hold stage and the clock slew
-  stage. Its placement and tree respond strongly to small changes in the
-  tile's views: top-route-j, whose tile views differ from top-route-k's by
-  at most 1.6 ps an arc, stopped at global routing with 120 overflows at
-  the result region's east edge, and after its tree it missed setup by
-  137.7 ps on the top's `scan_in` ports to `u_tile0`, about 300 um of wire
-  from the middle of the north edge. Since e6c7b59 the result region holds
-  the OR tree and the output buffer too, and the tile chains' scan ports
-  stand above `u_tile0` and `u_tile7` (run record "Result region's east
-  edge"). On both sets of views the top then routes globally with 0
-  overflows, but it has not been built past detailed routing on that
-  floorplan, and release 1.1's databases come from the earlier one.
-- Release 1.1's second ECO pass routed with less taken off the horizontal
-  layers (M2 and M4 0.20, M6 0.15). Every route of the top now keeps 25% of
-  each layer back.
-- runs/signoff.csv holds the top's figures of top-signoff-k, the
-  `--record` run on top-route-k before the clock slew stage. Run
-  release-1.1 compared its own figures with them, within the sign-off
-  command's 2%, and its top setup slack is +2.1 ps against the record's
-  +2.4 ps.
-- The flat-timing difference was taken apart term by term for release 1.0
-  and for top-route-i (run record "Flat timing against the tile models,
-  term by term"), not for release 1.1's largest difference.
-- Each ECO pass routes every net again and loses 40 to 65 ps of what its
-  repair gained (tile-route-h). Routing only the touched nets lost as much
-  (-69.6 ps after the route against -1.3 ps in the repair), because the
-  repair judges the nets that it changes without wires, and the second pass
-  then stopped on RSZ-0074 (run record "Incremental ECO route on
-  tile-route-h"). An ECO route that stops on DRT-1231 is run again with the
-  nets on that pin's cell unwired as well. The tile closes only through the
-  swap stage's useful-skew step, which is greedy and has been run on
-  tile-route-h's database only.
-- `flow/open.tcl` reads the SDC before a stage reads its SPEF, so the port
-  budgets' reference pin is picked from arrivals without wires until the
-  stage reads the constraints again. Every stage that reads a SPEF does so
-  right after it, the swap stage from 5e8f58c on, and the view stage sets
-  its own port delays.
+- The top of release 1.2 is not signed off. Top-route-l was built on
+  tile-route-i's views with the committed flow, and reached detailed
+  routing with 0 overflows (placed +63.5 ps, after the tree +9.7 ps, global
+  route repaired +2.0 ps at SS). Its repair stages were still running when
+  this state landed. The new repair chain was run once at the top, on
+  top-plan-e's routed database with tile-route-h's views (top-repair-a),
+  and ended at +4.4 ps at SS and +3.1 ps at FF with 11 pins over the slew
+  limit, for which the second slew pass was added afterwards.
+- No rebuild from an empty build folder has been run as one piece, so the
+  aim of 5 hours for `make signoff THREADS=8 SIGNOFF_JOBS=14` is not shown.
+  Each routed repair costs the router's first pass over the whole level:
+  12 to 19 minutes at the tile and about 40 minutes at the top at 4 threads
+  beside other builds.
+- The tile misses the release 1.1 target of at most 48,000 cells at 51,975
+  with its 588 spares (51,387 synthesized; pending row `tile-cells`). The
+  four attempts are in the run record "Tile area recovery".
+- The top's spares are 277 cells, 2.5% of its 11,224 placed cells, because
+  the 60 um reach needs 25 groups along the north strip and the feeders.
+  The own spare check allows 0.9% to 2% on the final database, where the
+  tree, repair and hold buffers raise the count; it has not been run on a
+  final top.
+- The flat-timing difference of release 1.2 has not been taken apart term
+  by term, since its top is not final. The records cover release 1.0 and
+  top-route-i.
+- The repair stages judge the few nets that they add without wires; each
+  stage's log gives its estimate beside the routed figure. In tile-route-i
+  they agreed within 0.1 ps.
 - The sign-off command times the top on the tile's late Liberty views only.
   The flat-timing check re-times path by path only the pin checks whose
   slacks differ between the views, so an error common to both would pass.
