@@ -539,6 +539,17 @@ $(TOP)/5_8_slew.odb: $(TOP)/5_7_hold.odb $(TOP)/5_7_hold.spef $(TOP)/5_8_slew.ha
 
 $(TOP)/5_8_slew.spef: $(TOP)/5_8_slew.odb
 
+# Second swap stage on the extracted result of the slew and hold repairs.
+# The first slew pass of top-route-l put a buffer on the long wire from
+# u_tile6/res_last to credit_return[6] and took that path from +12.1 to
+# -10.6 ps at SS, which only a threshold swap after it can win back without
+# routing.
+$(TOP)/5_9_swap.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_REPAIR_SETTINGS) $(TOP_SWAP_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_9_swap.odb: $(TOP)/5_8_slew.odb $(TOP)/5_8_slew.spef $(TOP)/5_9_swap.hash
+	$(call openroad_stage,$(TOP),5_9_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_REPAIR_SETTINGS) $(TOP_SWAP_SETTINGS) STAGE_SPEF=$(TOP)/5_8_slew.spef)
+
 # Last register clock slew misses by a clock buffer at the centre of each
 # net's pins over ECO_CLOCK_SLEW (ps, SS), with only the touched nets routed
 # again. The sign-off of top-route-k read 123.8 ps at TT where the flow's SS
@@ -546,17 +557,17 @@ $(TOP)/5_8_slew.spef: $(TOP)/5_8_slew.odb
 # to 53.6 ps at SS and are left alone: buffered from 50 ps on, 133 pins on
 # nine nets, the estimate fell to -3.7 ps of hold at FF.
 TOP_CLOCK_SLEW_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_CLOCK_SLEW=58 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
-$(TOP)/5_9_clock.hash: FORCE
+$(TOP)/5_10_clock.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/5_9_clock.odb: $(TOP)/5_8_slew.odb $(TOP)/5_8_slew.spef $(TOP)/5_9_clock.hash
-	$(call openroad_stage,$(TOP),5_9_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_9_clock STAGE_SPEF=$(TOP)/5_8_slew.spef)
-	$(call eco_route_stage,$(TOP),5_9_clock,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS))
+$(TOP)/5_10_clock.odb: $(TOP)/5_9_swap.odb $(TOP)/5_8_slew.spef $(TOP)/5_10_clock.hash
+	$(call openroad_stage,$(TOP),5_10_clock,eco_clock_slew.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS) ECO_NAME=5_10_clock STAGE_SPEF=$(TOP)/5_8_slew.spef)
+	$(call eco_route_stage,$(TOP),5_10_clock,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_SLEW_SETTINGS))
 
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_9_clock.odb $(TOP)/6_final.hash
+$(TOP)/6_final.odb: $(TOP)/5_10_clock.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
