@@ -31,8 +31,8 @@ What changes from release 1.1
   on the touched nets only, their repair ended 44 to 49 ps below the routed
   database it started from (run record "Incremental ECO route on
   tile-route-h"). The routed database goes to the swap stage, and the
-  repairs after it (slew, hold, a second slew pass, and clock slew at the
-  top) route only the nets that they touch. A route that stops on DRT-1231
+  repairs after it (slew, hold and a second slew pass, then at the top a
+  second swap stage and clock slew) route only the nets that they touch. A route that stops on DRT-1231
   runs again in a fresh session with the named pin's nets unwired. The
   swap stage reads the constraints again after its SPEF.
 * The merge's result region holds the result registers' fan-out up to the

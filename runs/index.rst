@@ -228,6 +228,7 @@ Records
 - `Result region's east edge <top_east_edge.rst>`_
 - `Incremental ECO route on tile-route-h <eco_incremental.rst>`_
 - `Tile with spare cells <tile_route_i.rst>`_
+- `Top of release 1.2 <top_route_l.rst>`_
 
 Pictures
 --------
