@@ -252,7 +252,7 @@ tile-swap: $(TILE)/5_5_swap.odb
 # ECO_MAX_SLEW is 20 ps under the 320 ps limit, since the flow's corners read
 # a long net's far pins lower than the sign-off's fast corner (run record
 # "Tile rebuild for release 1.1").
-TILE_SLEW_SETTINGS := ECO_MAX_SLEW=300 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+TILE_SLEW_SETTINGS := ECO_MAX_SLEW=300 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L ECO_SLEW_PLACE=loads
 $(TILE)/5_6_slew.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/wire_rc.tcl constraints/sqrd_tile_func.sdc,$(TILE_ROUTE_SETTINGS) $(TILE_SLEW_SETTINGS) $(COMMON_SETTINGS))
 
@@ -503,8 +503,10 @@ $(TOP)/5_5_swap.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP)/5_5_swap.
 
 top-swap: $(TOP)/5_5_swap.odb
 
-# Last slew misses by buffering, with the tile's margin under 320 ps.
-TOP_SLEW_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_MAX_SLEW=300 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+# Last slew misses by buffering, with the tile's margin under 320 ps. The
+# buffer stands midway between each net's driver and its loads over the
+# limit, since the top's long result and chain wires often have one load.
+TOP_SLEW_SETTINGS := $(TOP_REPAIR_SETTINGS) ECO_MAX_SLEW=300 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L ECO_SLEW_PLACE=midway
 $(TOP)/5_6_slew.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_SLEW_SETTINGS) $(COMMON_SETTINGS))
 

@@ -91,9 +91,32 @@ foreach net [$block getNets] {
 }
 
 # One buffer on each such net takes its pins over the limit, placed at their
-# centre. The resizer's repair_design, tried first, judged the nets on its
-# own wire estimate and left net5419 of tile-route-h, whose far pins the
-# sign-off then read at 0.3225 ns.
+# centre (ECO_SLEW_PLACE loads) or midway between the net's driver and that
+# centre (midway). The resizer's repair_design, tried first, judged the nets
+# on its own wire estimate and left net5419 of tile-route-h, whose far pins
+# the sign-off then read at 0.3225 ns. A buffer at the loads does nothing for
+# a long net with one load: in top-route-l the second pass put 42 of them
+# beside AND2 inputs 140 um from their BUFx2 drivers.
+if {![info exists ::env(ECO_SLEW_PLACE)] || $::env(ECO_SLEW_PLACE) ni {loads midway}} {
+    puts "slew: FAIL  ECO_SLEW_PLACE is not loads or midway"
+    exit 1
+}
+proc driver_place {net} {
+    set db_net [$::block findNet $net]
+    if {$db_net eq "NULL"} {
+        set db_net [$::block findNet [string map {[ \\[ ] \\]} $net]]
+    }
+    foreach term [$db_net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [[$term getInst] getLocation]
+        }
+    }
+    foreach term [$db_net getBTerms] {
+        set box [$term getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    error "slew: no driver on $net"
+}
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 set by_net {}
@@ -114,6 +137,11 @@ dict for {net loads} $by_net {
     }
     set x [expr {$xs / double([llength $loads]) / $dbu}]
     set y [expr {$ys / double([llength $loads]) / $dbu}]
+    if {$::env(ECO_SLEW_PLACE) eq "midway"} {
+        lassign [driver_place $net] driver_x driver_y
+        set x [expr {($x + $driver_x / double($dbu)) / 2}]
+        set y [expr {($y + $driver_y / double($dbu)) / 2}]
+    }
     insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net] -load_pins $loads \
         -location [list $x $y] -buffer_name slew_buffer_$count -net_name slew_net_$count
     puts [format "slew: %s takes slew_buffer_%d for %d loads at %.2f %.2f um" $net $count [llength $loads] $x $y]
