@@ -7,7 +7,7 @@ specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
 rows C1 to C15 in the layout and sign-off runs that closed the levels and
 made release 1.0, rows C16 to C22 in those of release 1.1, and rows C23 to
-C29 in the review of the spare cells and the runs of release 1.2. Rows F1 to F5 were found in the reviews of the boundary
+C31 in the review of the spare cells and the runs of release 1.2. Rows F1 to F5 were found in the reviews of the boundary
 unit's area recovery for release 1.1.
 
 .. list-table::
@@ -485,3 +485,22 @@ unit's area recovery for release 1.1.
        works on the routed database, and the slew, hold and clock slew
        stages route only the nets that they touch.
      - Runs tile-eco-a and tile-route-i.
+   * - C30
+     - Without the ECO passes, the top's first slew pass put a buffer on the
+       long wire from ``u_tile6/res_last`` to ``credit_return[6]``, 150.6 ps
+       behind its driver, and took setup from +12.1 to -10.6 ps at SS in
+       top-route-l. No later repair stage of the top raised setup.
+     - serious
+     - A second swap stage follows the second slew pass at the top and
+       trims such paths by threshold swaps, with no routing.
+     - Not yet run: top-route-l stopped before it.
+   * - C31
+     - The slew stage put each buffer at the centre of the loads over the
+       limit. For a net with one load that is beside the load, which leaves
+       the long wire as it was: 42 result-word nets of about 140 um at the
+       top's result region (top-route-l, second slew pass).
+     - serious
+     - At the top the buffer stands midway between the net's driver and the
+       loads over the limit (``ECO_SLEW_PLACE`` midway).
+     - Placement checked on top-route-l's hold database (buffers at x = 530
+       to 542 um); not yet routed.

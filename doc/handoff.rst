@@ -429,7 +429,8 @@ sink.
 Each level's spare map lists every spare's instance, cell, clock and place
 (lower left corner in um, and orientation). It is written from the final
 database by ``scripts/spare_map.tcl`` through ``make views`` and committed
-as ``views/sqrd_tile_spares.csv`` and ``views/sqrd_top_spares.csv``. The
+as ``views/sqrd_tile_spares.csv`` and, once the top of release 1.2 is
+final, ``views/sqrd_top_spares.csv``. The
 group of a spare is the number in its name (``spare_07_nand2x1_1`` is the
 second NAND2 of group 7).
 

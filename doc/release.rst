@@ -8,9 +8,10 @@ Release 1.2 keeps release 1.1's RTL, function, clock and targets. It adds
 spare cells to both levels for metal-only changes, drops the timing ECO
 passes that routed every net again, and moves the top's scan ports and the
 merge's result region. It is not released yet: the tile is built and
-signed off (runs tile-route-i and tile-signoff-i), the top was being built
-on that tile's views (top-route-l), and no rebuild from an empty build
-folder has been run as one piece.
+signed off (runs tile-route-i and tile-signoff-i), the top built on that
+tile's views (top-route-l) stopped in its repair stages on two faults
+whose fixes have not been routed yet (design review C30 and C31), and no
+rebuild from an empty build folder has been run as one piece.
 
 What changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,8 +23,8 @@ What changes from release 1.1
   ``HCLK``. The tile has 28 groups (588 cells, 1.1% of its placed cells),
   and the top's placement of top-route-l 25 groups (277 cells, two of them
   on ``HCLK``). The mix, the tie-off and the metal-only steps are in the
-  hand-off notes, section Spare cells, and each level's spare map is in
-  ``views/``.
+  hand-off notes, section Spare cells. The tile's spare map is in
+  ``views/``, and the top's follows once the top is final.
 * The tile outline is derived again with the spares: 87.48 um by 174.96 um
   (15,305 um2) at 57.4% starting utilization. The top's die follows at
   852.34 um by 216.00 um.
@@ -32,7 +33,9 @@ What changes from release 1.1
   database it started from (run record "Incremental ECO route on
   tile-route-h"). The routed database goes to the swap stage, and the
   repairs after it (slew, hold and a second slew pass, then at the top a
-  second swap stage and clock slew) route only the nets that they touch. A route that stops on DRT-1231
+  second swap stage and clock slew) route only the nets that they touch.
+  At the top a slew buffer stands midway between the net's driver and its
+  loads over the limit. A route that stops on DRT-1231
   runs again in a fresh session with the named pin's nets unwired. The
   swap stage reads the constraints again after its SPEF.
 * The merge's result region holds the result registers' fan-out up to the

@@ -20,6 +20,7 @@ global route, repaired         +2.0            0               +10.1          11
 detailed route                 -6.4            -6.4            +0.3           1,895
 swap                           +12.1           0               -50.2          41
 slew, 86 buffers, routed       -10.6           -10.6           -35.0          36 + 1,526
+hold, 14 buffers, routed       -10.7           -10.7           +3.6           58 + 1,353
 =============================  ==============  ==============  =============  ========
 
 Global routing ended with 0 overflows (M2 at 23.0%, M4 at 17.1% and M6 at
@@ -50,4 +51,34 @@ that limited setup in top-plan-e as well, and the routed result read::
                                     -10.6   slack (VIOLATED)
 
 A second swap stage after the second slew pass, with no routing, is there
-to win that back.
+to win that back (commit 7b614b7). It has not run on this
+top.
+
+Long nets with one load
+-----------------------
+
+After the hold stage 22 pins were still over their limits, and the second
+slew pass found 42 pins over 300 ps. Each is the only load of a net about
+140 um long, from a ``BUFx2`` placed east of the result region to an AND2
+input inside it (``net4901``: driver ``place4902`` at x = 612.3 um, load
+``_11282_/B`` at x = 464.9 um). The stage puts its buffer at the centre of
+the loads over the limit, which for one load is beside the load, so the
+long wire stays as it was::
+
+    slew: net4901 takes slew_buffer_0 for 1 loads at 464.94 188.19 um
+
+The slew stage now takes ``ECO_SLEW_PLACE``: ``midway`` (the top) puts the
+buffer halfway between the net's driver and the centre of its loads over
+the limit, and ``loads`` (the tile) keeps it at the loads. On the hold
+stage's database the midway rule placed the 42 buffers at x = 530 to
+542 um. No route has been run with it.
+
+State
+-----
+
+When this record was written the second slew pass of the old rule was
+being routed, and the top was not final. Because its slew stages must run
+again with the midway rule, top-route-l is not the top of release 1.2: the
+next build runs the top again from its first slew stage, and the tile's
+slew stages again with an unchanged rule (their script changed, so their
+stamps did). The top has not been signed off.

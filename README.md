@@ -24,17 +24,19 @@ either, check out its commit and run the same command with an empty
 Release 1.2 is in progress on main. It keeps release 1.1's RTL, function,
 clock and targets, and adds spare cell groups to both levels for
 metal-only changes (28 groups and 588 cells in the tile, 25 groups and 277
-cells at the top, with a spare map of each level in `views/`). The two
+cells at the top; the tile's spare map is in `views/`). The two
 timing ECO passes are dropped, since their repair judged the nets that it
 made without wires and ended 44 to 49 ps below its own input; every repair
 on the routed database now routes only the nets that it touched. The top's
 result region and scan ports moved, which removed the overflows that
 stopped top-route-j. The tile of release 1.2 (run tile-route-i, flow of
 9a2b303) is signed off: `signoff run --record` ended SIGNOFF PASS with 28
-checks (tile-signoff-i). The top on that tile's views (top-route-l) had not
-finished its repair stages when the figures below were taken, so the top
-of release 1.2 is not signed off, and no rebuild from an empty build folder
-has been run as one piece. The release notes (section Release 1.2, in
+checks (tile-signoff-i). The top on that tile's views (top-route-l) showed
+two faults of the repair stages, whose fixes (a second swap stage and a
+midway place for slew buffers at the top) have not been routed yet, so the
+top of release 1.2 is not signed off, and no rebuild from an empty build
+folder has been run as one piece. The figures here come from commit
+b6d457d and the runs named with them. The release notes (section Release 1.2, in
 progress) and the run records "Tile with spare cells", "Incremental ECO
 route on tile-route-h" and "Result region's east edge" give the details.
 
@@ -146,14 +148,21 @@ with its records (`runs/index.rst`).
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. Open in release 1.2:
 
-- The top of release 1.2 is not signed off. Top-route-l was built on
-  tile-route-i's views with the committed flow, and reached detailed
-  routing with 0 overflows (placed +63.5 ps, after the tree +9.7 ps, global
-  route repaired +2.0 ps at SS). Its repair stages were still running when
-  this state landed. The new repair chain was run once at the top, on
-  top-plan-e's routed database with tile-route-h's views (top-repair-a),
-  and ended at +4.4 ps at SS and +3.1 ps at FF with 11 pins over the slew
-  limit, for which the second slew pass was added afterwards.
+- The top of release 1.2 is not signed off. Top-route-l, built on
+  tile-route-i's views, routed with 0 overflows (placed +63.5 ps, after the
+  tree +9.7 ps, global route repaired +2.0 ps, detailed route -6.4 ps at
+  SS), and the swap stage reached +12.1 ps. Its first slew pass then put a
+  buffer on the long wire to `credit_return[6]` (-10.6 ps), and its second
+  slew pass put buffers beside the single loads of 42 long result-word
+  nets, where they do nothing for the wire (run record "Top of release
+  1.2"). A second swap stage and a midway place for slew buffers at the top
+  were added (7b614b7, b6d457d) and have not been routed yet. The top must
+  be built again from its first slew stage, then signed off with
+  `--record`; runs/signoff.csv still holds release 1.1's top rows, so a
+  release run before that would fail the top's record check.
+- The new repair chain was run once more at the top, on top-plan-e's routed
+  database with tile-route-h's views (top-repair-a), and ended at +4.4 ps
+  at SS and +3.1 ps at FF with 11 pins over the slew limit.
 - No rebuild from an empty build folder has been run as one piece, so the
   aim of 5 hours for `make signoff THREADS=8 SIGNOFF_JOBS=14` is not shown.
   Each routed repair costs the router's first pass over the whole level:
