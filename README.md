@@ -35,10 +35,12 @@ checks (tile-signoff-i). The top on that tile's views (top-route-l) showed
 two faults of the repair stages, whose fixes (a second swap stage and a
 midway place for slew buffers at the top) have not been routed yet, so the
 top of release 1.2 is not signed off, and no rebuild from an empty build
-folder has been run as one piece. The figures here come from commit
-b6d457d and the runs named with them. The release notes (section Release 1.2, in
-progress) and the run records "Tile with spare cells", "Incremental ECO
-route on tile-route-h" and "Result region's east edge" give the details.
+folder has been run as one piece. The release 1.2 figures come from runs
+tile-route-i and tile-signoff-i (flow of 9a2b303) and top-route-l (flow
+of 3b96e72 to e5390bf). The release notes (section Release 1.2, in
+progress) and the run records "Tile with spare cells", "Top of release
+1.2", "Incremental ECO route on tile-route-h" and "Result region's east
+edge" give the details.
 
 ## Targets
 
