@@ -502,5 +502,5 @@ unit's area recovery for release 1.1.
      - serious
      - At the top the buffer stands midway between the net's driver and the
        loads over the limit (``ECO_SLEW_PLACE`` midway).
-     - Placement checked on top-route-l's hold database (buffers at x = 530
-       to 542 um); not yet routed.
+     - Run top-route-l from its first slew stage: routed with +12.9 ps at
+       SS and 2 pins over the limits, against -10.6 ps and 22.

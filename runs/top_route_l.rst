@@ -71,14 +71,23 @@ The slew stage now takes ``ECO_SLEW_PLACE``: ``midway`` (the top) puts the
 buffer halfway between the net's driver and the centre of its loads over
 the limit, and ``loads`` (the tile) keeps it at the loads. On the hold
 stage's database the midway rule placed the 42 buffers at x = 530 to
-542 um. No route has been run with it.
+542 um.
+
+The top was then run again from its first slew stage with the midway rule
+(commit b6d457d, tile stages kept by ``make -o``). The first slew pass
+again buffered 313 pins with 86 buffers, and routed (1,857 s) it read:
+
+=============================  ==============  ==============  ===================
+Slew pass routed               Setup WNS (ps)  Setup TNS (ps)  Pins over the limits
+=============================  ==============  ==============  ===================
+buffers at the loads           -10.6           -10.6           22
+buffers midway                 +12.9           0               2
+=============================  ==============  ==============  ===================
 
 State
 -----
 
-When this record was written the second slew pass of the old rule was
-being routed, and the top was not final. Because its slew stages must run
-again with the midway rule, top-route-l is not the top of release 1.2: the
-next build runs the top again from its first slew stage, and the tile's
-slew stages again with an unchanged rule (their script changed, so their
-stamps did). The top has not been signed off.
+When this record was written the rerun was in its hold stage, and the top
+was not final. A build from the committed flow runs the tile's slew stages
+again with an unchanged rule (their script changed, so their stamps did).
+The top has not been signed off.

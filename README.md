@@ -158,8 +158,10 @@ cause. Open in release 1.2:
   slew pass put buffers beside the single loads of 42 long result-word
   nets, where they do nothing for the wire (run record "Top of release
   1.2"). A second swap stage and a midway place for slew buffers at the top
-  were added (7b614b7, b6d457d) and have not been routed yet. The top must
-  be built again from its first slew stage, then signed off with
+  were added (7b614b7, b6d457d). With the midway rule the first slew pass
+  routed at +12.9 ps with 2 pins over the limits (against -10.6 ps and
+  22); the rest of the rerun had not finished. The top must be finished,
+  then signed off with
   `--record`; runs/signoff.csv still holds release 1.1's top rows, so a
   release run before that would fail the top's record check.
 - The new repair chain was run once more at the top, on top-plan-e's routed
