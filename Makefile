@@ -740,7 +740,9 @@ check-utilization: $(CHECK_TILE_FLOORPLAN) $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 
 # Spare groups of each final database: mix, place, reach and share. The
 # share may be 0.9% to 2%, since the final tile's repair and clock buffers
-# dilute the 1.1% that its placement starts with.
+# dilute the 1.1% that its placement starts with. Above 2% it passes only if
+# every group is the one group within reach of some logic cell, since the
+# specification allows more only where the distance needs it.
 check-spares: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 	@status=0
 	env $(TILE_SPARE_SETTINGS) $(TILE_SPARE_SHARE) SPARE_DB=$(CHECK_TILE_DB) \

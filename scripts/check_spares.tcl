@@ -100,8 +100,6 @@ set cells [expr {$spares + [llength $logic]}]
 set share [expr {100.0 * $spares / max(1, $cells)}]
 puts [format "spares: %d spares in %d groups, %d logic cells, %.2f%% of the cells" $spares [dict size $members] [llength $logic] $share]
 check {[dict size $members] > 0} "the level holds spare groups"
-lassign $::env(SPARE_SHARE) low high
-check {$share >= $low && $share <= $high} [format "spares are %.2f%% of the cells, within %s%% to %s%%" $share $low $high]
 
 # every group holds the mix, its tie and its clocks' flops
 set compute [lindex $::env(SPARE_CLOCKS) 0]
@@ -153,6 +151,30 @@ foreach cell $logic {
     set farthest [expr {max($farthest, $nearest)}]
 }
 check {$farthest <= $::env(SPARE_DISTANCE)} [format "every logic cell within %s um of a group's centre (farthest %.1f um)" $::env(SPARE_DISTANCE) $farthest]
+
+# The share may pass SPARE_SHARE's upper bound only where the distance needs
+# it: each group must then be the only group within reach of some logic cell.
+set needed {}
+foreach cell $logic {
+    set within {}
+    set index 0
+    foreach group $groups {
+        if {[distance $cell $group] <= $::env(SPARE_DISTANCE)} {
+            lappend within $index
+        }
+        incr index
+    }
+    if {[llength $within] == 1} {
+        dict set needed [lindex $within 0] 1
+    }
+}
+puts [format "spares: %d of %d groups are the only group within %s um of some logic cell" [dict size $needed] [llength $groups] $::env(SPARE_DISTANCE)]
+lassign $::env(SPARE_SHARE) low high
+if {$share <= $high} {
+    check {$share >= $low} [format "spares are %.2f%% of the cells, within %s%% to %s%%" $share $low $high]
+} else {
+    check {[dict size $needed] == [llength $groups]} [format "spares are %.2f%% of the cells, over %s%%, and every group is needed for the reach (%d of %d)" $share $high [dict size $needed] [llength $groups]]
+}
 
 # extra clocks' spare flops next to that clock's own flops
 foreach clock [lrange $::env(SPARE_CLOCKS) 1 end] {
