@@ -549,8 +549,12 @@ $(TOP)/5_8_slew.spef: $(TOP)/5_8_slew.odb
 $(TOP)/5_9_swap.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_swap.tcl constraints/sqrd_top_func.sdc,$(TOP_REPAIR_SETTINGS) $(TOP_SWAP_SETTINGS) $(COMMON_SETTINGS))
 
+# eco_swap.tcl writes 5_5_swap.odb into RESULTS, so the second swap works in
+# a folder of its own and leaves the first stage's database as it was.
 $(TOP)/5_9_swap.odb: $(TOP)/5_8_slew.odb $(TOP)/5_8_slew.spef $(TOP)/5_9_swap.hash
-	$(call openroad_stage,$(TOP),5_9_swap,eco_swap.tcl,$<,$(TOP_ENV) $(TOP_REPAIR_SETTINGS) $(TOP_SWAP_SETTINGS) STAGE_SPEF=$(TOP)/5_8_slew.spef)
+	@mkdir -p $(TOP)/5_9_swap/reports
+	$(call openroad_stage,$(TOP),5_9_swap,eco_swap.tcl,$<,$(TOP_ENV) RESULTS=$(TOP)/5_9_swap $(TOP_REPAIR_SETTINGS) $(TOP_SWAP_SETTINGS) STAGE_SPEF=$(TOP)/5_8_slew.spef)
+	mv $(TOP)/5_9_swap/5_5_swap.odb $@
 
 # Last register clock slew misses by a clock buffer at the centre of each
 # net's pins over ECO_CLOCK_SLEW (ps, SS), with only the touched nets routed
