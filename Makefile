@@ -573,7 +573,21 @@ $(TOP)/5_10_clock.odb: $(TOP)/5_9_swap.odb $(TOP)/5_8_slew.spef $(TOP)/5_10_cloc
 $(TOP)/6_final.hash: FORCE
 	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/final.tcl constraints/sqrd_top_func.sdc,$(FILL_SETTINGS) $(COMMON_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_10_clock.odb $(TOP)/6_final.hash
+$(TOP)/5_10_clock.spef: $(TOP)/5_10_clock.odb
+
+# Hold misses that the clock slew buffers make, as in the hold stage; with
+# none, the stage copies its input and routes nothing. In top-route-l the
+# clock slew stage judged hold at FF at +3.4 ps with its new clock net
+# unwired, and read -3.4 ps once routed, at chain_data[121]/SI behind
+# clock_slew_buffer_0.
+$(TOP)/5_11_hold.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_11_hold.odb: $(TOP)/5_10_clock.odb $(TOP)/5_10_clock.spef $(TOP)/5_11_hold.hash
+	$(call openroad_stage,$(TOP),5_11_hold,eco_hold.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_11_hold STAGE_SPEF=$(TOP)/5_10_clock.spef)
+	$(call eco_route_stage,$(TOP),5_11_hold,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS))
+
+$(TOP)/6_final.odb: $(TOP)/5_11_hold.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
