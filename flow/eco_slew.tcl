@@ -119,11 +119,20 @@ proc driver_place {net} {
 }
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+# Leave out a driver over the limit, since its loads' buffer mends it. Given
+# to insert_buffer as a load, it moved onto the new net: in top-route-l the
+# first slew pass left _00246_ undriven and slew_net_18928 with two drivers.
 set by_net {}
+set drivers 0
 foreach name $pins {
     set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+        incr drivers
+        continue
+    }
     dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
+puts "slew: $drivers driver pins over the limit left to their loads' buffers"
 set dbu [$block getDbUnitsPerMicron]
 set count 0
 dict for {net loads} $by_net {

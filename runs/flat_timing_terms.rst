@@ -189,3 +189,175 @@ differences::
     flat-timing: ff: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference +8.8 ps (setup at u_tile4/res_data[43])
     flat-timing: tt: 6230 pin checks compared, 10 of them on their worst paths, 282 without a path in either view, largest difference -1.7 ps (hold at u_tile4/res_data[118])
     flat-timing: pass  every tile boundary path agrees within 10 ps
+
+Release 1.2
+-----------
+
+Release 1.2 is the top of run top-route-l on the views of tile-route-i. Its
+check was run once at SS, FF and TT with three jobs, the kit libraries of
+the Makefile's corner lists and the fake SRAM's typical view. The inputs
+were copies of tile-route-i's final netlist, SPEF and six timing views,
+and of top-route-l's final netlist and SPEF, taken after the top's final
+and GDS stages had ended. The tile's files were copied
+first, because the tile's stages were being run again in the same build
+folder, so the copies are the ones behind the top's views.
+
+The largest difference was timed in the check's own sessions as in the
+first sections: the worst path through the pin with and without the
+derates, the pin slack with reconvergence pessimism removal on and off, and
+the worst path into the same capture register. The tile alone split the
+model's arc in the same way.
+
+Largest difference per corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check's lines, for top-route-l with tile-route-i::
+
+    flat-timing: ss: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference -8.2 ps (hold at u_tile0/res_data[98])
+    flat-timing: ff: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference +4.2 ps (setup at u_tile3/res_data[122])
+    flat-timing: tt: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference -5.9 ps (hold at u_tile6/res_data[19])
+    flat-timing: pass  every tile boundary path agrees within 10 ps
+
+At each corner the checks timed on their worst paths are hold at the eight
+tiles' ``res_ready`` pins, and they agree within 0.85 ps. Every largest
+difference is measured on pin slacks.
+
+=====================  ======  ==========  =====  ===========================
+Run                    Corner  Difference  Check  Pin
+=====================  ======  ==========  =====  ===========================
+top-route-l            SS      -8.2 ps     hold   ``u_tile0/res_data[98]``
+top-route-l            FF      +4.2 ps     setup  ``u_tile3/res_data[122]``
+top-route-l            TT      -5.9 ps     hold   ``u_tile6/res_data[19]``
+=====================  ======  ==========  =====  ===========================
+
+The SS figure is -8.195 ps unrounded (model 213.947 ps, flat 205.751 ps).
+Unlike those of release-1.0 and top-route-i it is a hold check, and the
+flat view reads less slack than the model.
+
+Terms
+~~~~~
+
+The check at SS runs from a register of ``u_tile0`` through the result port
+to a result register of the top's merge unit. It is launched by
+``u_tile0/ofmt.entry_data[0][98]$_DFF_P_`` and captured by
+``u_merge.result_data[98]$_SDFF_PN0_``. On this top the port drives a
+``BUFx2`` (``place4954``) before the merge unit's AND2 (``_10440_``). In
+both views the worst path falls at the pin.
+
+For hold the rows count the other way round. Launch delays count positive,
+and the capture clock latency (with its 5% late derate), the uncertainty
+and the hold time count negative. Launch delays are nominal, and the 5%
+early derate on them has a row of its own. The rows add up to the slack and
+the difference within 0.01 ps of rounding. All figures are of top-route-l
+with tile-route-i at SS.
+
+==========================================================  =======  =======  ==========
+Term                                                        Model    Flat     Difference
+==========================================================  =======  =======  ==========
+capture edge                                                0.00     0.00     0.00
+capture clock latency, late derate                          -550.91  -550.91  0.00
+clock uncertainty                                           -8.00    -8.00    0.00
+library hold time of the capture register                   -7.99    -7.99    0.00
+clock reconvergence pessimism on the path                   0.00     0.00     0.00
+top's clock tree, ``clk`` to the tile's clock driver        198.31   198.31   0.00
+tile's clock driver ``tile_clock_5``                        28.12    24.77    -3.36
+clock wire from that driver to the tile's first buffer      18.56    19.55    +0.99
+tile's clock tree to the launch register                    243.01   244.01   +1.01
+launch register, clock to output                            58.93    58.93    0.00
+tile's data path to the port buffer                         35.74    35.74    0.00
+port buffer with the port's load                            30.37    28.71    -1.67
+port net to the top's buffer ``place4954``                  21.15    22.49    +1.34
+top's buffer, AND2 and wires to the capture register        180.58   180.82   +0.24
+5% early derate on the launch path                          -40.74   -40.67   +0.07
+**slack of the worst path through the pin**                 207.13   205.75   -1.38
+pin slack above the worst path's slack                      6.82     0.00     -6.82
+**pin slack that the check compares**                       213.95   205.75   -8.20
+==========================================================  =======  =======  ==========
+
+The model's tile rows are parts of the early arc, 382.33 ps nominal, read
+at an effective capacitance of 7.76 fF. The tile alone (tile-route-i) was
+timed with the views' clock transition at SS (13.7 ps), the derates and
+uncertainty off, zero output delay and the port loaded with 7.76 fF before
+the SPEF was read again. It gave 382.21 ps. At the table's own loads of
+5.76 fF and 11.52 fF it gave 379.97 ps and 386.76 ps, which the table holds
+to within 0.002 ps. The 0.12 ps is therefore the table's straight-line
+interpolation between those loads, and it is left in the model's port
+buffer row. The clock wire row of the model is the top's wire to the tile
+pin (4.27 ps) plus the tile's own wire from the clock port to
+``clkbuf_regs_0_clk`` (14.28 ps).
+
+Cause
+~~~~~
+
+The paths agree to -1.38 ps. The other 6.82 ps is again reconvergence
+pessimism credit, but this time the model's pin slack takes it and the flat
+one does not. The worst hold path into ``u_merge.result_data[98]`` starts
+at the top's ``res_ready[0]`` register, whose clock shares the ``clk`` port
+and its first buffer ``wire6994`` with the capture register, and enters the
+AND2 on its other input. Both views read it alike::
+
+                           -6.820  552.091   clock reconvergence pessimism
+                            7.991  560.082   library hold time
+                                   560.082   data required time
+    ---------------------------------------------------------------------------------
+                                   560.082   data required time
+                                  -706.893   data arrival time
+    ---------------------------------------------------------------------------------
+                                   146.811   slack (MET)
+
+With removal turned off, the model's pin slack falls to its path's slack,
+207.13 ps, and the flat pin slack stays at 205.75 ps. In the model view both
+transitions at the tile pin carry the credit (fall 213.95 ps with removal
+and 207.13 ps without, rise 243.05 ps and 236.23 ps). In the flat view only
+the rise at the port buffer's output carries it (241.18 ps and 234.36 ps),
+and the fall, which is the worst, does not. Which transition the timer
+credits decides the sign of the difference. At release-1.0 and top-route-i
+the flat pin took the credit on its worst transition, and here the model
+pin does.
+
+Of the path terms, the largest is again the top's clock driver of the
+tile's ``clk``. The model loads ``tile_clock_5`` with the tile pin's
+18.31 fF as one lumped load behind 0.51 fF of top wire, which gives an
+effective 14.15 fF. The flat view puts the resistance of the tile's clock
+wire between them (14.31 fF of wire on the net in all), and the effective
+load falls to 5.79 fF. The driver reads 3.36 ps faster flat, and since hold
+counts launch delays positive, this lowers the flat slack. The wire behind
+it reads 0.99 ps slower. The top's tree delivers 64.97 ps of slew at ``u_tile0``'s first
+clock buffer, where the tile alone with the views' transition has 58.97 ps
+on the early side, which makes the tile's tree 1.01 ps slower flat. The
+port buffer shows the same effect at the other end of the arc. The model
+reads the arc at 7.76 fF of the port net's 17.50 fF, while in the flat view
+the buffer sees an effective 6.79 fF behind the net's resistance. It reads
+1.67 ps faster flat and the port net 1.34 ps slower. The tile's registers
+and data path agree to 0.01 ps.
+
+Other corners
+~~~~~~~~~~~~~
+
+The FF and TT figures were timed in both views for their pin and path
+slacks with removal on and off, but not split term by term. Slacks are in
+ps, for top-route-l with tile-route-i.
+
+======  =====  ============================  =========  ==========  =========  ==========
+Corner  Check  Pin                           Model pin  Model path  Flat pin   Flat path
+======  =====  ============================  =========  ==========  =========  ==========
+FF      setup  ``u_tile3/res_data[122]``     646.82     646.82      651.05     647.18
+TT      hold   ``u_tile6/res_data[19]``      212.81     207.86      206.88     206.88
+======  =====  ============================  =========  ==========  =========  ==========
+
+At FF the paths agree to +0.37 ps, and the flat pin slack stands 3.86 ps
+above its path. That is the credit of the worst path into
+``u_merge.result_data[506]$_SDFF_PN0_``, from the top's ``res_ready[3]``
+register, as at release-1.0 and top-route-i. At TT the paths agree to
+-0.98 ps, and the model's pin slack stands 4.94 ps above its path, the
+credit of the worst path into ``u_merge.result_data[787]$_SDFF_PN0_`` from
+``res_ready[6]``, as at SS. With removal off, every pin slack of the table
+equals its path's slack.
+
+What was not done
+~~~~~~~~~~~~~~~~~
+
+The FF and TT checks were not split term by term, and the second SS
+figure, -8.1 ps (hold at ``u_tile7/res_data[87]``), was not taken apart.
+``make own-checks`` was not run on release 1.2's final databases, and the
+top has not been signed off.
