@@ -493,7 +493,9 @@ unit's area recovery for release 1.1.
      - serious
      - A second swap stage follows the second slew pass at the top and
        trims such paths by threshold swaps, with no routing.
-     - Not yet run: top-route-l stopped before it.
+     - Run top-route-l from its first slew stage, where the midway slew
+       buffers (C31) left no such path and the second swap stage swapped
+       nothing at +12.8 ps.
    * - C31
      - The slew stage put each buffer at the centre of the loads over the
        limit. For a net with one load that is beside the load, which leaves
@@ -504,3 +506,49 @@ unit's area recovery for release 1.1.
        loads over the limit (``ECO_SLEW_PLACE`` midway).
      - Run top-route-l from its first slew stage: routed with +12.9 ps at
        SS and 2 pins over the limits, against -10.6 ps and 22.
+   * - C32
+     - The top's second swap stage wrote its database as ``5_5_swap.odb``,
+       the first swap stage's name, since the swap script writes that name
+       into the stage's result folder. In top-route-l it overwrote the first
+       stage's database, and the clock slew stage stopped on ORD-0007 for
+       want of ``5_9_swap.odb``.
+     - serious
+     - The second swap stage works in a folder of its own and moves its
+       result to ``5_9_swap.odb`` (0454a92).
+     - Run top-route-l from its second swap stage.
+   * - C33
+     - The clock slew stage judged hold with its new clock nets unwired. In
+       top-route-l it read +3.4 ps at FF after its buffers, and -3.4 ps once
+       routed, at ``chain_data[121]/SI`` behind ``clock_slew_buffer_0``,
+       with -0.2 ps at ``u_feed.credit[11]/SI``.
+     - serious
+     - A hold stage follows the clock slew stage at the top (``5_11_hold``,
+       8634f4c). It copies its input and routes nothing where no endpoint
+       is under its margin.
+     - Run top-route-l from its last hold stage.
+   * - C34
+     - The top's spare groups stand on a grid over the whole core, with a
+       pitch of 53 um, while its logic lies in the north strip and the
+       feeder and register block. In top-route-l they are 2.05% of the
+       top's cells (277 of 13,539 at the first slew stage), over the 1 to
+       2% that the specification asks for where the distance does not need
+       more. Only 11 of the 25 groups are the one group within 60 um of
+       some logic cell, and 18 of the 25 reach every logic cell.
+     - minor
+     - None in release 1.2, since a new grid means a new top placement.
+       The own spare check fails on the top, and the pending list holds the
+       item with its figure. A grid laid over the logic's extent would need
+       about 18 groups (200 cells, 1.5%).
+     - Own check ``check-spares`` on top-route-l.
+   * - C35
+     - The slew stage gave insert_buffer every pin over the limit, the
+       net's driver included where the driver's own slew was over. The
+       driver then moved onto the buffer's new net. In top-route-l the first
+       slew pass left ``_00246_`` undriven and ``slew_net_18928`` with two
+       drivers, and the top's sign-off failed structure, equivalence (29
+       registers) and every gate-level run.
+     - critical
+     - The slew stage leaves a driver pin to the buffer of its loads
+       (7a1dcdd). The tile's passes had no driver pin over the limit, so
+       the change leaves the tile as it was.
+     - Run top-route-l from its first slew stage.

@@ -197,10 +197,11 @@ Release 1.2 is the top of run top-route-l on the views of tile-route-i. Its
 check was run once at SS, FF and TT with three jobs, the kit libraries of
 the Makefile's corner lists and the fake SRAM's typical view. The inputs
 were copies of tile-route-i's final netlist, SPEF and six timing views,
-and of top-route-l's final netlist and SPEF, taken after the top's final
-and GDS stages had ended. The tile's files were copied
-first, because the tile's stages were being run again in the same build
-folder, so the copies are the ones behind the top's views.
+and of the netlist and SPEF of top-route-l's final stage as it ran before
+the last hold stage was added (design review C33). That hold stage adds
+three buffers on scan inputs in the feeder and changes no result path.
+The own check on the final top gave the lines in section "Own check on
+release 1.2" below.
 
 The largest difference was timed in the check's own sessions as in the
 first sections: the worst path through the pin with and without the
@@ -354,10 +355,22 @@ credit of the worst path into ``u_merge.result_data[787]$_SDFF_PN0_`` from
 ``res_ready[6]``, as at SS. With removal off, every pin slack of the table
 equals its path's slack.
 
+Own check on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own check, run with the other own checks on tile-route-i and on the
+final top of top-route-l after its last hold stage (before the slew stage's
+fix of design review C35), gave the same lines::
+
+    flat-timing: ss: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference -8.2 ps (hold at u_tile0/res_data[98])
+    flat-timing: ff: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference +4.2 ps (setup at u_tile3/res_data[122])
+    flat-timing: tt: 6230 pin checks compared, 8 of them on their worst paths, 282 without a path in either view, largest difference -5.9 ps (hold at u_tile6/res_data[19])
+    flat-timing: pass  every tile boundary path agrees within 10 ps
+
 What was not done
 ~~~~~~~~~~~~~~~~~
 
 The FF and TT checks were not split term by term, and the second SS
 figure, -8.1 ps (hold at ``u_tile7/res_data[87]``), was not taken apart.
-``make own-checks`` was not run on release 1.2's final databases, and the
-top has not been signed off.
+The top built after the slew stage's fix was not taken apart. The release
+notes give the own check's lines on that top.
