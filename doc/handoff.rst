@@ -21,9 +21,9 @@ Its tile is 87.48 um by 174.96 um (tile-route-i) and its die 852.34 um by
 stand above the tile pins that they serve, ``scan_in[3:0]`` over
 ``u_tile0`` and ``scan_out[3:0]`` over ``u_tile7``, and those of chain 5
 beside the AHB pins. Ports, budgets, pin sides, layers and clocks are
-otherwise those of release 1.1. Release 1.2 is not yet signed off at the
-top, so its figures are in the release notes, section Release 1.2, as far
-as they have been measured.
+otherwise those of release 1.1. Release 1.2's figures are in the release
+notes, section Release 1.2. Until a rebuild from an empty build folder has
+signed it off, release 1.1 is the one to integrate.
 
 Both levels are signed off in release 1.0 (commit 6c0d181). A clean
 checkout of that commit ran ``make signoff THREADS=8 SIGNOFF_JOBS=14`` (run
@@ -429,8 +429,7 @@ sink.
 Each level's spare map lists every spare's instance, cell, clock and place
 (lower left corner in um, and orientation). It is written from the final
 database by ``scripts/spare_map.tcl`` through ``make views`` and committed
-as ``views/sqrd_tile_spares.csv`` and, once the top of release 1.2 is
-final, ``views/sqrd_top_spares.csv``. The
+as ``views/sqrd_tile_spares.csv`` and ``views/sqrd_top_spares.csv``. The
 group of a spare is the number in its name (``spare_07_nand2x1_1`` is the
 second NAND2 of group 7).
 

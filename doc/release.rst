@@ -7,24 +7,25 @@ Release 1.2, in progress
 Release 1.2 keeps release 1.1's RTL, function, clock and targets. It adds
 spare cells to both levels for metal-only changes, drops the timing ECO
 passes that routed every net again, and moves the top's scan ports and the
-merge's result region. It is not released yet: the tile is built and
-signed off (runs tile-route-i and tile-signoff-i), the top built on that
-tile's views (top-route-l) stopped in its repair stages on two faults
-whose fixes have not been routed yet (design review C30 and C31), and no
-rebuild from an empty build folder has been run as one piece.
+merge's result region. Both levels are built and signed off with
+``--record`` (tile-signoff-i on tile-route-i, top-signoff-l on
+top-route-l), and every own check passes except the top's spare share
+(pending row ``top-spares``). No rebuild from an empty build folder has
+been run as one piece, so release 1.2 is not released, and release 1.1
+stays the one to integrate.
 
 What changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Spare cell groups are placed after global placement at both levels, so
   that every logic cell has a group within 30 um in the tile and 60 um at
-  the top. A tile group holds 20 cells and a tie cell, a top group 11 cells
-  and a tie cell, and the groups near the register block two more flops on
-  ``HCLK``. The tile has 28 groups (588 cells, 1.1% of its placed cells),
-  and the top's placement of top-route-l 25 groups (277 cells, two of them
-  on ``HCLK``). The mix, the tie-off and the metal-only steps are in the
-  hand-off notes, section Spare cells. The tile's spare map is in
-  ``views/``, and the top's follows once the top is final.
+  the top. A tile group holds 20 cells and a tie cell, a top group 10 cells
+  and a tie cell, and the top groups near the register block two more
+  flops on ``HCLK``. The tile has 28 groups (588 cells, 0.94% of its
+  62,266 final cells) and the top 25 groups (277 cells, 2.04% of its
+  13,567 final cells in top-route-l). The mix, the tie-off and the
+  metal-only steps are in the hand-off notes, section Spare cells, and both
+  spare maps are in ``views/``.
 * The tile outline is derived again with the spares: 87.48 um by 174.96 um
   (15,305 um2) at 57.4% starting utilization. The top's die follows at
   852.34 um by 216.00 um.
@@ -32,17 +33,19 @@ What changes from release 1.1
   on the touched nets only, their repair ended 44 to 49 ps below the routed
   database it started from (run record "Incremental ECO route on
   tile-route-h"). The routed database goes to the swap stage, and the
-  repairs after it (slew, hold and a second slew pass, then at the top a
-  second swap stage and clock slew) route only the nets that they touch.
-  At the top a slew buffer stands midway between the net's driver and its
-  loads over the limit. A route that stops on DRT-1231
-  runs again in a fresh session with the named pin's nets unwired. The
-  swap stage reads the constraints again after its SPEF.
+  repairs after it route only the nets that they touch: slew, hold and a
+  second slew pass at both levels, then at the top a second swap stage,
+  clock slew and a last hold stage. At the top a slew buffer stands midway
+  between the net's driver and its loads over the limit, and a driver pin
+  over the limit is left to its loads' buffer. A route that stops on
+  DRT-1231 runs again in a fresh session with the named pin's nets
+  unwired. The swap stage reads the constraints again after its SPEF.
 * The merge's result region holds the result registers' fan-out up to the
   next registers, and the tile chains' scan ports stand above ``u_tile0``
   and ``u_tile7``. Every route of the top uses one set of layer
   adjustments (run record "Result region's east edge").
-* The tile's three timing views are written side by side.
+* The tile's three timing views are written side by side, one corner to a
+  session.
 
 Tile
 ~~~~
@@ -68,14 +71,94 @@ DRC, LVS, equivalence         clean, pass                clean, pass
 The tile's GDS of tile-route-i has the SHA-256 digest
 ``3989c24c969c6910e110985339ed375626d9354a0dcf1721ddf41f4e42c5c04a``.
 
+Top
+~~~
+
+``signoff run signoff/sqrd_top.toml --record`` on top-route-l
+(top-signoff-l, 1,995 s at 12 jobs, flow of 7a1dcdd) ended::
+
+    SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+============================  =========================  ========================
+Figure                        top-signoff-l              Release 1.1
+============================  =========================  ========================
+setup slack, SS               +16.3 ps                   +2.1 ps
+hold slack, FF                +2.6 ps                    +5.3 ps
+port register skew, SS        21.0 ps                    34.7 ps
+register clock slew, TT       45.7 ps                    42.4 ps
+IR drop                       0.78% VDD, 1.01% VSS       0.96%
+power on the workload, TT     215.62 mW                  215.16 mW
+die                           852.34 um by 216.00 um     845.86 um by 213.84 um
+placed cells                  13,567 with 277 spares     14,465
+DRC, LVS, equivalence         pass                       pass
+============================  =========================  ========================
+
+The own checks on tile-route-i and top-route-l (``make`` of each check in
+turn, at 3 threads) passed every item but one:
+
+* tile clock from its pin at SS 282.4 ps and 55.0 ps of skew, tile clock
+  pins at the top 223.0 ps and 8.6 ps apart, registers through the
+  hierarchy 509.5 ps and 63.7 ps of skew;
+* SLVT share 11.8% in the tile, 4.9% at the top and 11.6% over the design;
+* 133 chain pin pairs on M4, every scan chain shifts (4 in the tile, 6 at
+  the top), no unknown control output after reset;
+* flat timing against the tile models within -8.2 ps at SS, -5.0 ps at FF
+  and -6.3 ps at TT (run record "Flat timing against the tile models, term
+  by term", section Release 1.2);
+* the spare check fails on the top, at 2.04% of its cells, where 11 of the
+  25 groups are the one group within 60 um of some logic cell (design
+  review C34). It passes on the tile at 0.94%.
+
+The SHA-256 digests of the two GDS files, of tile-route-i and top-route-l:
+
+=================================  ================================================================
+File                               SHA-256
+=================================  ================================================================
+``build/sqrd_tile/6_final.gds``    3989c24c969c6910e110985339ed375626d9354a0dcf1721ddf41f4e42c5c04a
+``build/sqrd_top/6_final.gds``     c53242e202567106af75204a79e2500c8167cf8bd1678b4cc3faa84734dac9d4
+=================================  ================================================================
+
 Stage times
 ~~~~~~~~~~~
 
-The tile's stage times of tile-route-i are in its run record, taken with up
-to three other builds on the machine: 1 h 31 min from floorplan to detailed
-route, 18 min in the swap stage, 54 min in the three routed repairs and
-5 min for the three views. Each routed repair spends 12 to 19 minutes in
-the router's first pass over the whole tile, however few nets it routes.
+A rebuild from an empty build folder was started in a clean clone of
+07721ba with ``make signoff THREADS=8 SIGNOFF_JOBS=14``. It was stopped
+three times, while the tile was being built, to take in the fixes of
+design review C32, C33 and C35, and started again on the same build folder
+at 0454a92, 8634f4c and 7a1dcdd. The first two fixes left the tile's stamps
+as they were, and the third ran the tile's slew stages again. The last
+start ended when the machine ran out of memory, with the route of
+top-route-l beside it, and the attempt was given up. It is not a release
+run. Its tile databases were byte for byte those of tile-route-i up to the
+first slew stage, the last one that it finished.
+
+==================================  ========  ======================
+Tile stage, 8 threads               Time (s)  Run
+==================================  ========  ======================
+synthesis                           161       rebuild attempt
+floorplan                           21        rebuild attempt
+global placement and spares         415       rebuild attempt
+detailed placement                  409       rebuild attempt
+clock tree                          406       rebuild attempt
+global route                        1,383     rebuild attempt
+detailed route                      2,591     rebuild attempt
+swap                                1,202     rebuild attempt
+slew, routed                        1,225     rebuild attempt
+hold, routed                        836       tile-route-i
+second slew pass, routed            1,183     tile-route-i
+final                               91        tile-route-i
+three views                         307       tile-route-i
+==================================  ========  ======================
+
+The tile takes about 2 h 50 min. The top's stages of top-route-l, run
+alone at 8 threads, took 2 h 26 min: 38 min to detailed route, 1 min in
+the swap stages and 1 h 46 min in the five routed repairs, of which 19 to
+25 min each went to the router's first pass over the whole top, for 4 to
+172 nets. With the sign-off runs (22 min for the tile at 6 jobs, 33 min for
+the top at 12) and about 30 min of own checks, a rebuild takes about
+6 h 40 min, which misses the aim of 5 h. Fewer routed repairs, with slew
+and hold buffers placed in one stage and routed once, is the way to meet
+it.
 
 Release 1.1
 -----------

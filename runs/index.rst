@@ -171,6 +171,14 @@ top-repair-a  801e2ba, top-plan-e route    swap                         +4.9    
 top-repair-a  801e2ba, top-plan-e route    slew, 73 buffers, routed     +5.2            0               -44.9          \-        0      \-      \-
 top-repair-a  801e2ba, top-plan-e route    hold, 47 buffers, routed     +4.4            0               +0.9           \-        0      \-      \-
 top-repair-a  801e2ba, top-plan-e route    final                        +4.4            0               +3.1           \-        0      \-      \-
+top-route-l   3b96e72 to 7a1dcdd           placed, 277 spares           +63.5           0               +1.2           \-        \-     11,176  135,433.6 with macros
+top-route-l   3b96e72 to 7a1dcdd           clock tree                   +9.7            0               +8.5           \-        \-     \-      \-
+top-route-l   3b96e72 to 7a1dcdd           global route, repaired       +2.0            0               +10.1          0         \-     \-      \-
+top-route-l   3b96e72 to 7a1dcdd           detailed route               -6.4            -6.4            +0.3           \-        0      \-      \-
+top-route-l   3b96e72 to 7a1dcdd           swap                         +12.1           0               -50.2          \-        \-     \-      \-
+top-route-l   3b96e72 to 7a1dcdd           slew, hold, slew, routed     +12.8           0               +3.7           \-        0      \-      \-
+top-route-l   3b96e72 to 7a1dcdd           clock slew, hold, routed     +17.5           0               +3.1           \-        0      \-      \-
+top-route-l   3b96e72 to 7a1dcdd           sign-off (top-signoff-l)     +16.3           0               +2.6           \-        0      13,567  2,003.9
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, release-1.1, rebuild-i, rebuild-j, tile-route-f,
@@ -234,9 +242,9 @@ Pictures
 --------
 
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
-(``sqrd_tile_route.png``, run tile-route-h), the placed top
+(``sqrd_tile_route.png``, run tile-route-i), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
-(``sqrd_top_route.png``, run top-route-k) are drawn by ``flow/picture.tcl``
+(``sqrd_top_route.png``, run top-route-l) are drawn by ``flow/picture.tcl``
 without the supply grid, the routed tile scaled to 450 pixels wide and the
 others to 900. The unit pictures (``sqrd_tile_units.png`` and
 ``sqrd_top_units.png``, of tile-route-h and top-route-k)

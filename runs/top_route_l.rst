@@ -84,10 +84,86 @@ buffers at the loads           -10.6           -10.6           22
 buffers midway                 +12.9           0               2
 =============================  ==============  ==============  ===================
 
-State
------
+Last repair stages
+------------------
 
-When this record was written the rerun was in its hold stage, and the top
-was not final. A build from the committed flow runs the tile's slew stages
-again with an unchanged rule (their script changed, so their stamps did).
-The top has not been signed off.
+The rerun went on through the hold stage (14 buffers, four of them in a
+row on ``rst_n``), the second slew pass and the second swap stage, and
+three more faults of the new chain showed up, each fixed before the next
+rerun:
+
+* The second swap stage wrote its database as ``5_5_swap.odb``, over the
+  first swap stage's, and the clock slew stage stopped on ORD-0007
+  (design review C32, fixed in 0454a92).
+* The clock slew stage put a buffer on three ``chain_data`` clock pins at
+  58.2 to 58.9 ps and one on six ``u_feed.credit`` and spare flop pins at
+  62.0 to 63.0 ps. It judged hold at FF at +3.4 ps with the new clock nets
+  unwired, and read -3.4 ps once routed, at ``chain_data[121]/SI``. A hold
+  stage now follows it (C33, 8634f4c), and took the final top to +17.6 ps
+  at SS and +3.1 ps at FF with three buffers.
+* The sign-off of that top (``--record``, stopped before its DRC) failed
+  structure, equivalence (29 registers), every gate-level run and the
+  workload behind power and IR drop. The first slew pass had given
+  ``insert_buffer`` the driver of ``_00246_`` among the pins over the
+  limit, which moved the driver onto the buffer's new net and left
+  ``_00246_`` undriven (C35, fixed in 7a1dcdd). Every other group of that
+  run passed: timing slack at every corner and mode, electrical, clocks,
+  crossings, grid, placement, routing, LVS, macros, bench, coverage and
+  mutants.
+
+==============================  ==============  =============  ========================
+Stage                           Setup WNS (ps)  Hold WNS (ps)  Time (s)
+==============================  ==============  =============  ========================
+hold, 14 buffers, routed        +12.5           +3.3           70 + 1,568
+slew, second pass, routed       +12.8           +3.4           48 + 1,553
+swap, second stage              +12.8           +3.4           43
+clock slew, 2 buffers, routed   +16.1           -3.4           50 + 1,720
+hold, 3 buffers, routed         +17.6           +3.1           53 + 1,603
+final                           +17.6           +3.1           78
+==============================  ==============  =============  ========================
+
+Setup is at SS and hold at FF, from each stage's own report. These stages
+ran on the first slew pass with the driver fault, so they are not the
+final top.
+
+The top was then run again from its first swap stage with the fixed slew
+stage (commit 7a1dcdd, tile stages kept by ``make -o``). The swap stage
+gave the same +12.1 ps and -50.2 ps as before, and the first slew pass
+left one driver pin over the limit to its loads' buffer.
+
+=============================  ==============  =============  ====================  ==========
+Stage, last rerun              Setup WNS (ps)  Hold WNS (ps)  Pins over the limits  Time (s)
+=============================  ==============  =============  ====================  ==========
+swap                           +12.1           -50.2          119                   58
+slew, routed                   +12.9           -39.2          2                     36 + 1,477
+hold, 14 buffers, routed       +12.5           +3.6           2                     43 + 1,173
+slew, second pass, routed      +12.8           +3.7           0                     30 + 1,213
+swap, second stage             +12.8           +3.7           0                     29
+clock slew, 2 buffers, routed  +16.0           -3.4           0                     37 + 1,175
+hold, 3 buffers, routed        +17.5           +3.1           0                     33 + 1,157
+final                          +17.5           +3.1           0                     56
+=============================  ==============  =============  ====================  ==========
+
+This rerun ran alone on the machine, which is why its routes took 19 to 25
+minutes against 26 to 29 before. Each routed repair still spends most of
+its time in the router's first pass over the whole top, for 4 to 172 nets.
+The hold stage again took four buffers in a row on ``rst_n`` into the
+reset synchronizer. The second swap stage found nothing to swap, and the
+clock slew and last hold stages repeated the earlier rerun's buffers and
+figures to within 0.1 ps. The final top has 13,567 cells, 277 of them
+spares, and its spare map equals the one of the first placement after the
+clock tree, since no later stage moves a spare.
+
+Sign-off
+--------
+
+``signoff run signoff/sqrd_top.toml --record`` on the final top
+(top-signoff-l, 1,995 s at 12 jobs) ended::
+
+    SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+It read +16.3 ps of setup at SS, +2.6 ps of hold at FF, 21.0 ps of port
+register skew, 45.7 ps of register clock slew at TT and 0.78% (VDD) and
+1.01% (VSS) of IR drop, with 215.62 mW on the workload. Its figures are the
+top's rows of runs/signoff.csv. The own spare check fails on this top at
+2.04% of its cells (design review C34); every other own check passes.

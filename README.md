@@ -9,7 +9,7 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top of run top-route-k: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
+![Routed top of run top-route-l: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
 
 ## Status
 
@@ -24,35 +24,38 @@ either, check out its commit and run the same command with an empty
 Release 1.2 is in progress on main. It keeps release 1.1's RTL, function,
 clock and targets, and adds spare cell groups to both levels for
 metal-only changes (28 groups and 588 cells in the tile, 25 groups and 277
-cells at the top; the tile's spare map is in `views/`). The two
-timing ECO passes are dropped, since their repair judged the nets that it
-made without wires and ended 44 to 49 ps below its own input; every repair
-on the routed database now routes only the nets that it touched. The top's
+cells at the top; both spare maps are in `views/`). The two timing ECO
+passes are dropped, since their repair judged the nets that it made
+without wires and ended 44 to 49 ps below its own input; every repair on
+the routed database now routes only the nets that it touched. The top's
 result region and scan ports moved, which removed the overflows that
-stopped top-route-j. The tile of release 1.2 (run tile-route-i, flow of
-9a2b303) is signed off: `signoff run --record` ended SIGNOFF PASS with 28
-checks (tile-signoff-i). The top on that tile's views (top-route-l) showed
-two faults of the repair stages, whose fixes (a second swap stage and a
-midway place for slew buffers at the top) have not been routed yet, so the
-top of release 1.2 is not signed off, and no rebuild from an empty build
-folder has been run as one piece. The release 1.2 figures come from runs
-tile-route-i and tile-signoff-i (flow of 9a2b303) and top-route-l (flow
-of 3b96e72 to e5390bf). The release notes (section Release 1.2, in
-progress) and the run records "Tile with spare cells", "Top of release
-1.2", "Incremental ECO route on tile-route-h" and "Result region's east
-edge" give the details.
+stopped top-route-j. Both levels of release 1.2 are built and signed off
+with `signoff run --record`: the tile of tile-route-i (SIGNOFF PASS with 28
+checks, tile-signoff-i, flow of 9a2b303) and the top of top-route-l
+(SIGNOFF PASS with 30 checks, top-signoff-l, flow of 7a1dcdd). Every own
+check passes on them except the spare share at the top (2.04% of its
+cells). No rebuild from an empty build folder has been run as one piece,
+so release 1.2 is not released. The figures of release 1.2 below come from
+those runs, on commit 7a1dcdd and its documents. The release notes
+(section Release 1.2, in progress) and the run records "Tile with spare
+cells", "Top of release 1.2", "Incremental ECO route on tile-route-h" and
+"Result region's east edge" give the details.
 
 ## Targets
 
 The table gives release 1.1 (run release-1.1, commit efff842), with the
 part of the run that made each figure, and release 1.0 (run release-1.0,
-commit 6c0d181). Release 1.2's tile, from tile-signoff-i on commit
-9a2b303, reads setup +3.7 ps at SS, hold +3.0 ps at FF, port register skew
-23.6 ps, IR drop 0.24%, 19.89 mW on the workload and a die of 87.48 um by
-174.96 um (15,305 um2) at 57.4% starting utilization with its spares, with
-DRC, LVS and equivalence clean. Its bench, coverage, mutant and size
-figures equal release 1.1's. The own checks have not been run on release
-1.2.
+commit 6c0d181). Release 1.2's runs, on commit 7a1dcdd, read at the tile
+(tile-signoff-i) setup +3.7 ps at SS, hold +3.0 ps at FF, port register
+skew 23.6 ps, IR drop 0.24% and 19.89 mW on the workload, with a die of
+87.48 um by 174.96 um (15,305 um2) at 57.4% starting utilization, and at
+the top (top-signoff-l) setup +16.3 ps, hold +2.6 ps, port register skew
+21.0 ps, register clock slew 45.7 ps at TT, IR drop 1.01% and 215.62 mW,
+with a die of 852.34 um by 216.00 um. Its own checks read 282.4 ps and
+55.0 ps for the tile clock, 223.0 ps and 8.6 ps at the tile pins, 509.5 ps
+and 63.7 ps through the hierarchy, SLVT 11.6% over the design, and flat
+timing within -8.2 ps. Its bench, coverage, mutant and size figures equal
+release 1.1's.
 
 | Target | Limit | Release 1.1 | From | Release 1.0 |
 | --- | --- | --- | --- | --- |
@@ -150,42 +153,26 @@ with its records (`runs/index.rst`).
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. Open in release 1.2:
 
-- The top of release 1.2 is not signed off. Top-route-l, built on
-  tile-route-i's views, routed with 0 overflows (placed +63.5 ps, after the
-  tree +9.7 ps, global route repaired +2.0 ps, detailed route -6.4 ps at
-  SS), and the swap stage reached +12.1 ps. Its first slew pass then put a
-  buffer on the long wire to `credit_return[6]` (-10.6 ps), and its second
-  slew pass put buffers beside the single loads of 42 long result-word
-  nets, where they do nothing for the wire (run record "Top of release
-  1.2"). A second swap stage and a midway place for slew buffers at the top
-  were added (7b614b7, b6d457d). With the midway rule the first slew pass
-  routed at +12.9 ps with 2 pins over the limits (against -10.6 ps and
-  22); the rest of the rerun had not finished. The top must be finished,
-  then signed off with
-  `--record`; runs/signoff.csv still holds release 1.1's top rows, so a
-  release run before that would fail the top's record check.
-- The new repair chain was run once more at the top, on top-plan-e's routed
-  database with tile-route-h's views (top-repair-a), and ended at +4.4 ps
-  at SS and +3.1 ps at FF with 11 pins over the slew limit.
-- No rebuild from an empty build folder has been run as one piece, so the
-  aim of 5 hours for `make signoff THREADS=8 SIGNOFF_JOBS=14` is not shown.
-  Each routed repair costs the router's first pass over the whole level:
-  12 to 19 minutes at the tile and about 40 minutes at the top at 4 threads
-  beside other builds.
+- Release 1.2 has not been rebuilt from an empty build folder as one
+  piece. A rebuild in a clean clone was stopped three times to take the
+  fixes of design review C32, C33 and C35 before the top began, and given
+  up when the machine ran out of memory with another route beside it. Its
+  tile databases equalled tile-route-i's up to the first slew stage.
+- The aim of 5 hours for `make signoff THREADS=8 SIGNOFF_JOBS=14` is
+  missed: about 2 h 50 min for the tile, 2 h 26 min for the top, 55 min of
+  sign-off and 30 min of own checks. Each of the top's five routed repairs
+  spends 19 to 25 minutes in the router's first pass over the whole top.
+- The top's spares are 2.04% of its 13,567 cells, over 2%, because the
+  grid over the whole core holds 25 groups where 18 reach every logic cell
+  (pending row `top-spares`, design review C34). The own spare check fails
+  on the top.
 - The tile misses the release 1.1 target of at most 48,000 cells at 51,975
   with its 588 spares (51,387 synthesized; pending row `tile-cells`). The
   four attempts are in the run record "Tile area recovery".
-- The top's spares are 277 cells, 2.5% of its 11,224 placed cells, because
-  the 60 um reach needs 25 groups along the north strip and the feeders.
-  The own spare check allows 0.9% to 2% on the final database, where the
-  tree, repair and hold buffers raise the count; it has not been run on a
-  final top.
-- The flat-timing difference of release 1.2 has not been taken apart term
-  by term, since its top is not final. The records cover release 1.0 and
-  top-route-i.
 - The repair stages judge the few nets that they add without wires; each
   stage's log gives its estimate beside the routed figure. In tile-route-i
-  they agreed within 0.1 ps.
+  they agreed within 0.1 ps, and at the top the clock slew stage's hold
+  estimate was 6.8 ps off (design review C33).
 - The sign-off command times the top on the tile's late Liberty views only.
   The flat-timing check re-times path by path only the pin checks whose
   slacks differ between the views, so an error common to both would pass.
