@@ -69,9 +69,9 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$fabric -max [expr {0.40 * $fabric_period}] [get_ports {scan_out[5]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[5]}]
 
-# rst_n is asynchronous at the pin and enters a three-stage reset
-# synchronizer, so only its wire delay to the first stage is bounded, to one
-# compute period, and it has no hold check. The zero input delay only gives
+# rst_n is asynchronous at the pin and enters the reset synchronizer, so
+# only its wire delay to the first stage is bounded, to one compute period,
+# and it has no hold check. The zero input delay only gives
 # the path a start, which the bound then replaces.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]

@@ -70,7 +70,10 @@
       "+test=first_cycle +seed=5",
       "+test=reset_sweep +seed=6",
       "+test=framing +seed=7",
-      "+test=mask +seed=8"
+      "+test=mask +seed=8",
+      "+test=config_boundary +seed=9",
+      "+test=reset_ports +seed=10",
+      "+test=status_reset +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

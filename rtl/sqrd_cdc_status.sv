@@ -76,18 +76,20 @@ module sqrd_cdc_status #(
 
     assign capture = request_seen != acknowledge_toggle;
 
+    // Keep the reset value through the first capture after HRESETn, which
+    // can repeat a hold taken before the reset began
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
             acknowledge_toggle <= 1'b0;
             status <= '0;
         end else if (capture) begin
             acknowledge_toggle <= request_seen;
-            status <= hold_data;
+            if (!fresh)
+                status <= hold_data;
         end
     end
 
-    // Drop the events of the first capture after HRESETn, which can repeat a
-    // hold taken before the reset
+    // Drop the events of that first capture too
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
             fresh <= 1'b1;

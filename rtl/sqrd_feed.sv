@@ -6,6 +6,7 @@ module sqrd_feed #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    port_rst_n,
 
     // estimator stream
     input  logic                    est_valid,
@@ -55,6 +56,8 @@ module sqrd_feed #(
     logic       in_symbol_high;
     logic [5:0] in_ntones_m1;
     logic [7:0] in_tile_mask;
+    logic [5:0] next_ntones_m1;
+    logic [7:0] next_tile_mask;
     logic [5:0] ntones_m1;
     logic       last_tone;
     logic       final_word;
@@ -75,7 +78,7 @@ module sqrd_feed #(
     assign accept = est_valid && est_ready;
 
     // Take the tone count from CTRL on the first word
-    assign ntones_m1 = in_batch ? in_ntones_m1 : config_ntones_m1;
+    assign ntones_m1 = in_batch ? in_ntones_m1 : next_ntones_m1;
     assign last_tone = in_tone == ntones_m1;
     assign final_word = in_received && in_symbol_high && in_symbol_low == 3'd5 && last_tone;
     assign early_end = est_last && !final_word;
@@ -126,11 +129,19 @@ module sqrd_feed #(
         end
     end
 
+    // Copy the tone count and tile mask at the edge that loads est_ready.
+    // The first word of a batch then takes the same register set that
+    // admitted it, even when a new set arrives at that edge.
+    always_ff @(posedge clk) begin
+        next_ntones_m1 <= config_ntones_m1;
+        next_tile_mask <= (config_tile_mask == 8'h00) ? 8'hFF : config_tile_mask;
+    end
+
     // Capture the tone count and tile mask for the whole batch
     always_ff @(posedge clk) begin
         if (accept && !in_batch) begin
-            in_ntones_m1 <= config_ntones_m1;
-            in_tile_mask <= (config_tile_mask == 8'h00) ? 8'hFF : config_tile_mask;
+            in_ntones_m1 <= next_ntones_m1;
+            in_tile_mask <= next_tile_mask;
         end
     end
 
@@ -461,8 +472,10 @@ module sqrd_feed #(
                      && queued_next <= 2'd1
                      && (in_batch_next || (config_enable && !half_loaded_next[write_half_next]));
 
+    // Clear est_ready from the port reset, a cycle ahead of rst_n, so that
+    // no word is taken at the edge where the feeder resets
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n || !port_rst_n)
             est_ready <= 1'b0;
         else
             est_ready <= ready_next;

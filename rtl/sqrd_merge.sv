@@ -5,6 +5,7 @@ module sqrd_merge #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   port_rst_n,
 
     // tile result ports
     input  logic [TILES-1:0]       res_valid,
@@ -180,12 +181,19 @@ module sqrd_merge #(
     // Two-entry output buffer, the head drives the detector stream
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            det_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
-            det_valid <= (det_valid && !pop) || skid_valid || push;
             skid_valid <= (det_valid && !pop && (skid_valid || push)) || (skid_valid && push && pop);
         end
+    end
+
+    // Clear det_valid from the port reset, a cycle ahead of rst_n, so that
+    // no word leaves at the edge where the merge resets
+    always_ff @(posedge clk) begin
+        if (!rst_n || !port_rst_n)
+            det_valid <= 1'b0;
+        else
+            det_valid <= (det_valid && !pop) || skid_valid || push;
     end
 
     always_ff @(posedge clk) begin

@@ -47,13 +47,15 @@ module sqrd_top (
     localparam logic [14:0] CONFIG_RESET = {6'h3F, 8'hFF, 1'b0};
 
     logic rst_sync_n;
+    logic rst_port_n;
 
     // Compute reset
     sqrd_reset_sync u_reset_sync (
         .clk(clk),
         .rst_n(rst_n),
         .scan_mode(scan_mode),
-        .rst_sync_n(rst_sync_n)
+        .rst_sync_n(rst_sync_n),
+        .rst_port_n(rst_port_n)
     );
 
     // Register block
@@ -163,6 +165,7 @@ module sqrd_top (
     ) u_feed (
         .clk(clk),
         .rst_n(rst_sync_n),
+        .port_rst_n(rst_port_n),
         .est_valid(est_valid),
         .est_last(est_last),
         .est_data(est_data),
@@ -434,6 +437,7 @@ module sqrd_top (
     ) u_merge (
         .clk(clk),
         .rst_n(rst_sync_n),
+        .port_rst_n(rst_port_n),
         .res_valid(res_valid),
         .res_last(res_last),
         .res_data(res_data),

@@ -72,7 +72,7 @@ reason = "scan flops are swapped in and stitched by location in the floorplan an
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the pin and enters the three-stage reset synchronizer"
+reason = "rst_n is asynchronous at the pin and enters the two-stage reset synchronizer, whose output a third register delays for the compute domain"
 
 # configuration and status handshakes
 [[crossing]]
