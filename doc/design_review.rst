@@ -132,8 +132,10 @@ unit's area recovery for release 1.1.
        is still high, so the capture can take a mixture of old and cleared bits.
      - serious
      - Only the handshake flip-flops are reset. Held data has no reset and
-       does not load while its domain is in reset, and each reset's minimum
-       length covers the other domain's synchronizer and capture.
+       does not load while its domain is in reset. Each reset's minimum length
+       covers a capture in flight in the other domain, and that of
+       ``HRESETn`` also covers the compute domain's entry into reset when
+       ``rst_n`` is low as well.
      - Bench run reset sweep, with the reset edge in each cycle of a transfer;
        the crossings check of the sign-off tool on the netlist.
    * - C1

@@ -246,22 +246,16 @@ Resets
 ------
 
 All registers reset synchronously, so keep each reset low for at least its
-minimum length while its clocks run.
-
-=============  ================================  ====================================
-Reset          Minimum low time                  At the pin
-=============  ================================  ====================================
-``rst_n``      32 ``clk`` cycles and 4 ``HCLK``  asynchronous, into a three-stage
-               cycles                            reset synchronizer
-``HRESETn``    4 ``HCLK`` cycles                 synchronous to ``HCLK``, released on
-                                                 a rising edge as AMBA requires
-=============  ================================  ====================================
+minimum length while its clocks run. The minimum lengths, the power-up order
+and what each reset clears are in *Roselite-SQRD interface*, section Resets.
+``rst_n`` is asynchronous at the pin and enters a three-stage reset
+synchronizer. ``HRESETn`` is synchronous to ``HCLK`` and is released on a
+rising edge, as AMBA requires.
 
 In the functional mode ``rst_n`` has no budget. Only its wire to the
 synchronizer's first stage is bounded, to one ``clk`` period, and it has no
 hold check. ``scan_mode`` bypasses the synchronizer, so in the shift mode
-``rst_n`` acts directly and is timed as a ``clk`` input at 40%. What each
-reset clears is in *Roselite-SQRD interface*, section Resets.
+``rst_n`` acts directly and is timed as a ``clk`` input at 40%.
 
 Modes
 -----

@@ -15,6 +15,9 @@ on the north edge of the block. The block's clock tree is built from the
 ``clk`` pin, so the insertion delay inside the block (at most 595 ps, with
 100 ps of skew) adds to your own.
 
+Either clock may stop while low and restart. While ``clk`` stands, the
+snapshot registers keep their last snapshot.
+
 Resets
 ------
 
@@ -27,7 +30,8 @@ since every register resets synchronously. Either reset may be applied alone.
 Bring-up
 --------
 
-#. Release both resets.
+#. Assert ``rst_n`` before ``HRESETn`` is released, and release both resets
+   after their minimum lengths.
 #. Write CTRL with the tone count of your batches, the tile mask and ENABLE.
 #. Start the estimator stream. ``est_ready`` rises once the compute domain has
    received the register set.

@@ -74,6 +74,9 @@ each a 16-bit two's complement Q1.15 value.
   is still computed, a framing error is counted, and the next word starts a new
   batch.
 
+After ``rst_n`` the next word accepted starts a batch, so resume the stream at
+a batch boundary.
+
 ``est_ready`` is low in the following cases and high otherwise:
 
 * the synchronized ``rst_n`` is active (from 3 ``clk`` cycles after ``rst_n``
@@ -84,8 +87,10 @@ each a 16-bit two's complement Q1.15 value.
 * a batch is about to begin and both halves of the SRAM buffer hold batches
   that are not yet fully sent to the tiles;
 * an SRAM read has delayed the write of an earlier word, because the read
-  wins. Each such conflict costs the estimator at most one cycle. The order of
-  reads and writes is otherwise free and never changes a result.
+  wins. Each such conflict costs the estimator at most one cycle. Each macro
+  is read twice in every 17 cycles of tone reads, so the words for one macro
+  wait at most 2 cycles in any 17. The order of reads and writes is otherwise
+  free and never changes a result.
 
 Detector stream
 ---------------
@@ -143,36 +148,43 @@ Offset  Name          Access  Reset
 0x01C   IRQ_STATUS    W1C     0
 ======  ============  ======  =============================================
 
-=========  =========  ===========================================================
-Register   Bits       Field
-=========  =========  ===========================================================
-CTRL       [0]        ENABLE: accept batches
-CTRL       [15:8]     TILE_MASK: tiles that receive tones; 0 is taken as 0xFF
-CTRL       [21:16]    NTONES_M1: tones per batch minus one
-STATUS     [0]        RESET: the compute domain is in reset or waits for its
-                      register set
-STATUS     [1]        CFG_BUSY: a register set is on its way to the compute domain,
-                      from the first read after a CTRL write
-STATUS     [2]        BUSY: a batch is in the SRAMs or a tone is in a tile
-TONES_IN   [31:0]     tones sent to tiles since ``rst_n``
-TONES_OUT  [31:0]     result packets sent on ``det_`` since ``rst_n``
-EVENTS     [15:0]     batches accepted since ``rst_n``
-EVENTS     [23:16]    framing errors since ``rst_n``, wrapping at 256
-IRQ_ENABLE [1:0]      enables of IRQ_STATUS bits
-IRQ_STATUS [0]        BATCH: a batch was accepted
-IRQ_STATUS [1]        FRAME: a framing error was seen
-=========  =========  ===========================================================
+==========  =========  ===========================================================
+Register    Bits       Field
+==========  =========  ===========================================================
+CTRL        [0]        ENABLE: accept batches
+CTRL        [15:8]     TILE_MASK: tiles that receive tones; 0 is taken as 0xFF
+CTRL        [21:16]    NTONES_M1: tones per batch minus one
+STATUS      [0]        RESET: the compute domain is in reset or waits for its
+                       register set
+STATUS      [1]        CFG_BUSY: a register set is on its way to the compute domain,
+                       from the first read after a CTRL write
+STATUS      [2]        BUSY: a batch is being received or is in the SRAMs, or a
+                       tone is in a tile
+TONES_IN    [31:0]     tones sent to tiles since ``rst_n``
+TONES_OUT   [31:0]     result packets sent on ``det_`` since ``rst_n``
+EVENTS      [15:0]     batches accepted since ``rst_n``
+EVENTS      [23:16]    framing errors since ``rst_n``, wrapping at 256
+IRQ_ENABLE  [1:0]      enables of IRQ_STATUS bits
+IRQ_STATUS  [0]        BATCH: a batch was accepted
+IRQ_STATUS  [1]        FRAME: a framing error was seen
+==========  =========  ===========================================================
 
 Bits not listed read 0. ``irq`` is high while any bit of IRQ_STATUS AND
-IRQ_ENABLE is set, one ``HCLK`` cycle after the bit. An event in the last
-status snapshot taken before ``HRESETn`` ends may set no IRQ_STATUS bit, since
-the register block cannot tell it from one that it saw before the reset. The
-counters are not affected.
+IRQ_ENABLE is set, one ``HCLK`` cycle after the bit. An event while
+``HRESETn`` is low sets its bit after the release, unless it is in the last
+status snapshot taken before ``HRESETn`` ends. That one may set no IRQ_STATUS
+bit, since the register block cannot tell it from one that it saw before the
+reset. The counters are not affected. An event less than 7 ``HCLK`` plus
+7 ``clk`` cycles before ``rst_n`` falls may set no bit.
 
 STATUS, TONES_IN, TONES_OUT and EVENTS are a snapshot that the compute domain
-sends continuously. A snapshot is at most 12 ``HCLK`` cycles old. While
-``rst_n`` is low these registers keep their last snapshot and STATUS.RESET
-reads 1.
+sends continuously. A snapshot is at most 7 ``HCLK`` plus 7 ``clk`` cycles
+old. While ``rst_n`` is low these registers keep their last snapshot and
+STATUS.RESET reads 1.
+
+A register set reaches the compute domain, and CFG_BUSY and STATUS.RESET
+fall, within 24 ``HCLK`` plus 8 ``clk`` cycles of the CTRL write or of the end
+of a reset.
 
 Where two requests meet
 -----------------------
@@ -227,17 +239,22 @@ Registers that carry data between the clocks have no reset and do not load
 while their own domain is in reset, so a capture in the other domain sees old
 data or new data and never a mixture.
 
-=========  ===================================  =====================================
-Reset      Minimum low time                     Reason
-=========  ===================================  =====================================
-``rst_n``  32 ``clk`` cycles and 4 ``HCLK``     reset synchronizer, tile reset
-           cycles                               pipeline, and a capture in flight in
-                                                the ``HCLK`` domain
-``HRESETn``  4 ``HCLK`` cycles                  a capture in flight in the ``clk``
-                                                domain
-=========  ===================================  =====================================
+===========  ===========================================  ===================================
+Reset        Minimum low time                             Reason
+===========  ===========================================  ===================================
+``rst_n``    32 ``clk`` cycles and 4 ``HCLK`` cycles      reset synchronizer, tile reset
+                                                          pipeline, and a capture in flight
+                                                          in the ``HCLK`` domain
+``HRESETn``  4 ``HCLK`` cycles plus 4 ``clk`` cycles,     a capture in flight in the ``clk``
+             and when ``rst_n`` is low as well, until     domain, and the compute domain's
+             4 ``HCLK`` cycles after ``rst_n`` has been   entry into reset
+             low for 4 ``clk`` cycles
+===========  ===========================================  ===================================
 
-Both resets may be applied in any order and may overlap.
+Both resets may be applied in any order and may overlap. Until ``rst_n`` has
+been applied once, the compute domain's state is undefined, and so are
+STATUS, the counters and IRQ_STATUS. At power-up, assert ``rst_n`` before
+``HRESETn`` is released.
 
 Tile ports
 ----------
@@ -265,7 +282,13 @@ The chain has no ready. A tile takes the 17 words of a packet whose hop count
 is 0 and forwards every other word one cycle later with the hop count
 decremented. A chain packet is a header word ([7:0] batch number, [13:8] tone
 index, [16] last tone of its batch), the four columns of H and the twelve
-received vectors, in the estimator word layout. The feeder sends a packet only
-into a free tone slot. It holds ``TONES`` credits for each tile, and a credit
-returns when the merge transfers the word with ``res_last`` from that tile.
-The result port carries the 15-word result packets described above.
+received vectors, in the estimator word layout. The tile ignores the chain in
+the first cycle after ``rst_n`` rises. A packet may begin from the second.
+
+The feeder sends a packet only into a free tone slot. It holds ``TONES``
+credits for each tile, and a credit returns when the merge transfers the word
+with ``res_last`` from that tile. A slot is free from the cycle after the
+transfer of its ``res_last``.
+
+The result port carries the 15-word result packets described above and
+follows the same stream rules as the top's two streams.

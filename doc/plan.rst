@@ -136,7 +136,9 @@ is set when any sample of its word saturated.
 
 The model agrees with a floating-point sorted QR on random channels. In 300
 random tones the column order was the same every time, the largest error in R
-was 6.1e-4 and in z 2.7e-3, against a limit of 5e-3 (``model/check_model.py``).
+was 6.1e-4 and in z 2.7e-3, against the check's limit of 5e-3
+(``model/check_model.py``). These are the figures of those 300 tones, not a
+bound. The error grows as the smallest diagonal of R falls.
 
 Tile
 ----
@@ -216,10 +218,11 @@ estimate, as an allowance for synthesis settings.
 =========  ======  ===================  ==========  ===============
 
 Cells and area are of the synthesized netlist before the scan swap, and cycles
-per tone are the steady state of the tile unit bench. One tone in flight
-misses the limit of 320 cycles per tone, so ``TONES`` is 2, the smallest value
-that meets it and so the nearest to the estimate among those that do. The run
-records give the commands.
+per tone are the steady state of the tile unit bench. Cycles per tone at
+``TONES`` = 4 are at most those at 3. One tone in flight misses the limit of
+320 cycles per tone, so ``TONES`` is 2, the smallest value that meets it and so
+the nearest to the estimate among those that do. The run records give the
+commands.
 
 Top
 ---

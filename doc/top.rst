@@ -126,9 +126,9 @@ SRAM conflicts
 
 A read and the head word can address the same macro in one cycle. The read
 wins and the head word waits one cycle, which costs the estimator one cycle of
-``est_ready`` when a new word arrives in that cycle. While a tone is read,
-every macro sees two reads in 17 cycles, so a stream of channel words waits at
-most 4 cycles per tone and a stream of received words at most 2.
+``est_ready`` when a new word arrives in that cycle. While tones are read,
+every macro sees two reads in 17 cycles, so the wait is bounded as given in
+*Roselite-SQRD interface*, section Estimator stream.
 
 Credits
 ~~~~~~~

@@ -89,7 +89,7 @@ reason = "hold_answer is loaded at the same HCLK edge as request_toggle and read
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_cfg.hold_data", "u_cdc_status.hold_data", "u_cdc_status.hold_event", "u_cdc_status.hold_phase"]
-reason = "data held until the other side has taken it, loaded only on a synchronized request"
+reason = "data held until the other side has taken it: loaded only when the last transfer is acknowledged and never while its own domain is in reset, and captured only on a synchronized request; the minimum low times of both resets (interface specification, section Resets) cover a capture in flight in the other domain and, for HRESETn with rst_n low, the compute domain's entry into reset"
 
 # AHB-Lite outputs of a zero-wait slave (interface specification, register map)
 [[allow]]
