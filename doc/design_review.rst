@@ -332,8 +332,10 @@ unit's area recovery for release 1.1.
        cycles after its last squared magnitude. Release 1.0 does the same.
      - minor
      - None in the RTL, since the wait is a lost arbitration and costs no
-       throughput. The specification states it, with the measured worst
-       extra wait of 2 cycles at ``TONES`` = 2 and 3 at 3 and 4.
+       throughput. The specification states the bound of 4 cycles as met
+       for the first tone only, and the later tone's loop as up to 6 cycles
+       at ``TONES`` = 2 and 7 at 3 and 4, from measured worst extra waits of
+       2 and 3 cycles. The bound is listed as a missed target.
      - Tile unit and top benches with a monitor of the compare-to-read wait,
        on release 1.0 and on b29fcce, with equal maxima.
    * - C16

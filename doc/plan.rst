@@ -181,12 +181,15 @@ never wait for the pipeline. Each result carries its tone slot, row, step and
 kind, and one result leaves per cycle.
 
 From the cycle in which a column's last squared magnitude is registered to the
-first read of the next pivot column, the pivot loop takes at most 4 cycles:
-subtract and clamp, the three-way 34-bit compare, the column order lookup with
-the read address, and the read. The read port gives phase reads to the lowest
-tone slot first, so when two tones compare within a cycle or two of each
-other, the later one's first read waits for the earlier one's phase reads, by
-at most 2 cycles at ``TONES`` = 2 and 3 cycles at 3 and 4 in the benches. A
+first read of the next pivot column, the pivot loop takes 4 cycles: subtract
+and clamp, the three-way 34-bit compare, the column order lookup with the read
+address, and the read. The requirement's bound of 4 cycles is met only for the
+first of two tones that compare close together. The read port gives phase
+reads to the lowest tone slot first, so when two tones compare within a cycle
+or two of each other, the later one's first read waits for the earlier one's
+phase reads. With the worst waits measured in the tile unit and top benches,
+2 cycles at ``TONES`` = 2 and 3 at 3 and 4, the later tone's loop takes up to
+6 cycles at ``TONES`` = 2 and 7 at 3 and 4 (design review, row F5). A
 permutation changes only the column order table, so no data moves.
 
 Throughput

@@ -61,6 +61,7 @@ release 1.1's.
 | --- | --- | --- | --- | --- |
 | Cycles per tone, block | at most 40 | 27.62 | tile sign-off | 27.62 |
 | Cycles per tone, tile | at most 320 | 220.93 | tile sign-off | 220.93 |
+| Pivot loop, last squared magnitude to next pivot read | at most 4 cycles | 6 cycles at `TONES` = 2 for the later of two tones that compare close together (7 at `TONES` = 3 and 4), missed | no run; worst wait seen by a compare-to-read monitor in the tile unit and top benches, on b29fcce and release 1.0 (design review F5) | 6 cycles, missed |
 | Mutants caught, tile | 85% of all, 70% of control | 96.7%, 95% | tile sign-off | 96.7%, 95% |
 | Line and branch coverage, tile | 90% | 99.8%, 98.8% | tile sign-off | 99.8%, 98.8% |
 | Tile size, release 1.1 target | at most 48,000 cells | 51,387 cells at `TONES` = 2, missed | tile sign-off | 57,312 |
