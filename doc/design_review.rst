@@ -132,8 +132,10 @@ unit's area recovery for release 1.1.
        is still high, so the capture can take a mixture of old and cleared bits.
      - serious
      - Only the handshake flip-flops are reset. Held data has no reset and
-       does not load while its domain is in reset, and each reset's minimum
-       length covers the other domain's synchronizer and capture.
+       does not load while its domain is in reset. Each reset's minimum length
+       covers a capture in flight in the other domain, and that of
+       ``HRESETn`` also covers the compute domain's entry into reset when
+       ``rst_n`` is low as well.
      - Bench run reset sweep, with the reset edge in each cycle of a transfer;
        the crossings check of the sign-off tool on the netlist.
    * - C1
@@ -330,8 +332,10 @@ unit's area recovery for release 1.1.
        cycles after its last squared magnitude. Release 1.0 does the same.
      - minor
      - None in the RTL, since the wait is a lost arbitration and costs no
-       throughput. The specification states it, with the measured worst
-       extra wait of 2 cycles at ``TONES`` = 2 and 3 at 3 and 4.
+       throughput. The specification states the bound of 4 cycles as met
+       for the first tone only, and the later tone's loop as up to 6 cycles
+       at ``TONES`` = 2 and 7 at 3 and 4, from measured worst extra waits of
+       2 and 3 cycles. The bound is listed as a missed target.
      - Tile unit and top benches with a monitor of the compare-to-read wait,
        on release 1.0 and on b29fcce, with equal maxima.
    * - C16

@@ -136,7 +136,9 @@ is set when any sample of its word saturated.
 
 The model agrees with a floating-point sorted QR on random channels. In 300
 random tones the column order was the same every time, the largest error in R
-was 6.1e-4 and in z 2.7e-3, against a limit of 5e-3 (``model/check_model.py``).
+was 6.1e-4 and in z 2.7e-3, against the check's limit of 5e-3
+(``model/check_model.py``). These are the figures of those 300 tones, not a
+bound. The error grows as the smallest diagonal of R falls.
 
 Tile
 ----
@@ -179,12 +181,15 @@ never wait for the pipeline. Each result carries its tone slot, row, step and
 kind, and one result leaves per cycle.
 
 From the cycle in which a column's last squared magnitude is registered to the
-first read of the next pivot column, the pivot loop takes at most 4 cycles:
-subtract and clamp, the three-way 34-bit compare, the column order lookup with
-the read address, and the read. The read port gives phase reads to the lowest
-tone slot first, so when two tones compare within a cycle or two of each
-other, the later one's first read waits for the earlier one's phase reads, by
-at most 2 cycles at ``TONES`` = 2 and 3 cycles at 3 and 4 in the benches. A
+first read of the next pivot column, the pivot loop takes 4 cycles: subtract
+and clamp, the three-way 34-bit compare, the column order lookup with the read
+address, and the read. The requirement's bound of 4 cycles is met only for the
+first of two tones that compare close together. The read port gives phase
+reads to the lowest tone slot first, so when two tones compare within a cycle
+or two of each other, the later one's first read waits for the earlier one's
+phase reads. With the worst waits measured in the tile unit and top benches,
+2 cycles at ``TONES`` = 2 and 3 at 3 and 4, the later tone's loop takes up to
+6 cycles at ``TONES`` = 2 and 7 at 3 and 4 (design review, row F5). A
 permutation changes only the column order table, so no data moves.
 
 Throughput
@@ -216,10 +221,11 @@ estimate, as an allowance for synthesis settings.
 =========  ======  ===================  ==========  ===============
 
 Cells and area are of the synthesized netlist before the scan swap, and cycles
-per tone are the steady state of the tile unit bench. One tone in flight
-misses the limit of 320 cycles per tone, so ``TONES`` is 2, the smallest value
-that meets it and so the nearest to the estimate among those that do. The run
-records give the commands.
+per tone are the steady state of the tile unit bench. Cycles per tone at
+``TONES`` = 4 are at most those at 3. One tone in flight misses the limit of
+320 cycles per tone, so ``TONES`` is 2, the smallest value that meets it and so
+the nearest to the estimate among those that do. The run records give the
+commands.
 
 Top
 ---
