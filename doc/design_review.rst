@@ -7,8 +7,9 @@ specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
 rows C1 to C15 in the layout and sign-off runs that closed the levels and
 made release 1.0, rows C16 to C22 in those of release 1.1, and rows C23 to
-C31 in the review of the spare cells and the runs of release 1.2. Rows F1 to F5 were found in the reviews of the boundary
-unit's area recovery for release 1.1.
+C31 in the review of the spare cells and the runs of release 1.2. Rows F1 to
+F5 were found in the reviews of the boundary unit's area recovery for release
+1.1, and rows T1 to T3 in simulation of the top's RTL at the rated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +557,35 @@ unit's area recovery for release 1.1.
        (7a1dcdd). The tile's passes had no driver pin over the limit, so
        the change leaves the tile as it was.
      - Run top-route-l from its first slew stage.
+   * - T1
+     - A register set captured by the compute side at the edge that accepts
+       a batch's last word. ``est_ready`` was loaded from the old ENABLE,
+       while the next batch's first word took its tone count and mask from
+       the new copy. With ENABLE 0 and NTONES_M1 4 written, that batch was
+       accepted with *N* = 5 and discarded at its ``est_last`` as a framing
+       error. A 4-cycle ``HRESETn`` during traffic did the same with the
+       reset set.
+     - serious
+     - The feeder copies the tone count and mask at every edge together
+       with the load of ``est_ready``, and the first word takes that copy.
+     - Bench run config_boundary.
+   * - T2
+     - ``est_ready`` and ``det_valid`` reset from the synchronized
+       ``rst_n`` and fell one edge after it became active, so a word
+       transferred at the 4th ``clk`` edge after ``rst_n`` fell, where the
+       feeder and the merge take their reset values.
+     - serious
+     - The reset synchronizer has two stages and a delay register after
+       them. Its two-stage output clears ``est_ready`` and ``det_valid``,
+       and the delayed one the rest of the compute side, so the two stay a
+       cycle apart.
+     - Bench run reset_ports.
+   * - T3
+     - After an ``HRESETn`` of more than about 12 ``HCLK`` cycles, the first
+       capture copied the snapshot held since the reset began into
+       TONES_IN, TONES_OUT and EVENTS. After 215 cycles of reset TONES_OUT
+       read 16, then 34.
+     - minor
+     - The first capture after ``HRESETn`` only acknowledges, and the
+       registers keep their reset value until the next capture.
+     - Bench run status_reset.

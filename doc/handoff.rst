@@ -248,8 +248,7 @@ Resets
 All registers reset synchronously, so keep each reset low for at least its
 minimum length while its clocks run. The minimum lengths, the power-up order
 and what each reset clears are in *Roselite-SQRD interface*, section Resets.
-``rst_n`` is asynchronous at the pin and enters a three-stage reset
-synchronizer. ``HRESETn`` is synchronous to ``HCLK`` and is released on a
+``rst_n`` is asynchronous at the pin and enters the reset synchronizer. ``HRESETn`` is synchronous to ``HCLK`` and is released on a
 rising edge, as AMBA requires.
 
 In the functional mode ``rst_n`` has no budget. Only its wire to the

@@ -219,10 +219,12 @@ Resets
 
 Each reset clears only its own domain. All registers reset synchronously.
 
-``rst_n`` is asynchronous at the pin and passes through a reset synchronizer
-of three ``clk`` stages. While the synchronized reset is active, ``est_ready``
-and ``det_valid`` are low, every tile and its tones are cleared, all counters
-restart at 0, and the compute domain's copy of CTRL returns to its reset value.
+``rst_n`` is asynchronous at the pin, and its reset synchronizer makes it
+active in the compute domain 3 ``clk`` cycles after it falls. While the
+synchronized reset is active, ``est_ready`` and ``det_valid`` are low, so
+neither stream transfers at the 4th ``clk`` edge after ``rst_n`` falls or
+later. Every tile and its tones are cleared, all counters restart at 0, and
+the compute domain's copy of CTRL returns to its reset value.
 The register block keeps answering, and STATUS.RESET reads 1. After ``rst_n``
 rises, the compute domain requests the register set from the register block
 and keeps ``est_ready`` low until it has arrived. Traffic then resumes with no

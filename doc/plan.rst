@@ -26,12 +26,12 @@ SRAMs and reads it back tone by tone, so the SRAMs perform the corner turn.
 Each SRAM is split into two halves by its address MSB. One batch is written
 into one half while the previous batch is read from the other.
 
-=====================  ========  =============================
-Word                   SRAM      Address
-=====================  ========  =============================
-H, tone *t*, column c  h[c/2]    {half, *t* [5:0], c[0]}
+=====================  ==========  =============================
+Word                   SRAM        Address
+=====================  ==========  =============================
+H, tone *t*, column c  h[c/2]      {half, *t* [5:0], c[0]}
 y, tone *t*, symbol s  y[s mod 6]  {half, *t* [5:0], s/6}
-=====================  ========  =============================
+=====================  ==========  =============================
 
 Each half thus holds exactly 64 tones, and one tone is read back from all
 eight macros in turn.
@@ -266,7 +266,9 @@ Clock      Port         Period      Domain
 
 The clocks are unrelated. Every register has a synchronous reset or none,
 since no ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` goes
-through a three-stage reset synchronizer, and ``scan_mode`` bypasses it.
+through a two-stage reset synchronizer, whose output clears ``est_ready`` and
+``det_valid``, and a delay register after it resets the rest of the compute
+side. ``scan_mode`` bypasses both.
 ``HRESETn`` is the synchronous reset of the ``hclk`` domain directly, because
 AMBA releases it synchronously to ``HCLK`` and a synchronizer would drop the
 first transfer after reset. What each reset alone does, and its minimum

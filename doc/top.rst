@@ -10,7 +10,8 @@ handshakes carry the configuration and the status between them.
 =====================  ======================  ==============================================
 Instance               Module                  Function
 =====================  ======================  ==============================================
-``u_reset_sync``       ``sqrd_reset_sync``     ``rst_n`` synchronizer, three ``clk`` stages
+``u_reset_sync``       ``sqrd_reset_sync``     ``rst_n`` synchronizer, two ``clk`` stages
+                                               and a delay register
 ``u_feed``             ``sqrd_feed``           input register, batch framing, SRAM
                                                sequencing, credits and chain driver
 ``u_sram_h0`` to       ``sqrd_sram``           the eight ``fakeram_256x128`` macros
@@ -23,8 +24,11 @@ Instance               Module                  Function
 ``u_cdc_status``       ``sqrd_cdc_status``     status snapshots from ``clk`` to ``HCLK``
 =====================  ======================  ==============================================
 
-Every register resets synchronously. The compute side uses the output of
-``u_reset_sync``, which also drives the tiles' ``rst_n``. The register block
+Every register resets synchronously. The compute side uses the delayed
+output of ``u_reset_sync``, which also drives the tiles' ``rst_n``. The
+``est_ready`` and ``det_valid`` registers also reset from the synchronizer's
+own output, a cycle earlier, so that neither is high at the edge at which
+the feeder and the merge reset. The register block
 uses ``HRESETn`` directly. Datapath registers have no reset.
 
 Feeder
@@ -49,9 +53,12 @@ Batch framing
 
 The framing counters follow the word order of the batch: tone and column
 during the 4 *N* channel words, then tone and symbol during the 12 *N*
-received words. ``CTRL.NTONES_M1`` and ``CTRL.TILE_MASK`` are taken from the
-compute side's copy of CTRL on the first word and kept with the batch. A mask
-of 0 is stored as 0xFF.
+received words. ``CTRL.NTONES_M1`` and ``CTRL.TILE_MASK`` are copied from the
+compute side's copy of CTRL at every edge, together with the load of
+``est_ready``. The first word of a batch takes that copy and keeps it with the
+batch, so a batch is framed with the register set that admitted it, even when
+a new set arrives at the edge that accepts the previous batch's last word. A
+mask of 0 is stored as 0xFF.
 
 ==============================================  ====================================
 Accepted word                                   Action
@@ -258,7 +265,9 @@ carries the request phase it was sent with. After a compute reset the request
 returns to 0, and a capture whose phase differs from the request sets no
 IRQ_STATUS bit. The first capture after ``HRESETn`` sets none either, so an
 event in the last snapshot before the end of ``HRESETn`` can be lost. The
-counters are not affected.
+counters are not affected. That capture also leaves the snapshot registers at
+their reset value, since its hold may date from before the reset, and the
+next capture loads them.
 
 Resets
 ------
@@ -275,7 +284,8 @@ Reset                      Top-level effect
 =========================  ===========================================================
 
 The reset synchronizer needs 3 ``clk`` cycles of ``rst_n`` before the compute
-side is in reset. A snapshot or register set in flight when one domain enters
+side is in reset, and clears ``est_ready`` and ``det_valid`` one cycle
+earlier. A snapshot or register set in flight when one domain enters
 reset is taken by the other domain within 3 cycles of its own clock, and its
 hold register does not change during the reset. The minimum reset lengths of
 the interface chapter cover both with margin.
