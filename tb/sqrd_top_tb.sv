@@ -197,6 +197,16 @@ module sqrd_top_tb;
   realtime reset_rise_time = 0.0;
   bit fresh_after_reset = 1'b0;
 
+  // edge and snapshot records
+  int hclk_cycle = 0;
+  realtime clk_edge_time = 0.0;
+  longint unsigned last_word_edge = 0;
+  bit keep_history = 1'b0;
+  int history_packets [int];
+  int history_tones [int];
+  int history_finished [int];
+  int history_batches [int];
+
   // ---------------------------------------------------------------------------
   // Reporting
 
@@ -455,6 +465,23 @@ module sqrd_top_tb;
                      packet[0][25:24], packet[0][27:26], packet[0][29:28], packet[0][31:30], packet[0][45:32]));
   endtask
 
+  // Note the clk edge that takes each word with est_last
+  always @(negedge clk)
+    if (bench_started && est_valid && est_ready && est_last) last_word_edge = cycle + 1;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+
+  // Count HCLK cycles and keep the counts seen at each
+  always @(posedge HCLK) begin
+    hclk_cycle++;
+    if (keep_history) begin
+      history_packets[hclk_cycle] = packets_received;
+      history_tones[hclk_cycle] = tones_accepted;
+      history_finished[hclk_cycle] = batches_finished;
+      history_batches[hclk_cycle] = batches_accepted;
+    end
+  end
+
   // AHB slave rules
   always @(negedge HCLK) begin
     if (bench_started && HREADYOUT !== 1'b1) fail("HREADYOUT low");
@@ -544,6 +571,27 @@ module sqrd_top_tb;
     ahb_idle();
     HWDATA = third;
     ahb_wait_ready(unused);
+  endtask
+
+  // Back-to-back reads, from an address phase in the current cycle. Each value
+  // comes with the HCLK cycle of its data phase.
+  task automatic ahb_read_series(input logic [11:0] addresses [$], output logic [31:0] values [$],
+                                 output int cycles [$]);
+    logic [31:0] data;
+    values.delete();
+    cycles.delete();
+    foreach (addresses[i]) begin
+      ahb_address(1'b0, addresses[i]);
+      ahb_wait_ready(data);
+      if (i > 0) begin
+        values.push_back(data);
+        cycles.push_back(hclk_cycle - 1);
+      end
+    end
+    ahb_idle();
+    ahb_wait_ready(data);
+    values.push_back(data);
+    cycles.push_back(hclk_cycle - 1);
   endtask
 
   // an address phase the slave must not take
@@ -656,6 +704,17 @@ module sqrd_top_tb;
     HRESETn = 1'b1;
     ctrl_shadow = CTRL_RESET;
     compute_tones = 64;
+  endtask
+
+  // Call just after a rising HCLK edge. HRESETn is seen low on exactly the
+  // given number of edges, and the bench's tone count is left alone.
+  task automatic hold_fabric_reset(input int cycles);
+    ahb_idle();
+    HRESETn = 1'b0;
+    repeat (cycles) @(posedge HCLK);
+    #(AHB_SKEW);
+    HRESETn = 1'b1;
+    ctrl_shadow = CTRL_RESET;
   endtask
 
   task automatic initial_reset();
@@ -1577,6 +1636,412 @@ module sqrd_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Batch boundary run
+
+  localparam int BOUNDARY_LEAD = 16;
+  localparam int BOUNDARY_TONES = 3;
+  localparam int BOUNDARY_SPREAD = 3;
+
+  // The six packets of two batches taken back to back on all tiles leave
+  // within about 95 cycles. A second batch sent to tile 0 alone makes its
+  // third tone wait for a slot, about 430 cycles more.
+  localparam int BOUNDARY_PACKET_SPAN = 300;
+
+  // Write CTRL, or hold HRESETn for its minimum, from the HCLK edge that lies
+  // BOUNDARY_LEAD edges after the anchor
+  task automatic boundary_action(input bit fabric_reset, input logic [31:0] value);
+    repeat (BOUNDARY_LEAD - 1) @(posedge HCLK);
+    if (fabric_reset) begin
+      ahb_edge();
+      hold_fabric_reset(FABRIC_RESET_CYCLES);
+    end else begin
+      ahb_write(CTRL_ADDRESS, value);
+      ctrl_shadow = value;
+    end
+  endtask
+
+  // Anchor on an HCLK edge that lies 0.1 to 0.4 of a clk cycle after a clk
+  // edge. The two clocks drift slowly against each other, and without this
+  // the number of clk edges up to a given later HCLK edge can differ by one
+  // from one anchor to the next.
+  task automatic boundary_anchor(output longint anchor);
+    real phase;
+    for (int waited = 0; waited < 4000; waited++) begin
+      @(posedge HCLK);
+      phase = ($realtime - clk_edge_time) / (2.0 * clk_half);
+      if (phase >= 0.1 && phase <= 0.4) begin
+        anchor = longint'(cycle);
+        return;
+      end
+    end
+    fail("no HCLK edge lies 0.1 to 0.4 of a clk cycle after a clk edge");
+  endtask
+
+  // With the estimator idle and ENABLE = 1, find the last clk edge, counted
+  // from an HCLK anchor, at which est_ready is still high after the action.
+  // A word 0 taken on that edge follows a last word taken on the edge before,
+  // where the new register set meets the batch boundary.
+  task automatic boundary_calibrate(input bit fabric_reset, input logic [31:0] value, output int last_ready);
+    longint anchor;
+    int waited;
+    boundary_anchor(anchor);
+    last_ready = -1;
+    waited = 0;
+    fork
+      boundary_action(fabric_reset, value);
+      forever begin
+        @(negedge clk);
+        if (!est_ready) break;
+        last_ready = int'(longint'(cycle) + 1 - anchor);
+        if (++waited > 50 * BOUNDARY_LEAD) fail("est_ready stays high after the action");
+      end
+    join
+    if (last_ready < 0) fail("est_ready low before the action");
+  endtask
+
+  // Send two batches back to back, with the first one's last word taken
+  // offset edges after the boundary edge found by the calibration. Report
+  // whether the second batch was taken before the register set arrived.
+  task automatic boundary_step(input bit fabric_reset, input logic [31:0] value, input int last_ready,
+                               input int offset, output bit taken, output int seen_offset);
+    longint anchor;
+    longint start_edge;
+    int lead_edges;
+    int begun;
+    begun = batches_begun;
+    boundary_anchor(anchor);
+    lead_edges = last_ready + offset - 1 - TONE_WORDS * BOUNDARY_TONES;
+    start_edge = anchor + longint'(lead_edges);
+    fork
+      begin
+        // offer word 0 from edge start_edge on
+        do @(negedge clk); while (longint'(cycle) + 1 < start_edge);
+        if (longint'(cycle) + 1 != start_edge) fail("BOUNDARY_LEAD leaves too little time for the first batch");
+        send(BOUNDARY_TONES);
+        seen_offset = int'(longint'(last_word_edge) - anchor) - (last_ready - 1);
+        send(BOUNDARY_TONES);
+      end
+      begin
+        boundary_action(fabric_reset, value);
+        wait_config();
+        taken = (batches_begun == begun + 2);
+        if (!taken) begin
+          enable_expected = 1'b0;
+          check_held(begun + 1, "ENABLE = 0 reached the compute domain before the boundary");
+        end
+        configure(1'b1, 8'hFF, BOUNDARY_TONES);
+      end
+    join
+  endtask
+
+  task automatic test_config_boundary();
+    string kind_name [3];
+    string outcome;
+    logic [31:0] value [3];
+    int last_ready;
+    int seen_offset;
+    int span;
+    bit taken;
+    bit taken_seen;
+    bit held_seen;
+    watchdog_ns = 80000.0;
+    random_cases = 1'b1;
+    kind_name = '{"CTRL write of ENABLE 0, 5 tones and tile 0", "CTRL write of ENABLE 0, 1 tone and tile 0",
+                  "HRESETn for 4 HCLK cycles"};
+    value[0] = ctrl_word(1'b0, 8'h01, 5);
+    value[1] = ctrl_word(1'b0, 8'h01, 1);
+    value[2] = CTRL_RESET;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      start_phase($sformatf("%s swept over the boundary of two batches of %0d tones", kind_name[kind],
+                            BOUNDARY_TONES));
+      configure(1'b1, 8'hFF, BOUNDARY_TONES);
+      boundary_calibrate(kind == 2, value[kind], last_ready);
+      note($sformatf("est_ready high up to clk edge %0d after the anchor", last_ready));
+      configure(1'b1, 8'hFF, BOUNDARY_TONES);
+      taken_seen = 1'b0;
+      held_seen = 1'b0;
+      for (int offset = -BOUNDARY_SPREAD; offset <= BOUNDARY_SPREAD; offset++) begin
+        packet_cycle.delete();
+        boundary_step(kind == 2, value[kind], last_ready, offset, taken, seen_offset);
+        repeat (SNAPSHOT_CYCLES) @(posedge HCLK);
+        check_register(EVENTS_ADDRESS, events_value(),
+                       $sformatf("EVENTS after a last word %0d edges from the boundary", seen_offset));
+        wait_drain();
+        span = int'(packet_cycle[packet_cycle.size() - 1] - packet_cycle[0]);
+        if (taken && span > BOUNDARY_PACKET_SPAN)
+          fail($sformatf("packets of the two batches leave over %0d cycles, more than %0d, %s",
+                         span, BOUNDARY_PACKET_SPAN, "so the second batch took the new tile mask"));
+        if (taken) begin
+          taken_seen = 1'b1;
+          outcome = "taken with the old tone count and mask";
+        end else begin
+          held_seen = 1'b1;
+          outcome = "held until ENABLE";
+        end
+        note($sformatf("last word %0d edges from the boundary: next batch %s, results exact, packets over %0d cycles",
+                       seen_offset, outcome, span));
+      end
+      if (!held_seen) fail($sformatf("the sweep of the %s never met the boundary: the next batch was always taken",
+                                     kind_name[kind]));
+      if (!taken_seen) fail($sformatf("the sweep of the %s never met the boundary: the next batch was never taken",
+                                      kind_name[kind]));
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Port reset run
+
+  localparam int PORT_RESET_TONES = 8;
+
+  // Wait for a cycle in mid-batch and mid-packet with words on both streams.
+  // The next rising edge is E0.
+  task automatic wait_both_streams();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      if (++waited > 20000) fail("no cycle with words on both streams");
+    end while (!(driver_busy && driver_word >= 8 && driver_word < TONE_WORDS * PORT_RESET_TONES - 8
+                 && est_valid && est_ready && det_valid && det_ready
+                 && packet_length >= 1 && packet_length <= RESULT_WORDS - 6));
+  endtask
+
+  // Assert rst_n at a fraction of a cycle after edge E0 and sample both
+  // streams before each edge that follows. Words may transfer up to E3. From
+  // E4 until the synchronized reset has ended, est_ready and det_valid must be
+  // low. The estimator keeps offering its word until E5 to show this.
+  task automatic watched_compute_reset(input real offset, output bit traffic);
+    realtime low_time;
+    string seen;
+    bit est_taken;
+    bit det_taken;
+    int after_rise;
+    low_time = COMPUTE_RESET_CYCLES * 2.0 * clk_half;
+    if (low_time < FABRIC_RESET_CYCLES * HCLK_PERIOD) low_time = FABRIC_RESET_CYCLES * HCLK_PERIOD;
+    traffic = 1'b0;
+    seen = "";
+    @(posedge clk);
+    fork
+      begin
+        #(2.0 * clk_half * offset);
+        rst_n = 1'b0;
+        #(low_time);
+        rst_n = 1'b1;
+        clear_compute_state();
+        reset_rise_time = $realtime;
+        fresh_after_reset = 1'b1;
+      end
+      begin
+        after_rise = 0;
+        for (int edge_number = 1; after_rise < 3; edge_number++) begin
+          @(negedge clk);
+          est_taken = est_valid && est_ready;
+          det_taken = det_valid && det_ready;
+          if (edge_number <= 3) begin
+            seen = {seen, $sformatf(" E%0d %s%s", edge_number, est_taken ? "e" : "-", det_taken ? "d" : "-")};
+            traffic = est_taken && det_taken;
+          end else begin
+            if (est_ready)
+              fail($sformatf("est_ready high at clk edge E%0d, rst_n fell %0.2f cycle after E0%s", edge_number,
+                             offset, est_valid ? ", so the estimator word transfers" : ""));
+            if (det_valid)
+              fail($sformatf("det_valid high at clk edge E%0d, rst_n fell %0.2f cycle after E0%s", edge_number,
+                             offset, det_ready ? ", so the detector word transfers" : ""));
+          end
+          if (edge_number == 5) compute_resets++;
+          if (rst_n) after_rise++;
+        end
+      end
+    join
+    note($sformatf("transfers (e estimator, d detector):%s, none from E4", seen));
+  endtask
+
+  task automatic test_reset_ports();
+    real offsets [7];
+    bit traffic;
+    int attempts;
+    watchdog_ns = 40000.0;
+    random_cases = 1'b1;
+    offsets = '{0.05, 0.2, 0.35, 0.5, 0.65, 0.8, 0.95};
+    configure(1'b1, 8'hFF, PORT_RESET_TONES);
+
+    foreach (offsets[p]) begin
+      start_phase($sformatf("rst_n %0.2f cycle after clk edge E0, words on both streams", offsets[p]));
+      traffic = 1'b0;
+      for (attempts = 0; attempts < 4 && !traffic; attempts++) begin
+        fork
+          begin
+            for (int b = 0; b < 8 && !last_batch_aborted; b++) send(PORT_RESET_TONES);
+            if (!last_batch_aborted) fail("the reset missed the traffic");
+          end
+          begin
+            wait_both_streams();
+            watched_compute_reset(offsets[p], traffic);
+          end
+        join
+
+        // resume with no AHB access
+        send(PORT_RESET_TONES);
+        wait_drain();
+      end
+      if (!traffic) fail($sformatf("no transfer on both streams at E3 in %0d resets", attempts));
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long fabric reset run
+
+  localparam int LONG_FABRIC_RESET_CYCLES = 215;
+  localparam int SNAPSHOT_AGE = 12;
+
+  // Bench counts at an HCLK cycle: packets out, tones in, batches finished and
+  // batches begun. Cycles before the record began count as 0.
+  function automatic int count_at(input int kind, input int index);
+    case (kind)
+      0: return history_packets.exists(index) ? history_packets[index] : 0;
+      1: return history_tones.exists(index) ? history_tones[index] : 0;
+      2: return history_finished.exists(index) ? history_finished[index] : 0;
+      default: return history_batches.exists(index) ? history_batches[index] : 0;
+    endcase
+  endfunction
+
+  // A counter reads 0 or a snapshot at most SNAPSHOT_AGE cycles old, so its
+  // count lies between the bench's counts one cycle beyond that age and those
+  // of its data phase. A tone is counted in before its packet leaves.
+  function automatic void check_snapshot(input logic [11:0] address, input logic [31:0] value, input int data_cycle,
+                                         input int release_cycle);
+    string name;
+    int count;
+    int low;
+    int high;
+    int old;
+    old = data_cycle - SNAPSHOT_AGE - 1;
+    case (address)
+      TONES_OUT_ADDRESS: begin
+        name = "TONES_OUT";
+        count = int'(value);
+        low = count_at(0, old);
+        high = count_at(0, data_cycle);
+      end
+      TONES_IN_ADDRESS: begin
+        name = "TONES_IN";
+        count = int'(value);
+        low = count_at(0, old);
+        high = count_at(1, data_cycle);
+      end
+      EVENTS_ADDRESS: begin
+        name = "EVENTS";
+        count = int'(value[15:0]);
+        low = count_at(2, old);
+        high = count_at(3, data_cycle);
+        if (value != 32'h0 && value[31:16] !== 16'(framing_errors[7:0]))
+          fail($sformatf("EVENTS reads 0x%08x after HRESETn, with %0d framing errors", value, framing_errors));
+      end
+      default: return;
+    endcase
+    if (value != 32'h0 && (count < low || count > high))
+      fail($sformatf("%s reads 0x%08x in HCLK cycle %0d after HRESETn rose, expected 0 or a count from %0d to %0d",
+                     name, value, data_cycle - release_cycle + 1, low, high));
+  endfunction
+
+  // Check a series of reads made from the first cycle after HRESETn. A count
+  // never falls from one read to the next, so it never returns to 0 either.
+  task automatic check_reads_after_reset(input logic [11:0] addresses [$], input logic [31:0] values [$],
+                                         input int cycles [$], input int release_cycle, input bit idle);
+    logic [31:0] last_value [logic [11:0]];
+    string line;
+    line = "";
+    foreach (values[i]) begin
+      line = {line, $sformatf(" %0d", (addresses[i] == EVENTS_ADDRESS) ? 32'(values[i][15:0]) : values[i])};
+      if (addresses[i] == STATUS_ADDRESS) begin
+        if (idle && (values[i] & 32'h5) != 32'h0)
+          fail($sformatf("STATUS reads 0x%08x in HCLK cycle %0d after HRESETn rose, while idle", values[i],
+                         cycles[i] - release_cycle + 1));
+        continue;
+      end
+      check_snapshot(addresses[i], values[i], cycles[i], release_cycle);
+      if (last_value.exists(addresses[i]) && (values[i] < last_value[addresses[i]]))
+        fail($sformatf("0x%03x falls from 0x%08x to 0x%08x after HRESETn", addresses[i], last_value[addresses[i]],
+                       values[i]));
+      last_value[addresses[i]] = values[i];
+    end
+    note($sformatf("TONES_OUT, TONES_IN, EVENTS and STATUS from HCLK cycle 2:%s", line));
+  endtask
+
+  task automatic test_status_reset();
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    int cycles [$];
+    int release_cycle;
+    int fall_packets;
+    int fall_tones;
+    int fall_batches;
+    int old;
+    int begun;
+    bit stop;
+    watchdog_ns = 15000.0;
+    random_cases = 1'b1;
+    for (int round = 0; round < 4; round++)
+      addresses = {addresses, TONES_OUT_ADDRESS, TONES_IN_ADDRESS, EVENTS_ADDRESS, STATUS_ADDRESS};
+    keep_history = 1'b1;
+    configure(1'b1, 8'hFF, 2);
+
+    start_phase($sformatf("HRESETn for %0d HCLK cycles while the last batches finish", LONG_FABRIC_RESET_CYCLES));
+    fork
+      for (int b = 0; b < 8; b++) send(2);
+      begin
+        wait (packets_received >= 2);
+        ahb_edge();
+        fall_packets = packets_received;
+        hold_fabric_reset(LONG_FABRIC_RESET_CYCLES);
+        release_cycle = hclk_cycle;
+        if (driver_busy || expected_case.num() > 0
+            || count_at(0, release_cycle - SNAPSHOT_AGE - 1) != packets_received)
+          fail("traffic still runs when HRESETn rises");
+        ahb_read_series(addresses, values, cycles);
+      end
+    join
+    note($sformatf("%0d packets when HRESETn fell, %0d when it rose", fall_packets, packets_received));
+    check_reads_after_reset(addresses, values, cycles, release_cycle, 1'b1);
+    check_counters();
+
+    start_phase($sformatf("HRESETn for %0d HCLK cycles with batches flowing through its end",
+                          LONG_FABRIC_RESET_CYCLES));
+    configure(1'b1, 8'hFF, 2);
+    stop = 1'b0;
+    begun = batches_begun;
+    fork
+      while (!stop) send(2);
+      begin
+        wait (batches_begun >= begun + 6 && packets_received >= 4);
+        ahb_edge();
+        fall_packets = packets_received;
+        fall_tones = tones_accepted;
+        fall_batches = batches_accepted;
+        hold_fabric_reset(LONG_FABRIC_RESET_CYCLES);
+        release_cycle = hclk_cycle;
+        ahb_read_series(addresses, values, cycles);
+
+        // check that a snapshot from the fall lies below every bound
+        old = cycles[0] - SNAPSHOT_AGE - 1;
+        note($sformatf("%0d packets, %0d tones and %0d batches at the fall", fall_packets, fall_tones, fall_batches));
+        note($sformatf("%0d packets and %0d batches finished %0d cycles before the first read", count_at(0, old),
+                       count_at(2, old), SNAPSHOT_AGE + 1));
+        if (count_at(0, old) <= fall_tones || count_at(2, old) <= fall_batches)
+          fail("the counts rose too little during HRESETn to tell a snapshot from its start");
+        check_reads_after_reset(addresses, values, cycles, release_cycle, 1'b0);
+        configure(1'b1, 8'hFF, 2);
+        stop = 1'b1;
+      end
+    join
+    wait_drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -1601,6 +2066,9 @@ module sqrd_top_tb;
       "reset_sweep": test_reset_sweep();
       "framing": test_framing();
       "mask": test_mask();
+      "config_boundary": test_config_boundary();
+      "reset_ports": test_reset_ports();
+      "status_reset": test_status_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

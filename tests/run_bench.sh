@@ -20,6 +20,9 @@ runs=(
   "+test=reset_sweep +seed=6"
   "+test=framing +seed=7"
   "+test=mask +seed=8"
+  "+test=config_boundary +seed=9"
+  "+test=reset_ports +seed=10"
+  "+test=status_reset +seed=11"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
