@@ -579,7 +579,7 @@ F5 were found in the reviews of the boundary unit's area recovery for release
        them. Its two-stage output clears ``est_ready`` and ``det_valid``,
        and the delayed one the rest of the compute side, so the two stay a
        cycle apart.
-     - Bench run reset_ports.
+     - Bench run reset_edges, its second part.
    * - T3
      - After an ``HRESETn`` of more than about 12 ``HCLK`` cycles, the first
        capture copied the snapshot held since the reset began into
@@ -588,4 +588,4 @@ F5 were found in the reviews of the boundary unit's area recovery for release
      - minor
      - The first capture after ``HRESETn`` only acknowledges, and the
        registers keep their reset value until the next capture.
-     - Bench run status_reset.
+     - Bench run reset_edges, its first part.

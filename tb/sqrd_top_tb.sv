@@ -1895,7 +1895,8 @@ module sqrd_top_tb;
   // Long fabric reset run
 
   localparam int LONG_FABRIC_RESET_CYCLES = 215;
-  localparam int SNAPSHOT_AGE = 12;
+  // 7 HCLK plus 7 clk cycles at the rated clocks, rounded up
+  localparam int SNAPSHOT_AGE = 9;
 
   // Bench counts at an HCLK cycle: packets out, tones in, batches finished and
   // batches begun. Cycles before the record began count as 0.
@@ -2067,8 +2068,10 @@ module sqrd_top_tb;
       "framing": test_framing();
       "mask": test_mask();
       "config_boundary": test_config_boundary();
-      "reset_ports": test_reset_ports();
-      "status_reset": test_status_reset();
+      "reset_edges": begin
+        test_status_reset();
+        test_reset_ports();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

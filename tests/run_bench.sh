@@ -21,8 +21,7 @@ runs=(
   "+test=framing +seed=7"
   "+test=mask +seed=8"
   "+test=config_boundary +seed=9"
-  "+test=reset_ports +seed=10"
-  "+test=status_reset +seed=11"
+  "+test=reset_edges +seed=10"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
