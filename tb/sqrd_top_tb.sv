@@ -1795,9 +1795,9 @@ module sqrd_top_tb;
 
   localparam int PORT_RESET_TONES = 8;
 
-  // Wait for a cycle in mid-batch and mid-packet with words on both streams.
-  // The next rising edge is E0.
-  task automatic wait_both_streams();
+  // Wait for a cycle in mid-batch and mid-packet with words on both streams,
+  // at least first_word words into the packet. The next rising edge is E0.
+  task automatic wait_both_streams(input int first_word = 1);
     int waited;
     waited = 0;
     do begin
@@ -1805,14 +1805,15 @@ module sqrd_top_tb;
       if (++waited > 20000) fail("no cycle with words on both streams");
     end while (!(driver_busy && driver_word >= 8 && driver_word < TONE_WORDS * PORT_RESET_TONES - 8
                  && est_valid && est_ready && det_valid && det_ready
-                 && packet_length >= 1 && packet_length <= RESULT_WORDS - 6));
+                 && packet_length >= first_word && packet_length <= RESULT_WORDS - 6));
   endtask
 
   // Assert rst_n at a fraction of a cycle after edge E0 and sample both
-  // streams before each edge that follows. Words may transfer up to E3. From
-  // E4 until the synchronized reset has ended, est_ready and det_valid must be
-  // low. The estimator keeps offering its word until E5 to show this.
-  task automatic watched_compute_reset(input real offset, output bit traffic);
+  // streams before each edge that follows. Words may transfer up to the edge
+  // before quiet_edge, E3 through the synchronizer and E1 with scan_mode = 1.
+  // From quiet_edge until the compute reset has ended, est_ready and det_valid
+  // must be low. The estimator keeps offering its word until E5 to show this.
+  task automatic watched_compute_reset(input real offset, output bit traffic, input int quiet_edge = 4);
     realtime low_time;
     string seen;
     bit est_taken;
@@ -1839,7 +1840,7 @@ module sqrd_top_tb;
           @(negedge clk);
           est_taken = est_valid && est_ready;
           det_taken = det_valid && det_ready;
-          if (edge_number <= 3) begin
+          if (edge_number < quiet_edge) begin
             seen = {seen, $sformatf(" E%0d %s%s", edge_number, est_taken ? "e" : "-", det_taken ? "d" : "-")};
             traffic = est_taken && det_taken;
           end else begin
@@ -1855,7 +1856,7 @@ module sqrd_top_tb;
         end
       end
     join
-    note($sformatf("transfers (e estimator, d detector):%s, none from E4", seen));
+    note($sformatf("transfers (e estimator, d detector):%s, none from E%0d", seen, quiet_edge));
   endtask
 
   task automatic test_reset_ports();
@@ -2043,6 +2044,105 @@ module sqrd_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode reset run
+
+  localparam int BYPASS_TRIES = 4;
+  localparam int BYPASS_EDGES = 8;
+
+  // Pulse rst_n low across clk edge E1 alone with scan_mode = 0, and raise
+  // scan_mode as rst_n rises. The pulse is far below the minimum on purpose.
+  // The synchronizer would act on it from E3, and by then scan_mode bypasses
+  // the synchronizer, so nothing may reset. det_ready stays low from E1, so a
+  // detector word waiting after E0 must hold to the end. It is checked just
+  // after each edge, ahead of the stream monitor.
+  task automatic bypassed_pulse(output bit waiting);
+    ready_held_low = 1'b1;
+    @(posedge clk);
+    #(0.6 * clk_half);
+    rst_n = 1'b0;
+    waiting = det_valid;
+    for (int edge_number = 1; edge_number <= BYPASS_EDGES; edge_number++) begin
+      @(posedge clk);
+      #(0.6 * clk_half);
+      if (edge_number == 1) begin
+        rst_n = 1'b1;
+        scan_mode = 1'b1;
+      end
+      if (waiting && !det_valid)
+        fail($sformatf("det_valid fell at clk edge E%0d with det_ready low, after rst_n was low at E1 alone %s",
+                       edge_number, "and scan_mode rose with it"));
+    end
+    scan_mode = 1'b0;
+    ready_held_low = 1'b0;
+  endtask
+
+  task automatic test_reset_bypass();
+    real offsets [3];
+    bit traffic;
+    bit waiting;
+    bit stop;
+    int attempts;
+    watchdog_ns = $realtime + 30000.0;
+    random_cases = 1'b1;
+    offsets = '{0.2, 0.5, 0.8};
+    configure(1'b1, 8'hFF, PORT_RESET_TONES);
+
+    // reset in test mode, no shift
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    foreach (offsets[p]) begin
+      start_phase($sformatf("scan_mode = 1, rst_n %0.2f cycle after clk edge E0, words on both streams", offsets[p]));
+      traffic = 1'b0;
+      for (attempts = 0; attempts < 4 && !traffic; attempts++) begin
+        fork
+          begin
+            for (int b = 0; b < 8 && !last_batch_aborted; b++) send(PORT_RESET_TONES);
+            if (!last_batch_aborted) fail("the reset missed the traffic");
+          end
+          begin
+            wait_both_streams(3);
+            watched_compute_reset(offsets[p], traffic, 2);
+          end
+        join
+
+        // resume in test mode with no AHB access
+        send(PORT_RESET_TONES);
+        wait_drain();
+      end
+      if (!traffic) fail($sformatf("no transfer on both streams at E1 in %0d resets", attempts));
+    end
+    scan_mode = 1'b0;
+
+    // short pulse left in the synchronizer
+    start_phase("rst_n low across one clk edge, scan_mode = 1 from its rise, a detector word waiting");
+    stop = 1'b0;
+    waiting = 1'b0;
+    fork
+      while (!stop) send(PORT_RESET_TONES);
+      begin
+        for (attempts = 0; attempts < BYPASS_TRIES && !waiting; attempts++) begin
+          wait_both_streams(3);
+          bypassed_pulse(waiting);
+        end
+        stop = 1'b1;
+      end
+    join
+    if (!waiting) fail($sformatf("no detector word waiting after E0 in %0d pulses", attempts));
+    note($sformatf("detector word held from E1 to E%0d with det_ready low, no reset followed", BYPASS_EDGES));
+    wait_drain();
+    check_counters();
+
+    // back to functional mode
+    start_phase("rst_n with scan_mode = 0 after the test mode phases");
+    pulse_compute_reset();
+    configure(1'b1, 8'hFF, PORT_RESET_TONES);
+    send(PORT_RESET_TONES);
+    send(PORT_RESET_TONES);
+    wait_drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -2071,6 +2171,7 @@ module sqrd_top_tb;
       "reset_edges": begin
         test_status_reset();
         test_reset_ports();
+        test_reset_bypass();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
