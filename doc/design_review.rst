@@ -7,9 +7,10 @@ specification, and the test or run that covers it. Rows R1 to R10 were found
 before design work began, rows S1 to S4 in a second reading of the plan, and
 rows C1 to C15 in the layout and sign-off runs that closed the levels and
 made release 1.0, rows C16 to C22 in those of release 1.1, and rows C23 to
-C31 in the review of the spare cells and the runs of release 1.2. Rows F1 to
-F5 were found in the reviews of the boundary unit's area recovery for release
-1.1, and rows T1 to T3 in simulation of the top's RTL at the rated clocks.
+C36 in the review of the spare cells and the runs of release 1.2. Rows F1 to
+F5 were found in the reviews of the boundary unit's area recovery for
+release 1.1, and rows T1 to T3 in simulation of the top's RTL at the rated
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -540,11 +541,13 @@ F5 were found in the reviews of the boundary unit's area recovery for release
        more. Only 11 of the 25 groups are the one group within 60 um of
        some logic cell, and 18 of the 25 reach every logic cell.
      - minor
-     - None in release 1.2, since a new grid means a new top placement.
-       The own spare check fails on the top, and the pending list holds the
-       item with its figure. A grid laid over the logic's extent would need
-       about 18 groups (200 cells, 1.5%).
-     - Own check ``check-spares`` on top-route-l.
+     - None, since a new grid means a new top placement. The top of
+       top-route-m, placed again for the mended top RTL on the same grid,
+       holds 24 groups, 266 cells and 1.94% of its 13,689 cells, and the
+       own spare check passes on it. A grid laid over the logic's extent
+       would need about 18 groups (200 cells, 1.5%).
+     - Own check ``check-spares`` on top-route-l (fails) and top-route-m
+       (passes).
    * - C35
      - The slew stage gave insert_buffer every pin over the limit, the
        net's driver included where the driver's own slew was over. The
@@ -557,6 +560,20 @@ F5 were found in the reviews of the boundary unit's area recovery for release
        (7a1dcdd). The tile's passes had no driver pin over the limit, so
        the change leaves the tile as it was.
      - Run top-route-l from its first slew stage.
+   * - C36
+     - The scan stitch groups a synchronizer's stages by the name
+       ``sync_stage``, so that no chain ends on a first stage. With the
+       reset synchronizer at two stages, synthesis names the second stage
+       ``u_reset_sync.synced_n``, after the wire that it drives, and the
+       first stage alone formed a group. In top-route-m that group closed
+       scan chain 4, so the first stage also drives ``scan_out[4]``, and the
+       top's sign-off failed crossings on ``rst_n``.
+     - serious
+     - None yet. The stitch must group a synchronizer's stages by their
+       connections (each stage whose D comes from the one before), which
+       means a new top placement, or a scripted ECO on the routed top must
+       end chain 4 on another flop. The pending list holds the item.
+     - Top sign-off, check crossings (top-signoff-m).
    * - T1
      - A register set captured by the compute side at the edge that accepts
        a batch's last word. ``est_ready`` was loaded from the old ENABLE,

@@ -17,7 +17,7 @@ release notes, section Release 1.1.
 
 Release 1.2 adds spare cells to both levels (section Spare cells below).
 Its tile is 87.48 um by 174.96 um (tile-route-i) and its die 852.34 um by
-216.00 um (the floorplan of top-route-l). The scan ports of chains 0 to 3
+216.00 um (the floorplan of top-route-m). The scan ports of chains 0 to 3
 stand above the tile pins that they serve, ``scan_in[3:0]`` over
 ``u_tile0`` and ``scan_out[3:0]`` over ``u_tile7``, and those of chain 5
 beside the AHB pins. Ports, budgets, pin sides, layers and clocks are

@@ -4,15 +4,17 @@ Release notes
 Release 1.2, in progress
 ------------------------
 
-Release 1.2 keeps release 1.1's RTL, function, clock and targets. It adds
-spare cells to both levels for metal-only changes, drops the timing ECO
-passes that routed every net again, and moves the top's scan ports and the
-merge's result region. Both levels are built and signed off with
-``--record`` (tile-signoff-i on tile-route-i, top-signoff-l on
-top-route-l), and every own check passes except the top's spare share
-(pending row ``top-spares``). No rebuild from an empty build folder has
-been run as one piece, so release 1.2 is not released, and release 1.1
-stays the one to integrate.
+Release 1.2 keeps release 1.1's tile RTL, function, clock and targets,
+and mends three faults of the top's RTL. It adds spare cells to both levels
+for metal-only changes, drops the timing ECO passes that routed every net
+again, and moves the top's scan ports and the merge's result region. Both
+levels are built and run through sign-off with ``--record``. The tile
+passes (tile-signoff-j on tile-route-j). The top of top-route-m fails
+crossings, because its scan chain 4 ends on the reset synchronizer's first
+stage (top-signoff-m, design review C36), and passes every other check.
+Every own check passes on both. The tile was rebuilt from an empty build
+folder and the top beside it, but not by one ``make signoff``, so release
+1.2 is not released, and release 1.1 stays the one to integrate.
 
 What changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,8 +24,8 @@ What changes from release 1.1
   the top. A tile group holds 20 cells and a tie cell, a top group 10 cells
   and a tie cell, and the top groups near the register block two more
   flops on ``HCLK``. The tile has 28 groups (588 cells, 0.94% of its
-  62,266 final cells) and the top 25 groups (277 cells, 2.04% of its
-  13,567 final cells in top-route-l). The mix, the tie-off and the
+  62,266 final cells) and the top 24 groups (266 cells, 1.94% of its
+  13,689 final cells in top-route-m). The mix, the tie-off and the
   metal-only steps are in the hand-off notes, section Spare cells, and both
   spare maps are in ``views/``.
 * The tile outline is derived again with the spares: 87.48 um by 174.96 um
@@ -46,17 +48,31 @@ What changes from release 1.1
   adjustments (run record "Result region's east edge").
 * The tile's three timing views are written side by side, one corner to a
   session.
+* The top's RTL mends three faults (design review T1 to T3). The feeder
+  frames a batch with the tone count and mask copied at the load of
+  ``est_ready``, so a register set that arrives at a batch boundary no
+  longer lets the next batch in under the old ENABLE and frames it with
+  the new count. ``est_ready`` and ``det_valid`` reset from the reset
+  synchronizer's two-stage output, a cycle ahead of the delayed reset of
+  the rest of the compute side, so neither transfers at the edge at which
+  the feeder and the merge reset. The first status capture after
+  ``HRESETn`` leaves TONES_IN, TONES_OUT and EVENTS at their reset value.
+  The top bench has two new runs, config_boundary and reset_edges.
 
 Tile
 ~~~~
 
-``signoff run signoff/sqrd_tile.toml --record`` on tile-route-i
-(tile-signoff-i, 1,333 s at 6 jobs) ended::
+The tile of release 1.2 is that of tile-route-i, built again from an empty
+build folder as tile-route-j (7defaa3, 8 threads), which gave the same GDS
+byte for byte and the same views and spare map. ``signoff run
+signoff/sqrd_tile.toml --record`` on tile-route-j (tile-signoff-j, 1,608 s
+at 8 jobs) ended as tile-signoff-i on tile-route-i had, with every figure
+of runs/signoff.csv unchanged::
 
     SIGNOFF PASS sqrd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
 
 ============================  =========================  ========================
-Figure                        tile-signoff-i             Release 1.1
+Figure                        tile-signoff-j             Release 1.1
 ============================  =========================  ========================
 setup slack, SS               +3.7 ps                    +4.3 ps
 hold slack, FF                +3.0 ps                    +4.0 ps
@@ -68,97 +84,100 @@ synthesized cells             51,387, and 588 spares     51,387
 DRC, LVS, equivalence         clean, pass                clean, pass
 ============================  =========================  ========================
 
-The tile's GDS of tile-route-i has the SHA-256 digest
+The tile's GDS of tile-route-i and tile-route-j has the SHA-256 digest
 ``3989c24c969c6910e110985339ed375626d9354a0dcf1721ddf41f4e42c5c04a``.
 
 Top
 ~~~
 
-``signoff run signoff/sqrd_top.toml --record`` on top-route-l
-(top-signoff-l, 1,995 s at 12 jobs, flow of 7a1dcdd) ended::
+``signoff run signoff/sqrd_top.toml --record`` on top-route-m
+(top-signoff-m, 2,949 s at 12 jobs, on 076fc3e) failed one check::
 
-    SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, faults, record
+    FAIL  crossings    5 of 6 items passed, 135 s
+            fail reset/rst_n: rst_n to u_reset_sync.u_sync.sync_stage[0]: stage 1 of 2 (u_reset_sync.u_sync.sync_stage[0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[4], u_reset_sync.synced_n
+    SIGNOFF FAIL sqrd_top (not signed off): 29 passed; failed: crossings; not applicable: frozen, antenna, faults, record
+
+Scan chain 4 ends on the reset synchronizer's first stage (design review
+C36, pending row ``sqrd_top:crossings:reset/rst_n``), so the top of release
+1.2 is not signed off. Every other check passed, and the top's rows of
+runs/signoff.csv come from this run.
 
 ============================  =========================  ========================
-Figure                        top-signoff-l              Release 1.1
+Figure                        top-signoff-m              Release 1.1
 ============================  =========================  ========================
-setup slack, SS               +16.3 ps                   +2.1 ps
+setup slack, SS               +17.3 ps                   +2.1 ps
 hold slack, FF                +2.6 ps                    +5.3 ps
-port register skew, SS        21.0 ps                    34.7 ps
-register clock slew, TT       45.7 ps                    42.4 ps
-IR drop                       0.78% VDD, 1.01% VSS       0.96%
-power on the workload, TT     215.62 mW                  215.16 mW
+port register skew, SS        44.7 ps                    34.7 ps
+register clock slew, TT       50.6 ps                    42.4 ps
+IR drop                       1.01%                      0.96%
+power on the workload, TT     215.55 mW                  215.16 mW
 die                           852.34 um by 216.00 um     845.86 um by 213.84 um
-placed cells                  13,567 with 277 spares     14,465
+placed cells                  13,689 with 266 spares     14,465
+mutants caught                96.7%, control 100%        93.3%, control 100%
 DRC, LVS, equivalence         pass                       pass
+crossings                     fail (C36)                 pass
 ============================  =========================  ========================
 
-The own checks on tile-route-i and top-route-l (``make`` of each check in
-turn, at 3 threads) passed every item but one:
+The port register skew of 44.7 ps is 0.5 ps under its limit of 45.2 ps,
+against 21.0 ps in top-signoff-l on the old top RTL. Where it comes from
+was not looked into.
+
+The own checks on tile-route-j and top-route-m (``make own-checks
+THREADS=3``, 1,951 s) passed every item:
 
 * tile clock from its pin at SS 282.4 ps and 55.0 ps of skew, tile clock
-  pins at the top 223.0 ps and 8.6 ps apart, registers through the
-  hierarchy 509.5 ps and 63.7 ps of skew;
-* SLVT share 11.8% in the tile, 4.9% at the top and 11.6% over the design;
+  pins at the top 226.4 ps and 9.5 ps apart, registers through the
+  hierarchy 512.9 ps and 64.7 ps of skew;
+* SLVT share 11.8% in the tile, 4.2% at the top and 11.6% over the design;
 * 133 chain pin pairs on M4, every scan chain shifts (4 in the tile, 6 at
   the top), no unknown control output after reset;
-* flat timing against the tile models within -8.2 ps at SS, -5.0 ps at FF
-  and -6.3 ps at TT (run record "Flat timing against the tile models, term
-  by term", section Release 1.2);
-* the spare check fails on the top, at 2.04% of its cells, where 11 of the
-  25 groups are the one group within 60 um of some logic cell (design
-  review C34). It passes on the tile at 0.94%.
+* flat timing against the tile models within +8.0 ps at SS, -5.1 ps at FF
+  and -6.6 ps at TT;
+* spares 0.94% of the tile's cells and 1.94% of the top's (24 groups, 266
+  cells of 13,689), every logic cell within 30 um and 60 um of a group.
 
-The SHA-256 digests of the two GDS files, of tile-route-i and top-route-l:
+The SHA-256 digests of the two GDS files, of tile-route-j and top-route-m:
 
 =================================  ================================================================
 File                               SHA-256
 =================================  ================================================================
 ``build/sqrd_tile/6_final.gds``    3989c24c969c6910e110985339ed375626d9354a0dcf1721ddf41f4e42c5c04a
-``build/sqrd_top/6_final.gds``     c53242e202567106af75204a79e2500c8167cf8bd1678b4cc3faa84734dac9d4
+``build/sqrd_top/6_final.gds``     2da6296903e60e7ca507115223426b809a1af0627d23d86ccfaeb9d2ab6641bc
 =================================  ================================================================
 
 Stage times
 ~~~~~~~~~~~
 
-A rebuild from an empty build folder was started in a clean clone of
-07721ba with ``make signoff THREADS=8 SIGNOFF_JOBS=14``. It was stopped
-three times, while the tile was being built, to take in the fixes of
-design review C32, C33 and C35, and started again on the same build folder
-at 0454a92, 8634f4c and 7a1dcdd. The first two fixes left the tile's stamps
-as they were, and the third ran the tile's slew stages again. The last
-start ended when the machine ran out of memory, with the route of
-top-route-l beside it, and the attempt was given up. It is not a release
-run. Its tile databases were byte for byte those of tile-route-i up to the
-first slew stage, the last one that it finished.
+The tile was built from an empty build folder at 7defaa3 with ``make
+tile-gds tile-views THREADS=8`` (tile-route-j), and the top from synthesis
+at 6dcfdbe on the committed tile views in a second build folder
+(top-route-m), both at once. Neither is a release run, and the stage times
+of each are longer than alone.
 
-==================================  ========  ======================
-Tile stage, 8 threads               Time (s)  Run
-==================================  ========  ======================
-synthesis                           161       rebuild attempt
-floorplan                           21        rebuild attempt
-global placement and spares         415       rebuild attempt
-detailed placement                  409       rebuild attempt
-clock tree                          406       rebuild attempt
-global route                        1,383     rebuild attempt
-detailed route                      2,591     rebuild attempt
-swap                                1,202     rebuild attempt
-slew, routed                        1,225     rebuild attempt
-hold, routed                        836       tile-route-i
-second slew pass, routed            1,183     tile-route-i
-final                               91        tile-route-i
-three views                         307       tile-route-i
-==================================  ========  ======================
+==================================  ==================  ==================
+Stage, 8 threads                    tile-route-j (s)    top-route-m (s)
+==================================  ==================  ==================
+synthesis                           146                 13
+floorplan                           21                  19
+global placement and spares         393                 80
+detailed placement                  337                 33
+clock tree                          400                 81
+global route                        1,642               149
+detailed route                      3,266               1,937
+swap stages                         1,431               62 + 34
+routed repairs                      4,010               9,736
+final and views                     513                 90
+in all                              3 h 23 min          3 h 24 min
+==================================  ==================  ==================
 
-The tile takes about 2 h 50 min. The top's stages of top-route-l, run
-alone at 8 threads, took 2 h 26 min: 38 min to detailed route, 1 min in
-the swap stages and 1 h 46 min in the five routed repairs, of which 19 to
-25 min each went to the router's first pass over the whole top, for 4 to
-172 nets. With the sign-off runs (22 min for the tile at 6 jobs, 33 min for
-the top at 12) and about 30 min of own checks, a rebuild takes about
-6 h 40 min, which misses the aim of 5 h. Fewer routed repairs, with slew
-and hold buffers placed in one stage and routed once, is the way to meet
-it.
+Alone, the tile takes about 2 h 50 min (tile-route-i and the earlier
+rebuild attempt) and the top about 2 h 26 min (top-route-l), of which
+1 h 46 min go to the five routed repairs, each spending most of its time in
+the router's first pass over the whole top. With the sign-off runs (27 min
+for the tile at 8 jobs, 49 min for the top at 12) and about 30 min of
+own checks, a rebuild as one piece takes about 6 h 40 min, which misses the
+aim of 5 h. Fewer routed repairs, with slew and hold buffers placed in one
+stage and routed once, is the way to meet it.
 
 Release 1.1
 -----------

@@ -179,6 +179,15 @@ top-route-l   3b96e72 to 7a1dcdd           swap                         +12.1   
 top-route-l   3b96e72 to 7a1dcdd           slew, hold, slew, routed     +12.8           0               +3.7           \-        0      \-      \-
 top-route-l   3b96e72 to 7a1dcdd           clock slew, hold, routed     +17.5           0               +3.1           \-        0      \-      \-
 top-route-l   3b96e72 to 7a1dcdd           sign-off (top-signoff-l)     +16.3           0               +2.6           \-        0      13,567  2,003.9
+tile-route-j  7defaa3                      final, GDS as tile-route-i   +3.7            0               +3.1           \-        0      \-      \-
+top-route-m   6dcfdbe                      placed, 266 spares           +63.1           0               +0.3           \-        \-     11,246  135,450.0 with macros
+top-route-m   6dcfdbe                      clock tree                   +9.6            0               +7.1           \-        \-     \-      \-
+top-route-m   6dcfdbe                      global route, repaired       +2.1            0               +10.0          0         \-     \-      \-
+top-route-m   6dcfdbe                      detailed route               -1.6            -1.6            -9.5           \-        0      \-      \-
+top-route-m   6dcfdbe                      swap                         +18.7           0               -31.6          \-        \-     \-      \-
+top-route-m   6dcfdbe                      slew, hold, slew, routed     +16.6           0               +3.3           \-        0      \-      \-
+top-route-m   6dcfdbe                      clock slew, hold, routed     +16.2           0               +3.1           \-        0      \-      \-
+top-route-m   6dcfdbe                      sign-off, fails crossings    +17.3           0               +2.6           \-        0      13,689  2,024.5
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, release-1.1, rebuild-i, rebuild-j, tile-route-f,
@@ -237,6 +246,7 @@ Records
 - `Incremental ECO route on tile-route-h <eco_incremental.rst>`_
 - `Tile with spare cells <tile_route_i.rst>`_
 - `Top of release 1.2 <top_route_l.rst>`_
+- `Top with the mended top RTL <top_route_m.rst>`_
 
 Pictures
 --------
@@ -244,7 +254,7 @@ Pictures
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
 (``sqrd_tile_route.png``, run tile-route-i), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
-(``sqrd_top_route.png``, run top-route-l) are drawn by ``flow/picture.tcl``
+(``sqrd_top_route.png``, run top-route-m) are drawn by ``flow/picture.tcl``
 without the supply grid, the routed tile scaled to 450 pixels wide and the
 others to 900. The unit pictures (``sqrd_tile_units.png`` and
 ``sqrd_top_units.png``, of tile-route-h and top-route-k)

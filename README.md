@@ -9,7 +9,7 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top of run top-route-l: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
+![Routed top of run top-route-m: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
 
 ## Status
 
@@ -21,41 +21,48 @@ either, check out its commit and run the same command with an empty
 `build/`. Their figures and GDS digests are in the release notes
 (`doc/release.rst`).
 
-Release 1.2 is in progress on main. It keeps release 1.1's RTL, function,
-clock and targets, and adds spare cell groups to both levels for
-metal-only changes (28 groups and 588 cells in the tile, 25 groups and 277
+Release 1.2 is in progress on main. It keeps release 1.1's tile RTL,
+function, clock and targets, mends three faults of the top's RTL (design
+review T1 to T3), and adds spare cell groups to both levels for
+metal-only changes (28 groups and 588 cells in the tile, 24 groups and 266
 cells at the top; both spare maps are in `views/`). The two timing ECO
 passes are dropped, since their repair judged the nets that it made
 without wires and ended 44 to 49 ps below its own input; every repair on
 the routed database now routes only the nets that it touched. The top's
 result region and scan ports moved, which removed the overflows that
-stopped top-route-j. Both levels of release 1.2 are built and signed off
-with `signoff run --record`: the tile of tile-route-i (SIGNOFF PASS with 28
-checks, tile-signoff-i, flow of 9a2b303) and the top of top-route-l
-(SIGNOFF PASS with 30 checks, top-signoff-l, flow of 7a1dcdd). Every own
-check passes on them except the spare share at the top (2.04% of its
-cells). No rebuild from an empty build folder has been run as one piece,
-so release 1.2 is not released. The figures of release 1.2 below come from
-those runs, on commit 7a1dcdd and its documents. The release notes
-(section Release 1.2, in progress) and the run records "Tile with spare
-cells", "Top of release 1.2", "Incremental ECO route on tile-route-h" and
-"Result region's east edge" give the details.
+stopped top-route-j. Both levels are built and signed off with `signoff
+run --record`: the tile of tile-route-j, rebuilt from an empty build folder
+at 7defaa3 and byte for byte tile-route-i (SIGNOFF PASS with 28 checks,
+tile-signoff-j), and the top of top-route-m on the mended top RTL of
+6dcfdbe (top-signoff-m: SIGNOFF FAIL, with 29 checks passed and crossings
+failed, because scan chain 4 ends on the reset synchronizer's first stage;
+design review C36, pending row `sqrd_top:crossings:reset/rst_n`). The top
+of release 1.2 is therefore not signed off. Every own check passes on both
+levels. The two levels were built side by side rather than by one `make
+signoff`, so release 1.2 is not released. The figures
+of release 1.2 below come from those runs, whose sign-off ran on commit
+076fc3e. The release notes (section Release 1.2, in progress) and the
+run records "Tile with spare cells", "Top with the mended top RTL",
+"Incremental ECO route on tile-route-h" and "Result region's east edge"
+give the details.
 
 ## Targets
 
 The table gives release 1.1 (run release-1.1, commit efff842), with the
 part of the run that made each figure, and release 1.0 (run release-1.0,
-commit 6c0d181). Release 1.2's runs, on commit 7a1dcdd, read at the tile
-(tile-signoff-i) setup +3.7 ps at SS, hold +3.0 ps at FF, port register
+commit 6c0d181). Release 1.2's runs, on commit 076fc3e, read at the tile
+(tile-signoff-j) setup +3.7 ps at SS, hold +3.0 ps at FF, port register
 skew 23.6 ps, IR drop 0.24% and 19.89 mW on the workload, with a die of
 87.48 um by 174.96 um (15,305 um2) at 57.4% starting utilization, and at
-the top (top-signoff-l) setup +16.3 ps, hold +2.6 ps, port register skew
-21.0 ps, register clock slew 45.7 ps at TT, IR drop 1.01% and 215.62 mW,
+the top (top-signoff-m, failed on crossings) setup +17.3 ps, hold +2.6 ps,
+port register skew 44.7 ps, register clock slew 50.6 ps at TT, IR drop
+1.01% and 215.55 mW,
 with a die of 852.34 um by 216.00 um. Its own checks read 282.4 ps and
-55.0 ps for the tile clock, 223.0 ps and 8.6 ps at the tile pins, 509.5 ps
-and 63.7 ps through the hierarchy, SLVT 11.6% over the design, and flat
-timing within -8.2 ps. Its bench, coverage, mutant and size figures equal
-release 1.1's.
+55.0 ps for the tile clock, 226.4 ps and 9.5 ps at the tile pins, 512.9 ps
+and 64.7 ps through the hierarchy, SLVT 11.6% over the design, flat timing
+within +8.0 ps, and spares at 0.94% and 1.94% of the cells. Its bench,
+coverage and size figures equal release 1.1's, and the top's mutants
+read 96.7% and 100% of control.
 
 | Target | Limit | Release 1.1 | From | Release 1.0 |
 | --- | --- | --- | --- | --- |
@@ -154,19 +161,26 @@ with its records (`runs/index.rst`).
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. Open in release 1.2:
 
-- Release 1.2 has not been rebuilt from an empty build folder as one
-  piece. A rebuild in a clean clone was stopped three times to take the
-  fixes of design review C32, C33 and C35 before the top began, and given
-  up when the machine ran out of memory with another route beside it. Its
-  tile databases equalled tile-route-i's up to the first slew stage.
+- The top of release 1.2 fails sign-off on crossings: the scan stitch
+  groups a synchronizer's stages by name, synthesis names the second stage
+  of the two-stage reset synchronizer `u_reset_sync.synced_n`, and scan
+  chain 4 of top-route-m ends on the first stage, which then also drives
+  `scan_out[4]` (design review C36). The fix is a stitch that groups the
+  stages by their connections, with a new top placement, or a scripted ECO
+  on the routed top that ends the chain on another flop.
+- Release 1.2 has not been rebuilt by one `make signoff` from an empty
+  build folder. Its tile was (tile-route-j, 3 h 23 min, byte for byte
+  tile-route-i), and its top was built beside it from synthesis on the
+  committed tile views, which equal the rebuilt ones (top-route-m).
 - The aim of 5 hours for `make signoff THREADS=8 SIGNOFF_JOBS=14` is
-  missed: about 2 h 50 min for the tile, 2 h 26 min for the top, 55 min of
-  sign-off and 30 min of own checks. Each of the top's five routed repairs
-  spends 19 to 25 minutes in the router's first pass over the whole top.
-- The top's spares are 2.04% of its 13,567 cells, over 2%, because the
-  grid over the whole core holds 25 groups where 18 reach every logic cell
-  (pending row `top-spares`, design review C34). The own spare check fails
-  on the top.
+  missed: about 2 h 50 min for the tile and 2 h 26 min for the top when
+  each runs alone, 55 min of sign-off and 30 min of own checks. Each of the
+  top's five routed repairs spends most of its 19 to 36 minutes in the
+  router's first pass over the whole top.
+- The pivot loop's bound of 4 cycles holds only for the first of two
+  tones that compare close together. The later one waits up to 6 cycles
+  at `TONES` = 2 and 7 at 3 and 4 (pending row `pivot-loop`, design review
+  F5).
 - The tile misses the release 1.1 target of at most 48,000 cells at 51,975
   with its 588 spares (51,387 synthesized; pending row `tile-cells`). The
   four attempts are in the run record "Tile area recovery".
@@ -185,10 +199,15 @@ cause. Open in release 1.2:
   pipelines is built against release 1.0's vectoring CORDIC, taken from the
   history, since it does not fit the shared one.
 
-Known weaknesses of the bench: the surviving mutants (tile: the squarer
+Known weaknesses of the bench: reset_edges shows the `scan_mode` bypass
+of the reset synchronizer only with an `rst_n` pulse of one cycle, far
+below its minimum, and with `scan_mode` raised during traffic, since a
+reset of legal length clears the stream ports by either path. Its
+snapshot bound is 9 `HCLK` cycles, the interface's 7 `HCLK` plus 7 `clk`
+cycles at the rated clocks. The surviving mutants (tile: the squarer
 clamp, which no legal input reaches, and a Givens wait on another row's phase
-that only adds latency; top: two extra SRAM write enables that only hit a
-word being read in the same cycle). The mask run bounds the packet latency
+that only adds latency; top: an extra SRAM write enable that only hits a
+word being read in the same cycle, in top-signoff-m). The mask run bounds the packet latency
 with release 1.0's figures, which the shared pipeline keeps. The tile's
 `res_last` and `res_data` are unknown until the first packet, guarded only by
 `res_valid`.
