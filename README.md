@@ -30,8 +30,8 @@ passes are dropped, since their repair judged the nets that it made
 without wires and ended 44 to 49 ps below its own input; every repair on
 the routed database now routes only the nets that it touched. The top's
 result region and scan ports moved, which removed the overflows that
-stopped top-route-j. Both levels are built and signed off with `signoff
-run --record`: the tile of tile-route-j, rebuilt from an empty build folder
+stopped top-route-j. Both levels are built and run through `signoff run
+--record`: the tile of tile-route-j, rebuilt from an empty build folder
 at 7defaa3 and byte for byte tile-route-i (SIGNOFF PASS with 28 checks,
 tile-signoff-j), and the top of top-route-m on the mended top RTL of
 6dcfdbe (top-signoff-m: SIGNOFF FAIL, with 29 checks passed and crossings
@@ -39,9 +39,8 @@ failed, because scan chain 4 ends on the reset synchronizer's first stage;
 design review C36, pending row `sqrd_top:crossings:reset/rst_n`). The top
 of release 1.2 is therefore not signed off. Every own check passes on both
 levels. The two levels were built side by side rather than by one `make
-signoff`, so release 1.2 is not released. The figures
-of release 1.2 below come from those runs, whose sign-off ran on commit
-076fc3e. The release notes (section Release 1.2, in progress) and the
+signoff`, so release 1.2 is not released. The figures of release 1.2
+below come from those runs, whose sign-off ran on commit 076fc3e. The release notes (section Release 1.2, in progress) and the
 run records "Tile with spare cells", "Top with the mended top RTL",
 "Incremental ECO route on tile-route-h" and "Result region's east edge"
 give the details.
@@ -56,8 +55,7 @@ skew 23.6 ps, IR drop 0.24% and 19.89 mW on the workload, with a die of
 87.48 um by 174.96 um (15,305 um2) at 57.4% starting utilization, and at
 the top (top-signoff-m, failed on crossings) setup +17.3 ps, hold +2.6 ps,
 port register skew 44.7 ps, register clock slew 50.6 ps at TT, IR drop
-1.01% and 215.55 mW,
-with a die of 852.34 um by 216.00 um. Its own checks read 282.4 ps and
+1.01% and 215.55 mW, with a die of 852.34 um by 216.00 um. Its own checks read 282.4 ps and
 55.0 ps for the tile clock, 226.4 ps and 9.5 ps at the tile pins, 512.9 ps
 and 64.7 ps through the hierarchy, SLVT 11.6% over the design, flat timing
 within +8.0 ps, and spares at 0.94% and 1.94% of the cells. Its bench,
