@@ -587,7 +587,23 @@ $(TOP)/5_11_hold.odb: $(TOP)/5_10_clock.odb $(TOP)/5_10_clock.spef $(TOP)/5_11_h
 	$(call openroad_stage,$(TOP),5_11_hold,eco_hold.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS) ECO_NAME=5_11_hold STAGE_SPEF=$(TOP)/5_10_clock.spef)
 	$(call eco_route_stage,$(TOP),5_11_hold,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_SETTINGS))
 
-$(TOP)/6_final.odb: $(TOP)/5_11_hold.odb $(TOP)/6_final.hash
+$(TOP)/5_11_hold.spef: $(TOP)/5_11_hold.odb
+
+# Chain ends: no scan chain may end on a synchronizer's first stage, which
+# the stitch allows where synthesis names a stage other than sync_stage[N].
+# The stitch of top-route-m ended chain 4 on u_reset_sync.u_sync.sync_stage[0]
+# (design review C36), since synthesis named the second stage
+# u_reset_sync.synced_n. With no such end, the stage copies its input and
+# routes nothing.
+TOP_SCAN_SETTINGS := $(TOP_REPAIR_SETTINGS) SCAN_DOMAINS="4 clk 5 HCLK"
+$(TOP)/5_12_scan.hash: FORCE
+	$(call stamp,flow/open.tcl flow/stage_report.tcl flow/eco_common.tcl flow/eco_scan.tcl flow/eco_route.tcl constraints/sqrd_top_func.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_SCAN_SETTINGS) $(COMMON_SETTINGS))
+
+$(TOP)/5_12_scan.odb: $(TOP)/5_11_hold.odb $(TOP)/5_11_hold.spef $(TOP)/5_12_scan.hash
+	$(call openroad_stage,$(TOP),5_12_scan,eco_scan.tcl,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_SCAN_SETTINGS) ECO_NAME=5_12_scan STAGE_SPEF=$(TOP)/5_11_hold.spef)
+	$(call eco_route_stage,$(TOP),5_12_scan,$<,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(TOP_SCAN_SETTINGS))
+
+$(TOP)/6_final.odb: $(TOP)/5_12_scan.odb $(TOP)/6_final.hash
 	$(call openroad_stage,$(TOP),6_final,final.tcl,$<,$(TOP_ENV) $(FILL_SETTINGS))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
