@@ -569,11 +569,18 @@ clocks.
        scan chain 4, so the first stage also drives ``scan_out[4]``, and the
        top's sign-off failed crossings on ``rst_n``.
      - serious
-     - None yet. The stitch must group a synchronizer's stages by their
-       connections (each stage whose D comes from the one before), which
-       means a new top placement, or a scripted ECO on the routed top must
-       end chain 4 on another flop. The pending list holds the item.
-     - Top sign-off, check crossings (top-signoff-m).
+     - A stage on the routed top, 5_12_scan (``flow/eco_scan.tcl``), finds
+       a synchronizer's first stages by their connections: a flop whose D
+       comes through buffers and inverters from an input port or from a
+       flop on another clock port, and whose output feeds one flop's D. It
+       moves each one that ends a chain to just ahead of its next stage and
+       routes the three scan nets that change. On top-route-m it moved
+       ``u_reset_sync.u_sync.sync_stage[0]`` ahead of
+       ``u_reset_sync.synced_n``, and chain 4 now ends on
+       ``u_merge.skid_valid``. The stitch still groups stages by name, and
+       the stage mends what it leaves.
+     - Top sign-off, check crossings (top-signoff-m fails, top-signoff-n
+       passes).
    * - T1
      - A register set captured by the compute side at the edge that accepts
        a batch's last word. ``est_ready`` was loaded from the old ENABLE,

@@ -287,10 +287,12 @@ Chain *c* enters on ``scan_in[c]`` and leaves on ``scan_out[c]``. No chain
 mixes clocks, so none needs a lockup latch, and the two clocks may shift
 independently. Every scan flip-flop is an ``SDFH`` with only an inverted
 output, so every stage inverts the shifted data, and a chain with an odd
-number of flip-flops inverts as a whole. The stitching keeps the stages of a
-synchronizer in order on one chain; top-signoff-d found chain 4 ending on
-the first stage of the ``rst_n`` synchronizer, and from top-signoff-e on the
-crossings check passes.
+number of flip-flops inverts as a whole. No chain ends on a synchronizer's
+first stage, so a first stage drives only its next stage: the stitching
+keeps the stages of a synchronizer in order on one chain, and at the top a
+stage on the routed database moves a first stage that still ends a chain
+to just ahead of its next stage. In release 1.2 chain 4 ends on
+``u_merge.skid_valid``.
 
 ``scan_en`` drives the scan enable of every flip-flop and the test enable of
 every tile clock gate, so the shift reaches gated registers. ``scan_mode``

@@ -8,12 +8,11 @@ Release 1.2 keeps release 1.1's tile RTL, function, clock and targets,
 and mends three faults of the top's RTL. It adds spare cells to both levels
 for metal-only changes, drops the timing ECO passes that routed every net
 again, and moves the top's scan ports and the merge's result region. Both
-levels are built and run through sign-off with ``--record``. The tile
-passes (tile-signoff-j on tile-route-j). The top of top-route-m fails
-crossings, because its scan chain 4 ends on the reset synchronizer's first
-stage (top-signoff-m, design review C36), and passes every other check.
-Every own check passes on both. The tile was rebuilt from an empty build
-folder and the top beside it, but not by one ``make signoff``, so release
+levels are built and pass sign-off with ``--record``: the tile of
+tile-route-j (tile-signoff-j) and the top of top-route-m after the
+chain-end stage (top-signoff-n). Every own check passes on both. The tile
+was rebuilt from an empty build folder and the top beside it, but not by
+one ``make signoff``, and no ``--release`` run has been made, so release
 1.2 is not released, and release 1.1 stays the one to integrate.
 
 What changes from release 1.1
@@ -58,6 +57,12 @@ What changes from release 1.1
   the feeder and the merge reset. The first status capture after
   ``HRESETn`` leaves TONES_IN, TONES_OUT and EVENTS at their reset value.
   The top bench has two new runs, config_boundary and reset_edges.
+* A stage on the routed top, 5_12_scan, ends no scan chain on a
+  synchronizer's first stage. It finds first stages by their connections
+  and moves one that ends a chain to just ahead of its next stage, with
+  only the changed scan nets routed again (design review C36). In
+  top-route-m it moved the reset synchronizer's first stage, and chain 4
+  ends on ``u_merge.skid_valid``.
 
 Tile
 ~~~~
@@ -90,24 +95,23 @@ The tile's GDS of tile-route-i and tile-route-j has the SHA-256 digest
 Top
 ~~~
 
-``signoff run signoff/sqrd_top.toml --record`` on top-route-m
-(top-signoff-m, 2,949 s at 12 jobs, on 076fc3e) failed one check::
+``signoff run signoff/sqrd_top.toml --record`` on top-route-m after stage
+5_12_scan (top-signoff-n, 3,047 s at 12 jobs, on a80dcc2 with the pending
+row of the crossings item removed) passed every check, and the top's rows
+of runs/signoff.csv come from this run::
 
-    FAIL  crossings    5 of 6 items passed, 135 s
-            fail reset/rst_n: rst_n to u_reset_sync.u_sync.sync_stage[0]: stage 1 of 2 (u_reset_sync.u_sync.sync_stage[0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[4], u_reset_sync.synced_n
-    SIGNOFF FAIL sqrd_top (not signed off): 29 passed; failed: crossings; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, faults, record
 
-Scan chain 4 ends on the reset synchronizer's first stage (design review
-C36, pending row ``sqrd_top:crossings:reset/rst_n``), so the top of release
-1.2 is not signed off. Every other check passed, and the top's rows of
-runs/signoff.csv come from this run.
+The run before the stage (top-signoff-m, on 076fc3e) had failed
+crossings, because scan chain 4 ended on the reset synchronizer's first
+stage (design review C36).
 
 ============================  =========================  ========================
-Figure                        top-signoff-m              Release 1.1
+Figure                        top-signoff-n              Release 1.1
 ============================  =========================  ========================
 setup slack, SS               +17.3 ps                   +2.1 ps
-hold slack, FF                +2.6 ps                    +5.3 ps
-port register skew, SS        44.7 ps                    34.7 ps
+hold slack, FF                +2.7 ps                    +5.3 ps
+port register skew, SS        44.9 ps                    34.7 ps
 register clock slew, TT       50.6 ps                    42.4 ps
 IR drop                       1.01%                      0.96%
 power on the workload, TT     215.55 mW                  215.16 mW
@@ -115,15 +119,16 @@ die                           852.34 um by 216.00 um     845.86 um by 213.84 um
 placed cells                  13,689 with 266 spares     14,465
 mutants caught                96.7%, control 100%        93.3%, control 100%
 DRC, LVS, equivalence         pass                       pass
-crossings                     fail (C36)                 pass
+crossings                     pass                       pass
 ============================  =========================  ========================
 
-The port register skew of 44.7 ps is 0.5 ps under its limit of 45.2 ps,
-against 21.0 ps in top-signoff-l on the old top RTL. Where it comes from
-was not looked into.
+The port register skew of 44.9 ps is 0.3 ps under its limit of 45.2 ps,
+against 21.0 ps in top-signoff-l on the old top RTL. Its latest register,
+``u_merge.packet_sent``, is clocked through a buffer that the clock slew
+stage added on its leaf net.
 
-The own checks on tile-route-j and top-route-m (``make own-checks
-THREADS=3``, 1,951 s) passed every item:
+The own checks on tile-route-j and on top-route-m after stage 5_12_scan
+(``make own-checks THREADS=3``) passed every item:
 
 * tile clock from its pin at SS 282.4 ps and 55.0 ps of skew, tile clock
   pins at the top 226.4 ps and 9.5 ps apart, registers through the
@@ -136,13 +141,14 @@ THREADS=3``, 1,951 s) passed every item:
 * spares 0.94% of the tile's cells and 1.94% of the top's (24 groups, 266
   cells of 13,689), every logic cell within 30 um and 60 um of a group.
 
-The SHA-256 digests of the two GDS files, of tile-route-j and top-route-m:
+The SHA-256 digests of the two GDS files, of tile-route-j and of
+top-route-m after stage 5_12_scan:
 
 =================================  ================================================================
 File                               SHA-256
 =================================  ================================================================
 ``build/sqrd_tile/6_final.gds``    3989c24c969c6910e110985339ed375626d9354a0dcf1721ddf41f4e42c5c04a
-``build/sqrd_top/6_final.gds``     2da6296903e60e7ca507115223426b809a1af0627d23d86ccfaeb9d2ab6641bc
+``build/sqrd_top/6_final.gds``     d4a9beca405aa9f6447c7381c82811106a862ae56ed8fd233da94f1d40a5d836
 =================================  ================================================================
 
 Stage times
@@ -152,7 +158,9 @@ The tile was built from an empty build folder at 7defaa3 with ``make
 tile-gds tile-views THREADS=8`` (tile-route-j), and the top from synthesis
 at 6dcfdbe on the committed tile views in a second build folder
 (top-route-m), both at once. Neither is a release run, and the stage times
-of each are longer than alone.
+of each are longer than alone. The top's chain-end stage of a80dcc2 then
+ran alone on the top's last hold stage, and the final stage and GDS after
+it.
 
 ==================================  ==================  ==================
 Stage, 8 threads                    tile-route-j (s)    top-route-m (s)
@@ -168,15 +176,18 @@ swap stages                         1,431               62 + 34
 routed repairs                      4,010               9,736
 final and views                     513                 90
 in all                              3 h 23 min          3 h 24 min
+chain-end stage, alone              \-                  29 + 1,784
+final again and GDS                 \-                  95 + 28
 ==================================  ==================  ==================
 
 Alone, the tile takes about 2 h 50 min (tile-route-i and the earlier
-rebuild attempt) and the top about 2 h 26 min (top-route-l), of which
-1 h 46 min go to the five routed repairs, each spending most of its time in
-the router's first pass over the whole top. With the sign-off runs (27 min
-for the tile at 8 jobs, 49 min for the top at 12) and about 30 min of
-own checks, a rebuild as one piece takes about 6 h 40 min, which misses the
-aim of 5 h. Fewer routed repairs, with slew and hold buffers placed in one
+rebuild attempt) and the top about 2 h 26 min (top-route-l) before the
+chain-end stage, of which 1 h 46 min go to the five routed repairs, each
+spending most of its time in the router's first pass over the whole top.
+The chain-end stage adds 31 min, almost all of it that same first pass.
+With the sign-off runs (27 min for the tile at 8 jobs, 51 min for the top
+at 12) and about 30 min of own checks, a rebuild as one piece takes about
+7 h 10 min, which misses the aim of 5 h. Fewer routed repairs, with slew and hold buffers placed in one
 stage and routed once, is the way to meet it.
 
 Release 1.1

@@ -188,6 +188,8 @@ top-route-m   6dcfdbe                      swap                         +18.7   
 top-route-m   6dcfdbe                      slew, hold, slew, routed     +16.6           0               +3.3           \-        0      \-      \-
 top-route-m   6dcfdbe                      clock slew, hold, routed     +16.2           0               +3.1           \-        0      \-      \-
 top-route-m   6dcfdbe                      sign-off, fails crossings    +17.3           0               +2.6           \-        0      13,689  2,024.5
+top-route-m   a80dcc2                      scan chain ends, routed      +17.7           0               +3.2           \-        0      \-      \-
+top-route-m   a80dcc2                      sign-off (top-signoff-n)     +17.3           0               +2.7           \-        0      13,689  2,024.5
 ============  ===========================  ===========================  ==============  ==============  =============  ========  =====  ======  =====================
 
 The sign-off rows of release-1.0, release-1.1, rebuild-i, rebuild-j, tile-route-f,
@@ -254,7 +256,7 @@ Pictures
 The placed tile (``sqrd_tile_place.png``, run tile-place-d), the routed tile
 (``sqrd_tile_route.png``, run tile-route-i), the placed top
 (``sqrd_top_place.png``, run top-place-e) and the routed top
-(``sqrd_top_route.png``, run top-route-m) are drawn by ``flow/picture.tcl``
+(``sqrd_top_route.png``, run top-route-m after stage 5_12_scan) are drawn by ``flow/picture.tcl``
 without the supply grid, the routed tile scaled to 450 pixels wide and the
 others to 900. The unit pictures (``sqrd_tile_units.png`` and
 ``sqrd_top_units.png``, of tile-route-h and top-route-k)

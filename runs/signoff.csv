@@ -20,11 +20,11 @@ sqrd_top,core_area_um2,179508
 sqrd_top,die_area_um2,184105
 sqrd_top,excepted_endpoints,460
 sqrd_top,exceptions,14
-sqrd_top,hold_slack_ns,0.002618
+sqrd_top,hold_slack_ns,0.002651
 sqrd_top,max_delays_ns,10.9042
 sqrd_top,period_ns,0.90422
 sqrd_top,power_mw,215.549
-sqrd_top,setup_slack_ns,0.017307
+sqrd_top,setup_slack_ns,0.017302
 sqrd_top,synth_cells,7915
 sqrd_top,timed_endpoints,13937
-sqrd_top,wire_length_um,497616
+sqrd_top,wire_length_um,497624

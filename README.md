@@ -9,7 +9,7 @@ the tile `sqrd_tile`, and the top `sqrd_top` with eight tiles in one row, the
 feeders, eight `fakeram_256x128` SRAMs, the result merge and an AHB-Lite
 register block on a 245.76 MHz fabric clock.
 
-![Routed top of run top-route-m: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
+![Routed top of run top-route-m, after its chain-end stage: eight tiles in one row, the SRAMs and feeders to the west, the merge and register block in the north strip](runs/sqrd_top_route.png)
 
 ## Status
 
@@ -23,39 +23,40 @@ either, check out its commit and run the same command with an empty
 
 Release 1.2 is in progress on main. It keeps release 1.1's tile RTL,
 function, clock and targets, mends three faults of the top's RTL (design
-review T1 to T3), and adds spare cell groups to both levels for
+review T1 to T3), ends no scan chain on a synchronizer's first stage
+(design review C36), and adds spare cell groups to both levels for
 metal-only changes (28 groups and 588 cells in the tile, 24 groups and 266
 cells at the top; both spare maps are in `views/`). The two timing ECO
 passes are dropped, since their repair judged the nets that it made
 without wires and ended 44 to 49 ps below its own input; every repair on
 the routed database now routes only the nets that it touched. The top's
 result region and scan ports moved, which removed the overflows that
-stopped top-route-j. Both levels are built and run through `signoff run
---record`: the tile of tile-route-j, rebuilt from an empty build folder
-at 7defaa3 and byte for byte tile-route-i (SIGNOFF PASS with 28 checks,
-tile-signoff-j), and the top of top-route-m on the mended top RTL of
-6dcfdbe (top-signoff-m: SIGNOFF FAIL, with 29 checks passed and crossings
-failed, because scan chain 4 ends on the reset synchronizer's first stage;
-design review C36, pending row `sqrd_top:crossings:reset/rst_n`). The top
-of release 1.2 is therefore not signed off. Every own check passes on both
-levels. The two levels were built side by side rather than by one `make
-signoff`, so release 1.2 is not released. The figures of release 1.2
-below come from those runs, whose sign-off ran on commit 076fc3e. The release notes (section Release 1.2, in progress) and the
-run records "Tile with spare cells", "Top with the mended top RTL",
-"Incremental ECO route on tile-route-h" and "Result region's east edge"
-give the details.
+stopped top-route-j. Both levels are built and pass `signoff run
+--record` (SIGNOFF PASS): the tile of tile-route-j, rebuilt from an empty
+build folder at 7defaa3 and byte for byte tile-route-i (28 checks,
+tile-signoff-j, on 076fc3e), and the top of top-route-m, built on the
+mended top RTL of 6dcfdbe and then through the chain-end stage of a80dcc2
+(30 checks, top-signoff-n, on a80dcc2 with the pending row of the
+crossings item removed, as committed after it). Every own check passes on
+both levels. The two levels were built side by side rather than by one
+`make signoff`, and no `--release` run has been made, so release 1.2 is
+not released. The figures of release 1.2 below come from those runs. The
+release notes (section Release 1.2, in progress) and the run records "Tile
+with spare cells", "Top with the mended top RTL", "Incremental ECO route
+on tile-route-h" and "Result region's east edge" give the details.
 
 ## Targets
 
 The table gives release 1.1 (run release-1.1, commit efff842), with the
 part of the run that made each figure, and release 1.0 (run release-1.0,
-commit 6c0d181). Release 1.2's runs, on commit 076fc3e, read at the tile
-(tile-signoff-j) setup +3.7 ps at SS, hold +3.0 ps at FF, port register
+commit 6c0d181). Release 1.2's runs read at the tile
+(tile-signoff-j, on 076fc3e) setup +3.7 ps at SS, hold +3.0 ps at FF, port register
 skew 23.6 ps, IR drop 0.24% and 19.89 mW on the workload, with a die of
 87.48 um by 174.96 um (15,305 um2) at 57.4% starting utilization, and at
-the top (top-signoff-m, failed on crossings) setup +17.3 ps, hold +2.6 ps,
-port register skew 44.7 ps, register clock slew 50.6 ps at TT, IR drop
-1.01% and 215.55 mW, with a die of 852.34 um by 216.00 um. Its own checks read 282.4 ps and
+the top (top-signoff-n, on a80dcc2) setup +17.3 ps, hold +2.7 ps, port
+register skew 44.9 ps (limit 45.2 ps), register clock slew 50.6 ps at TT,
+IR drop 1.01% and 215.55 mW, with a die of 852.34 um by 216.00 um. Its own
+checks, on the same databases, read 282.4 ps and
 55.0 ps for the tile clock, 226.4 ps and 9.5 ps at the tile pins, 512.9 ps
 and 64.7 ps through the hierarchy, SLVT 11.6% over the design, flat timing
 within +8.0 ps, and spares at 0.94% and 1.94% of the cells. Its bench,
@@ -159,22 +160,27 @@ with its records (`runs/index.rst`).
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. Open in release 1.2:
 
-- The top of release 1.2 fails sign-off on crossings: the scan stitch
-  groups a synchronizer's stages by name, synthesis names the second stage
-  of the two-stage reset synchronizer `u_reset_sync.synced_n`, and scan
-  chain 4 of top-route-m ends on the first stage, which then also drives
-  `scan_out[4]` (design review C36). The fix is a stitch that groups the
-  stages by their connections, with a new top placement, or a scripted ECO
-  on the routed top that ends the chain on another flop.
+- The scan stitch keeps a synchronizer's stages together only where they
+  are named `sync_stage[N]`. Synthesis names the reset synchronizer's
+  second stage `u_reset_sync.synced_n`, so the stitch ended chain 4 of
+  top-route-m on the first stage, and the chain-end stage on the routed top
+  (5_12_scan, `flow/eco_scan.tcl`) mends it by moving that stage ahead of
+  its next one (design review C36). The stitch itself was left as it is,
+  because a change to it means a new top placement; the stage moves only
+  first stages that end a chain.
+- The top's port register skew is 44.9 ps, 0.3 ps under its limit of
+  45.2 ps (top-signoff-n). Its latest register, `u_merge.packet_sent`, is
+  clocked through a buffer that the clock slew stage added on its leaf net.
 - Release 1.2 has not been rebuilt by one `make signoff` from an empty
   build folder. Its tile was (tile-route-j, 3 h 23 min, byte for byte
   tile-route-i), and its top was built beside it from synthesis on the
   committed tile views, which equal the rebuilt ones (top-route-m).
 - The aim of 5 hours for `make signoff THREADS=8 SIGNOFF_JOBS=14` is
   missed: about 2 h 50 min for the tile and 2 h 26 min for the top when
-  each runs alone, 55 min of sign-off and 30 min of own checks. Each of the
-  top's five routed repairs spends most of its 19 to 36 minutes in the
-  router's first pass over the whole top.
+  each runs alone, 31 min for the top's chain-end stage, 78 min of sign-off
+  and 30 min of own checks. Each of the top's six routed repairs spends
+  most of its 19 to 36 minutes in the router's first pass over the whole
+  top.
 - The pivot loop's bound of 4 cycles holds only for the first of two
   tones that compare close together. The later one waits up to 6 cycles
   at `TONES` = 2 and 7 at 3 and 4 (pending row `pivot-loop`, design review
@@ -205,7 +211,7 @@ snapshot bound is 9 `HCLK` cycles, the interface's 7 `HCLK` plus 7 `clk`
 cycles at the rated clocks. The surviving mutants (tile: the squarer
 clamp, which no legal input reaches, and a Givens wait on another row's phase
 that only adds latency; top: an extra SRAM write enable that only hits a
-word being read in the same cycle, in top-signoff-m). The mask run bounds the packet latency
+word being read in the same cycle, in top-signoff-m and top-signoff-n). The mask run bounds the packet latency
 with release 1.0's figures, which the shared pipeline keeps. The tile's
 `res_last` and `res_data` are unknown until the first packet, guarded only by
 `res_valid`.
