@@ -284,8 +284,9 @@ The chain has no ready. A tile takes the 17 words of a packet whose hop count
 is 0 and forwards every other word one cycle later with the hop count
 decremented. A chain packet is a header word ([7:0] batch number, [13:8] tone
 index, [16] last tone of its batch), the four columns of H and the twelve
-received vectors, in the estimator word layout. The tile ignores the chain in
-the first cycle after ``rst_n`` rises. A packet may begin from the second.
+received vectors, in the estimator word layout. The tile ignores chain words
+at the first two rising edges of ``clk`` at which ``rst_n`` is high, so the
+first word of a packet may be sampled at the third such edge or later.
 
 The feeder sends a packet only into a free tone slot. It holds ``TONES``
 credits for each tile, and a credit returns when the merge transfers the word
